@@ -1,0 +1,184 @@
+// Partition config registers
+
+module mpx_partition_regs (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             test_enable,
+  input  logic             cfg_req,
+  input  logic             cfg_write,
+  input  logic [7:0]       cfg_addr,
+  input  logic [15:0]      cfg_wdata,
+  output logic [15:0]      cfg_rdata,
+  output logic             cfg_ack,
+  input  logic             shot_start,
+  input  logic [15:0][9:0] group_ambient,
+  input  logic [15:0]      last_ambient_sum,
+  input  logic [15:0]      last_events,
+  input  logic [15:0]      last_later,
+  input  logic [9:0]       shot_index,
+  output logic [1:0]       read_select,
+  output logic [3:0][15:0] spad_enable,
+  output logic [5:0]       holdoff,
+  output logic [3:0]       k_active
+);
+
+  localparam logic [7:0] ADDR_SPAD_ENABLE     = 8'h40;
+  localparam logic [7:0] ADDR_HOLDOFF         = 8'h44;
+  localparam logic [7:0] ADDR_K_NEXT          = 8'h45;
+  localparam logic [7:0] ADDR_K_ACTIVE        = 8'h46;
+  localparam logic [7:0] ADDR_LAST_AMBIENT    = 8'h47;
+  localparam logic [7:0] ADDR_LAST_EVENTS     = 8'h48;
+  localparam logic [7:0] ADDR_LAST_LATER      = 8'h49;
+  localparam logic [7:0] ADDR_SHOT_INDEX      = 8'h4A;
+
+  logic        request_q;
+  logic        write_q;
+  logic [7:0]  address_q;
+  logic [15:0] wdata_q;
+
+  logic        writing;
+  logic        reading;
+  logic [15:0] read_value;
+
+  logic [3:0]  write_spad_enable;
+  logic        write_holdoff;
+  logic        write_k_next;
+
+  logic [3:0]  spad_enable_clk;
+  logic        holdoff_clk;
+  logic        k_next_clk;
+  logic        k_active_clk;
+  logic [3:0]  k_next;
+
+  // Register the request at the boundary
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      request_q <= 1'b0;
+      write_q   <= 1'b0;
+      address_q <= '0;
+    end else begin
+      request_q <= cfg_req;
+      write_q   <= cfg_write;
+      address_q <= cfg_addr;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    wdata_q <= cfg_wdata;
+  end
+
+  assign writing = request_q & write_q;
+  assign reading = request_q & ~write_q;
+
+  // Decode the writable registers
+  for (genvar i = 0; i < 4; i++) begin : gen_spad_enable
+    logic [15:0] value;
+
+    assign write_spad_enable[i] = writing & (address_q == ADDR_SPAD_ENABLE + 8'(i));
+
+    mpx_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (write_spad_enable[i]),
+      .test_enable (test_enable),
+      .gated_clk   (spad_enable_clk[i])
+    );
+
+    always_ff @(posedge spad_enable_clk[i] or negedge rst_n) begin
+      if (!rst_n) begin
+        value <= 16'hFFFF;
+      end else begin
+        value <= wdata_q;
+      end
+    end
+
+    assign spad_enable[i] = value;
+  end
+
+  assign write_holdoff = writing & (address_q == ADDR_HOLDOFF);
+  assign write_k_next = writing & (address_q == ADDR_K_NEXT);
+
+  // Write the hold-off length
+  mpx_clock_gate u_holdoff_gate (
+    .clk         (clk),
+    .enable      (write_holdoff),
+    .test_enable (test_enable),
+    .gated_clk   (holdoff_clk)
+  );
+
+  always_ff @(posedge holdoff_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      holdoff <= 6'd4;
+    end else begin
+      holdoff <= wdata_q[5:0];
+    end
+  end
+
+  // Write k for the next shot
+  mpx_clock_gate u_k_next_gate (
+    .clk         (clk),
+    .enable      (write_k_next),
+    .test_enable (test_enable),
+    .gated_clk   (k_next_clk)
+  );
+
+  always_ff @(posedge k_next_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      k_next <= 4'd3;
+    end else begin
+      k_next <= wdata_q[3:0];
+    end
+  end
+
+  // Take k for the shot as frame 0 is registered
+  mpx_clock_gate u_k_active_gate (
+    .clk         (clk),
+    .enable      (shot_start),
+    .test_enable (test_enable),
+    .gated_clk   (k_active_clk)
+  );
+
+  always_ff @(posedge k_active_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      k_active <= 4'd3;
+    end else begin
+      k_active <= k_next;
+    end
+  end
+
+  // Select the read data
+  assign read_select = address_q[1:0];
+
+  always_comb begin
+    read_value = '0;
+    if (address_q[7:6] == 2'b00) begin
+      read_value[9:0] = group_ambient[address_q[5:2]];
+    end else begin
+      case (address_q)
+        ADDR_SPAD_ENABLE,
+        ADDR_SPAD_ENABLE + 8'd1,
+        ADDR_SPAD_ENABLE + 8'd2,
+        ADDR_SPAD_ENABLE + 8'd3: read_value = spad_enable[address_q[1:0]];
+        ADDR_HOLDOFF:            read_value[5:0] = holdoff;
+        ADDR_K_NEXT:             read_value[3:0] = k_next;
+        ADDR_K_ACTIVE:           read_value[3:0] = k_active;
+        ADDR_LAST_AMBIENT:       read_value = last_ambient_sum;
+        ADDR_LAST_EVENTS:        read_value = last_events;
+        ADDR_LAST_LATER:         read_value = last_later;
+        ADDR_SHOT_INDEX:         read_value[9:0] = shot_index;
+        default:                 read_value = '0;
+      endcase
+    end
+  end
+
+  // Answer in the second cycle after the request
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cfg_rdata <= '0;
+      cfg_ack   <= 1'b0;
+    end else begin
+      cfg_rdata <= reading ? read_value : 16'd0;
+      cfg_ack   <= request_q;
+    end
+  end
+
+endmodule
