@@ -1,0 +1,381 @@
+mocoa-mpx specification
+=======================
+
+mocoa-mpx is the photon coincidence and timestamp cluster of an automotive dToF SPAD sensor. It serves four macropixels of 64 SPADs each. In every 12 ns cycle of ``clk_core`` the front end delivers, for each macropixel, four 3 ns bins of SPAD pulses and a 4-bit fine code per bin. Each macropixel partition removes afterpulses and hot pixels, finds coincidences between its 16 SPAD groups and emits at most one timestamped event per cycle. The top level buffers each macropixel's events in a separate SRAM FIFO, closes every laser shot with end-of-shot markers and merges the four FIFOs in timestamp order onto one readout stream. Software configures the cluster over an AHB-Lite slave on the 50 MHz ``clk_fabric``.
+
+The design uses the sky130 PDK with sky130hd cells and the kit's ``sky130_sram_2kbyte_1rw1r_32x512_8`` macro. The partition ``mpx_macropixel`` is hardened once and placed four times as ``u_mpx0`` to ``u_mpx3``, west to east. The plan is 13,000 cells per partition and 9,000 cells of the top's own, about 61,000 in all, plus four SRAMs. Ports, registers and their timing are specified in the Interface document and are not repeated here.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Instances
+     - Domain
+     - Function
+   * - ``mpx_macropixel``
+     - ``u_mpx0`` to ``u_mpx3``
+     - core
+     - dead-time, coincidence window, event capture, ambient counts, partition registers
+   * - ``mpx_ahb_slave``
+     - 1
+     - fabric
+     - AHB-Lite decode, fabric registers, wait states, OKAY and ERROR responses
+   * - ``mpx_bridge``
+     - 1
+     - both
+     - four-phase request and acknowledge between the domains, with held address and data
+   * - ``mpx_registers``
+     - 1
+     - core
+     - control, gate, k table, FIFO status, drop and missed-shot counters
+   * - ``mpx_sequencer``
+     - 1
+     - core
+     - laser-fire sync, range gate, shot broadcast, markers, automatic k
+   * - ``mpx_config_master``
+     - ``u_cfg0`` to ``u_cfg3``
+     - core
+     - one partition config bus each, sequencer first and bridge second
+   * - ``mpx_event_fifo``
+     - 4
+     - core
+     - write register, pending marker, ``mpx_fifo_ram`` (SRAM wrapper), two read prefetch registers
+   * - ``mpx_merge``
+     - 1
+     - core
+     - four-way merge in timestamp order, one shot at a time
+   * - ``mpx_readout``
+     - 1
+     - core
+     - two-entry output buffer with a registered space signal to the merge
+
+Synchronizers are instances of ``mpx_sync``, clock gates are instances of ``mpx_clock_gate``, and every SRAM is behind ``mpx_fifo_ram``. The partitions and config masters are written out one by one so that their names stay plain in every netlist and report.
+
+Macropixel pipeline
+-------------------
+
+A frame is on the ``fe_*`` pins in cycle *f*, launched by the front end at edge *f*. The partition takes five edges to turn it into an event.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Edge
+     - Work
+   * - P1
+     - *f* + 1
+     - registers ``bin_in``, ``fine_in``, ``shot_start`` and ``shot_gate``
+   * - P2
+     - *f* + 2
+     - dead-time and SPAD enables for the four bins of every SPAD
+   * - P3
+     - *f* + 3
+     - group OR and window OR for each of the four bins, per-SPAD ambient counts
+   * - P4
+     - *f* + 4
+     - window count of each bin (population count of 16 window flags) and compare with k
+   * - P5
+     - *f* + 5
+     - earliest qualifying bin, fine-code select, later-bin count, event word into ``event_data``
+
+P2 holds nothing but the dead-time loop. Each SPAD's 6-bit hold-off counter is stepped through the four bins of a frame in one cycle, because a hold-off opened in bin 0 can close in bin 2 of the same frame. The ambient counters therefore add the passed pulses one stage later. P3 keeps each group's flags for the ``WINDOW_BINS`` - 1 bins before the frame, 16 x 7 = 112 registers at the planned window of 8, so that windows cross frame boundaries and the gate.
+
+A bin of a gated frame qualifies when its window count is at least k, and the earliest qualifying bin of a frame makes the event. This level rule has two consequences that you should expect downstream. A single coincidence makes an event in every frame that has a window holding it, which is up to ceil((``WINDOW_BINS`` + 3) / 4) consecutive frames (three at 8). Each of these events carries the timestamp of its own earliest qualifying bin, so the first has the coincidence's bin and the later ones have bin 0 of the following coarse counts. The host can merge them. Saturating input, with a hold-off shorter than the window, makes one event per gated frame. A rule that made events only where the window count rises to k was rejected, because it loses returns over steady ambient light (Design review, S1).
+
+k is held as k - 1 in 4 bits. Frame 0 of a shot is on the pins in cycle *r*. ``K_NEXT`` is copied into ``K_ACTIVE`` at edge *r* + 1, when frame 0 is registered, and P4 uses it from frame 0 on. The previous shot's frames have left P5 by then, because a shot starts only after the previous shot's markers are written.
+
+The ambient sum adds the passed pulses of all 64 SPADs in gated frames. Its population count of 256 bits is split over P3 and P4, and the 16-bit sum is updated at edge *f* + 5, saturating at 65,535. Saturation is needed because a 512-cycle gate with every SPAD firing in every bin passes 64 x 4 x 512 = 131,072 pulses at hold-off 0 and 64 x 1,024 = 65,536 at hold-off 1, and a wrapped sum would select the lowest k in the brightest light. The event and later-bin counts of the shot are updated at the same edge.
+
+``WINDOW_BINS`` is the one sizing parameter. The specification accepts 6 to 12 bins and the plan uses 8. It is set once, at the first synthesis, to the accepted value that brings the partition nearest 13,000 cells, and is not changed afterwards. The value is chosen at the first synthesis and is entered here when that run exists.
+
+Event and marker words
+----------------------
+
+FIFO words are 32 bits wide. An event word carries the coarse count (cycles since frame 0), the bin within the frame, that bin's fine code, its window count (k to 16), the number of later qualifying bins in the frame and the 10-bit shot index. A marker carries the FIFO's drop count for the shot and the shot index, with 0 in the window-count field. Because k is at least 1, a word is a marker exactly when that field is 0. The readout word adds the 2-bit macropixel index above the FIFO word. Bit positions are given in the Interface document, sections Event word, Marker word and Readout order.
+
+Event latency
+-------------
+
+The specification allows 8 cycles from a bin to the completed write of its event in the FIFO's SRAM. They are counted from cycle *f*, in which the frame is on the pins, to the end of the cycle in which the SRAM completes the write.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Where
+     - Register
+   * - *f* + 1 to *f* + 5
+     - partition
+     - P1 to P5, ``event_data`` and ``event_valid`` at the south pins
+   * - *f* + 6
+     - top, at the SRAM corner
+     - FIFO write register
+   * - *f* + 7
+     - SRAM
+     - write sampled on ``clk0``, array written in the low phase before *f* + 8
+
+The write completes in cycle *f* + 7, the eighth cycle, so there is no spare cycle. A register between ``event_data`` and the FIFO write register, for example to split the long route of ``u_mpx2``, would break the limit in that instance and would move its marker timing as well. Every instance has this depth, and the long routes are closed in one cycle through the ``event_data`` budget.
+
+Shot end
+--------
+
+The last gated frame of a shot is on the pins in cycle *g* = *r* + ``LENGTH_M1``. Its event, if any, is sampled by the SRAM at edge *g* + 7. The sequencer presents one marker to every FIFO in cycle *g* + 6, the write register takes it at edge *g* + 7, and the SRAM samples it at edge *g* + 8, one edge after the last event. The write register is free in cycle *g* + 7 because frame *g* + 1 is outside the gate and cannot make an event.
+
+The ambient sum, the event count and the later-bin count of frame *g* are complete at edge *g* + 5 and are copied into ``LAST_AMBIENT_SUM``, ``LAST_EVENTS`` and ``LAST_LATER`` at edge *g* + 6. With ``AUTO_K`` set, the sequencer issues its first read in cycle *g* + 7 or later, so it always reads the final sum. The next shot can start only when all four ``K_NEXT`` writes are acknowledged.
+
+Throughput
+----------
+
+Each partition writes at most one event per cycle, and one per gated frame under saturating input. The readout moves one word per cycle while ``ro_ready`` is high. The four partitions can therefore produce four times what the readout drains, and the FIFOs absorb the difference. A FIFO keeps its last free entry for the marker, so it holds at most 511 events.
+
+In a full 512-cycle gate with all four macropixels saturated, 2,048 events arrive. The merge drains the four FIFOs in turn, one word per cycle, so each FIFO peaks near 512 x 3/4 = 384 entries and a single shot loses nothing. The 1,536 words left at the end of the gate take 1,536 more cycles to drain. A saturated shot that starts before they are gone raises the backlog further, and a FIFO that reaches 511 events drops the rest of that shot. Drops are counted in the shot's marker and in ``DROPS[m]``. Markers are never dropped. A marker that finds its FIFO full waits in the pending register, and shot requests are refused and counted in ``MISSED_SHOTS`` until it is written. The testbench's workload run (``test=workload``) measures both rates.
+
+Floorplan
+---------
+
+Nothing has been synthesized or placed yet. The sizes below are derived from the planned cell counts and the SRAM view, and the real partition outline is set from the cell area of the first synthesis in the same way.
+
+Partition
+~~~~~~~~~
+
+The partition is a 1:1.5 rectangle, taller than wide, routed on met1 to met4 at 50% utilization. The mean cell area is assumed to be 10.8 um², a cell about 4 um wide on the 2.72 um row, which allows for the large share of scan flops.
+
+- Cell area: 13,000 x 10.8 um² = 140,400 um².
+- Core area at 50%: 140,400 / 0.5 = 280,800 um².
+- Width: sqrt(280,800 / 1.5) = 433 um. Height: 1.5 x 433 = 649.5 um, rounded up to 650 um (239 rows of 2.72 um).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Count
+     - Edge
+   * - ``bin_in``, ``fine_in``
+     - 272
+     - north, ordered by group, the 16 pins of one 2x2 group side by side, ``fine_in`` in the middle
+   * - ``clk_core``
+     - 1
+     - south, middle
+   * - ``event_data``, ``event_valid``, ``cfg_*``, ``shot_start``, ``shot_gate``, ``rst_core_n``, ``scan_*``, ``test_mode``
+     - 89
+     - south, either side of ``clk_core``
+
+The 272 north pins sit 1.59 um apart on met2. Each group's dead-time, ambient counters and window history sit in a column about 27 um wide under its pins. The population counts, the capture logic and the registers sit near the south edge with the event and config pins.
+
+Top
+~~~
+
+The top is a 1.25:1 rectangle routed on met1 to met5. Its height is fixed by what is stacked from south to north, and the aspect ratio then sets the width.
+
+.. list-table::
+   :header-rows: 1
+
+   * - From south to north
+     - Height (um)
+   * - south strip
+     - 67
+   * - lower SRAM pair (R0)
+     - 416.54
+   * - middle channel
+     - 100
+   * - upper SRAM pair (MX)
+     - 416.54
+   * - channel below the partitions
+     - 80
+   * - partitions
+     - 650
+   * - north strip
+     - 30
+   * - die height
+     - 1,760
+
+The width is 1.25 x 1,760 = 2,200 um. The partition row needs 4 x 433 + 3 x 20 = 1,792 um. The SRAM block with its west channel needs 40 + 683.1 + 60 + 683.1 = 1,466.2 um, which leaves 2,200 - 200 - 1,466.2 = 533.8 um between the lower-right SRAM and the keep-out. The top's own 9,000 cells take about 9,000 x 10.8 = 97,200 um² of the 1,568,000 um² left beside the partitions (1,125,800 um²), the SRAMs (1,138,154 um²) and the keep-out (40,000 um²). The top outline is therefore set by the macros and not by the top's logic.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Object (writer)
+     - Lower-left corner (um)
+     - Orientation
+   * - ``u_mpx0`` to ``u_mpx3``
+     - (0, 1080), (453, 1080), (906, 1080), (1359, 1080)
+     - R0
+   * - upper-left and upper-right SRAM (``u_mpx0``, ``u_mpx1``)
+     - (40, 583.46), (783.1, 583.46)
+     - MX
+   * - lower-left and lower-right SRAM (``u_mpx2``, ``u_mpx3``)
+     - (40, 66.92), (783.1, 66.92)
+     - R0
+   * - keep-out, 200 x 200 um
+     - (2000, 0)
+     -
+
+The floorplan script snaps these positions to the site grid. The upper pair is mirrored about the x axis, so its write data faces the partitions and its read data faces the middle channel. The lower pair at R0 has its read data on the middle channel and its write data on the south strip. The rest of the write port (``addr0[8:2]``, ``csb0``, ``web0``, ``clk0``) is on the west face, the rest of the read port (``addr1[6:2]``, ``csb1``) on the east face, and ``addr1[8:7]`` on the write-data face near the east corner. Each FIFO write register therefore sits at the corner of its SRAM's write-data and west faces, and each read head at the end of the middle channel nearest its SRAM's east face. No SRAM is turned by 90 degrees, because its met4 pins would then face sideways.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Channel
+     - Width
+     - Contents
+   * - between partitions
+     - 20 um
+     - clock trunk between ``u_mpx1`` and ``u_mpx2``, within the specification's 30 um
+   * - north strip
+     - 30 um, 11 rows
+     - one port buffer per front-end port
+   * - below the partitions
+     - 80 um, 29 rows
+     - config masters under their partitions, upper write registers, core reset synchronizer, clock root
+   * - SRAM column gap
+     - 60 um
+     - west-face pins of the right column, east-face pins of the left column, event bus of ``u_mpx2``
+   * - middle channel
+     - 100 um
+     - read data of all four SRAMs, read heads, merge, readout buffer beside the west ``ro_*`` pins
+   * - west channel
+     - 40 um
+     - west-face pins of the left column, write registers of ``u_mpx0`` and ``u_mpx2``
+   * - south strip
+     - 67 um
+     - write data of the lower pair, write registers of ``u_mpx2`` and ``u_mpx3``, their event buses
+   * - east strip
+     - 534 to 734 um
+     - AHB slave, bridge, registers and sequencer above the keep-out, event bus of ``u_mpx3``
+
+The channel below the partitions is the busiest. At its busiest cut it carries about 190 horizontal wires: the 33-bit event bus of ``u_mpx2`` on its way to the column gap, the sequencer's and the bridge's config requests (26 bits each), four 17-bit config responses, the shot broadcast and reset, and the partitions' scan and test nets. These use about half of the 117 met3 tracks and 235 met1 tracks that an 80 um channel offers. Global routing of the top checks this.
+
+The event routes differ by instance. From the middle of each partition's south edge to its write register they are about 0.26 mm (``u_mpx0``), 0.2 mm (``u_mpx1``), 2.1 mm (``u_mpx2``, down the column gap and west along the south strip) and 1.8 mm (``u_mpx3``, down the east strip and west along the south strip). The keep-out in the south-east corner has a hard placement blockage and routing blockages on met1 to met4. The AHB pins and ``clk_fabric`` are on the east edge above it, ``laser_fire`` and the scan and test pins on the south edge.
+
+The north strip holds 11 rows over the 1,792 um of the partition row, 19,712 um in all, or about 19,060 um after one 0.46 um tap per 14 um of row. The front-end ports are 4 x 256 ``fe_bin`` and 4 x 16 ``fe_fine``, 1,088 in all, each buffered by a ``sky130_fd_sc_hd__buf_4`` of 2.76 um. The 3,003 um of buffers fill 16% of the strip. The top's front-end pins sit directly above the partition pins in the same order, and each connection is a short straight wire through one buffer. Hold buffers for these inputs are placed inside the partition at its pins, not in the strip.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - ``func``
+     - ``shift``
+     - Domain
+   * - ``clk_core``
+     - 12.0 ns (83.3 MHz)
+     - 40 ns
+     - partitions, sequencer, registers, config masters, FIFOs, merge, readout, core half of the bridge
+   * - ``clk_fabric``
+     - 20.0 ns (50 MHz)
+     - 40 ns
+     - AHB slave, fabric registers, fabric half of the bridge
+
+The two clocks are asynchronous in both modes. In ``shift`` the tester drives both clock ports at 25 MHz, and the constraints name the clocks as in ``func``. Uncertainty is 360 ps for setup and 50 ps for hold in both modes. Timing is closed at ss (1.60 V, 100 °C) with on-chip variation, and hold also at ff.
+
+Only ``mpx_sync`` instances and the bridge cross between the domains. The bridge holds its address, write data and read data stable while the request or acknowledge passes two synchronizer stages. Those held paths carry a maximum delay of one period of the receiving clock, so that they settle before the receiving side can use them.
+
+Each partition builds its own tree from its ``clk_core`` pin at the middle of its south edge. The top tree is built after the partitions are hardened, and it must bring the partitions' registers within 300 ps of the top registers' mean arrival. Because a partition's insertion delay comes on top of the latency at its pin, the four partition clock pins must be the earliest sinks of the top tree. The ``clk_core`` port, with ``rst_core_n`` beside it, is therefore placed on the north edge between ``u_mpx1`` and ``u_mpx2``, the trunk runs down the 20 um channel, and the root in the channel below the partitions reaches the four clock pins 226 um and 680 um either side. The SRAM clock pins are balanced on the top tree like registers. Only flat timing across both levels shows the offset, at both corners.
+
+Resets
+------
+
+``rst_core_n`` is asserted asynchronously and released through a two-stage reset synchronizer at the top, placed beside the clock root. The core domain leaves reset at the second ``clk_core`` edge after ``rst_core_n`` rises. The synchronized reset reaches the four partitions and the top's core registers as a timed signal (6.0 ns budget at the partition), and every core register leaves reset in the same cycle.
+
+``ahb_hresetn`` is the AHB-Lite bus reset, released by the system in step with ``clk_fabric``. It drives the fabric registers and the AHB slave directly as a timed input under the 8.0 ns AHB budget, and the slave serves an access at the first edge after its release. It is synchronized only where the core domain uses it.
+
+Each half of ``mpx_bridge`` is reset by the reset of its domain and sees the other domain's reset through a view clocked by that half. The view is a reset stretcher, set asynchronously by the other reset and released by two clock edges, followed by an ``mpx_sync``. The stretcher holds a reset pulse of any length, even one that falls between two of its clock edges, and the ``mpx_sync`` removes the asynchronous assertion. The view's output is used only as a synchronous clear of that half and as the abort to its neighbours, the AHB slave on the fabric side and the four config masters on the core side. No register that live logic samples is therefore cleared asynchronously by the other domain's reset. The view is not reset by the domain it sits in, which lets a half that leaves reset see the other domain's state at once. The view asserts within two clock edges and releases four edges after the other reset rises.
+
+Requests carry a one-bit tag that the acknowledge returns, and the fabric half completes a transfer only on an acknowledge with the current tag. After a core reset the core half takes a request only once it has seen the request low. A config master drops a queued bridge request on the abort. A transfer cut by either reset ends with ERROR and has been performed once or not at all.
+
+.. list-table:: First served access after a reset
+   :header-rows: 1
+
+   * - Reset released
+     - Core or partition register access
+   * - ``rst_core_n`` rises at least 1 ns before ``clk_fabric`` edge 1, the first edge after the rise
+     - ERROR at edges 1 to 4 and served from edge 5, because the fabric half's view takes two stretcher edges and two ``mpx_sync`` edges
+   * - ``ahb_hresetn`` high at a ``clk_fabric`` edge
+     - served from that edge, with wait states until the core half leaves its clear four ``clk_core`` edges later
+
+Fabric registers stay accessible through a core reset. When ``test_mode`` is high, the core synchronizer is bypassed and the reset ports drive the registers directly, the stretchers included.
+
+Power grid
+----------
+
+The partition grid is met1 rails along the rows and met4 vertical straps, and the straps are the partition's supply pins. The top adds met4 straps over its own rows and met5 horizontal straps over the whole die. The met5 straps land on the partitions' and the SRAMs' met4 supply pins and cross the keep-out, where nothing below met5 is drawn. The top is fed at the west and east ends of the met5 straps. Strap width and pitch are set in the grid scripts from the first static analysis.
+
+Static IR drop is limited to 3% per rail, shared as 1.5% at the top and 1.5% in the partition, with 5 mW assumed for each SRAM. The two shares add because the levels are in series. The partition's drop is measured from its met4 pins, and those pins already sit below the supply by the top's drop, which a cell in a partition sees as well. The top's figure rests on the assumed SRAM power and on the partition's current at its pins, and is marked as an estimate.
+
+Scan and clock gating
+---------------------
+
+Every register is a scan flop. The partition has four chains on ``scan_in[3:0]`` and ``scan_out[3:0]``, all on ``clk_core``. At the top, bits 4\ *m* + *c* of ``scan_in`` and ``scan_out`` carry chain *c* of ``u_mpx``\ *m*, bits 18 to 16 the top's three core chains and bit 19 its fabric chain. Every chain stays inside one clock domain, so no lockup latch is needed. Scan insertion balances the chains within each level. The scan ports have 10.0 ns, 25% of the 40 ns shift period.
+
+Clock gates are instances of ``mpx_clock_gate`` (``sky130_fd_sc_hd__sdlclkp_1``) on register groups that hold their value for most cycles, such as the partition and top configuration registers and the last-shot copies. The test enable of a gate is high when ``scan_en`` or ``test_mode`` is high, which keeps the gated registers shifting. The SRAMs are not in the chains.
+
+Partition budgets
+-----------------
+
+One constraint set serves all four instances. Budgets are the delays outside the partition, counted from the mean clock arrival in the 12.0 ns cycle (40 ns in ``shift``). The last column is what the partition keeps after the 0.36 ns setup uncertainty.
+
+.. list-table:: First partition budgets
+   :header-rows: 1
+
+   * - Port
+     - Maximum delay
+     - Minimum delay
+     - Left to the partition
+   * - ``bin_in``, ``fine_in``
+     - 5.9 ns in
+     - -0.35 ns
+     - 5.74 ns to P1
+   * - ``cfg_req``, ``cfg_write``, ``cfg_addr``, ``cfg_wdata``, ``shot_start``, ``shot_gate``
+     - 8.0 ns in
+     - -0.35 ns
+     - 3.64 ns
+   * - ``rst_core_n``
+     - 6.0 ns in
+     - -0.35 ns
+     - 5.64 ns
+   * - ``event_data``, ``event_valid``
+     - 9.0 ns out
+     - -0.35 ns
+     - 2.64 ns from P5
+   * - ``cfg_rdata``, ``cfg_ack``
+     - 8.0 ns out
+     - -0.35 ns
+     - 3.64 ns
+   * - scan ports in ``shift``
+     - 10.0 ns
+     - -0.35 ns
+     - 29.64 ns
+
+Every minimum is -0.35 ns because a partition's registers may be clocked up to 300 ps from the top's mean, and 50 ps is added as margin. The partition meets these minimums with hold buffers at its pins, which keeps them out of the north strip and the channels. ``bin_in`` and ``fine_in`` get 5.9 ns, the front end's 5.4 ns at the top port plus about 0.2 ns for the port buffer and its wire plus 0.3 ns for a partition clocked early. ``event_data`` leaves the partition straight from the P5 register, which lets the top have 9.0 ns for the 2.1 mm route of ``u_mpx2``.
+
+The budgets are set once more after the first flat timing run, from each port's worst of the four placed contexts, and the partition is closed again with its outline and pins unchanged. Both tables are kept.
+
+Risks
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Risk
+     - Plan
+   * - The dead-time loop steps four bins in one cycle.
+     - P2 holds only this loop, registered on both sides.
+   * - The window tree sits behind 272 inputs.
+     - P3 and P4 split the OR and the count.
+   * - The event latency has no spare cycle, and two event routes are about 2 mm long.
+     - 9.0 ns ``event_data`` budget, with the longest route checked in flat timing at ss.
+   * - Partitions are clocked late at the top.
+     - The clock port and root sit next to the partition clock pins, checked in flat timing at both corners.
+   * - The SRAM views are typical only.
+     - 10% derate, and figures that rest on them are marked as estimates.
+   * - The SRAM view asks for 0.04 ns input slew on its pins.
+     - The flow reads a run-time copy of the view without that limit, the constraints' own slew limit applies, and the pins concerned are listed.
+   * - One return makes events in up to three consecutive frames at a window of 8, and ambient light alone can reach k.
+     - The host merges repeated events, and automatic k raises k with the ambient sum.
+   * - The first synthesis lands away from 13,000 cells.
+     - ``WINDOW_BINS`` is chosen then, and the outline follows from the synthesized cell area.
