@@ -1,36 +1,64 @@
 // SPAD dead-time
 
 module mpx_deadtime (
-  input  logic       clk,
-  input  logic       rst_n,
-  input  logic [3:0] pulse,
-  input  logic       enable,
-  input  logic [5:0] holdoff,
-  output logic [3:0] pass
+  input  logic            clk,
+  input  logic            rst_n,
+  input  logic [3:0]      pulse,
+  input  logic            enable,
+  input  logic [3:0][5:0] holdoff_after,
+  input  logic [2:0]      holdoff_over,
+  output logic [3:0]      pass
 );
 
-  logic [5:0]      count;
-  logic [4:0][5:0] chain;
-  logic [3:0]      pass_next;
+  logic [5:0] count;
+  logic       count_high_zero;
+  logic [3:0] count_over;
+  logic [5:0] count_after;
+  logic [3:0] pass_next;
+  logic [5:0] count_next;
 
-  assign chain[0] = count;
+  // Decode the counter for the four bins
+  assign count_high_zero = count[5:2] == 4'd0;
+  assign count_after = count_high_zero ? 6'd0 : {count[5:2] - 4'd1, count[1:0]};
 
-  // Walk the four bins in order
-  for (genvar b = 0; b < 4; b++) begin : gen_bin
-    logic blocked;
-
-    assign blocked = |chain[b];
-    assign pass_next[b] = pulse[b] & enable & ~blocked;
-    assign chain[b+1] = pass_next[b] ? holdoff : (blocked ? chain[b] - 6'd1 : 6'd0);
+  for (genvar b = 0; b < 4; b++) begin : gen_over
+    assign count_over[b] = count <= 6'(b);
   end
 
-  // Register passes and remaining hold-off
+  // Resolve each bin from the latest pass before it. The four bins are not
+  // chained through a decrement per bin, because that loop would not close
+  // in one cycle at ss.
+  for (genvar b = 0; b < 4; b++) begin : gen_bin
+    logic free;
+
+    always_comb begin
+      free = count_over[b];
+      for (int a = 0; a < b; a++) begin
+        if (pass_next[a]) begin
+          free = holdoff_over[b-a-1];
+        end
+      end
+    end
+
+    assign pass_next[b] = pulse[b] & enable & free;
+  end
+
+  // Take the hold-off left after the last pass
+  always_comb begin
+    count_next = count_after;
+    for (int a = 0; a < 4; a++) begin
+      if (pass_next[a]) begin
+        count_next = holdoff_after[3-a];
+      end
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       count <= '0;
       pass  <= '0;
     end else begin
-      count <= chain[4];
+      count <= count_next;
       pass  <= pass_next;
     end
   end

@@ -7,7 +7,8 @@ module mpx_group #(
   input  logic            rst_n,
   input  logic [3:0][3:0] bin_in,
   input  logic [3:0]      spad_enable,
-  input  logic [5:0]      holdoff,
+  input  logic [3:0][5:0] holdoff_after,
+  input  logic [2:0]      holdoff_over,
   input  logic            first,
   input  logic            gated,
   input  logic [1:0]      read_select,
@@ -41,12 +42,13 @@ module mpx_group #(
     end
 
     mpx_deadtime u_deadtime (
-      .clk     (clk),
-      .rst_n   (rst_n),
-      .pulse   (pulse),
-      .enable  (spad_enable[i]),
-      .holdoff (holdoff),
-      .pass    (pass[i])
+      .clk           (clk),
+      .rst_n         (rst_n),
+      .pulse         (pulse),
+      .enable        (spad_enable[i]),
+      .holdoff_after (holdoff_after),
+      .holdoff_over  (holdoff_over),
+      .pass          (pass[i])
     );
 
     // Count the passes of the frame

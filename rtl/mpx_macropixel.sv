@@ -31,15 +31,16 @@ module mpx_macropixel #(
   logic             first_p2;
   logic             gated_p2;
   logic             gated_p3;
+  logic             gated_p4;
   logic             first_p5;
-  logic             gated_p5;
   logic             last_p5;
   logic [15:0]      fine_p4;
   logic [8:0]       coarse_p4;
   logic [9:0]       shot_index_p4;
 
   logic [63:0]      spad_enable;
-  logic [5:0]       holdoff;
+  logic [3:0][5:0]  holdoff_after;
+  logic [2:0]       holdoff_over;
   logic [3:0]       k_active;
   logic [1:0]       read_select;
 
@@ -68,8 +69,8 @@ module mpx_macropixel #(
     .first_p2      (first_p2),
     .gated_p2      (gated_p2),
     .gated_p3      (gated_p3),
+    .gated_p4      (gated_p4),
     .first_p5      (first_p5),
-    .gated_p5      (gated_p5),
     .last_p5       (last_p5),
     .fine_p4       (fine_p4),
     .coarse_p4     (coarse_p4),
@@ -89,17 +90,18 @@ module mpx_macropixel #(
     mpx_group #(
       .WINDOW_BINS (WINDOW_BINS)
     ) u_group (
-      .clk         (clk_core),
-      .rst_n       (rst_core_n),
-      .bin_in      (group_bins),
-      .spad_enable (spad_enable[4*g +: 4]),
-      .holdoff     (holdoff),
-      .first       (first_p2),
-      .gated       (gated_p2),
-      .read_select (read_select),
-      .in_window   (group_window[g]),
-      .pass_count  (group_pass_count[g]),
-      .ambient     (group_ambient[g])
+      .clk           (clk_core),
+      .rst_n         (rst_core_n),
+      .bin_in        (group_bins),
+      .spad_enable   (spad_enable[4*g +: 4]),
+      .holdoff_after (holdoff_after),
+      .holdoff_over  (holdoff_over),
+      .first         (first_p2),
+      .gated         (gated_p2),
+      .read_select   (read_select),
+      .in_window     (group_window[g]),
+      .pass_count    (group_pass_count[g]),
+      .ambient       (group_ambient[g])
     );
   end
 
@@ -133,9 +135,9 @@ module mpx_macropixel #(
     .rst_n            (rst_core_n),
     .test_enable      (test_enable),
     .pass_count       (group_pass_count),
-    .first            (first_p5),
-    .gated            (gated_p5),
-    .last             (last_p5),
+    .gated_p4         (gated_p4),
+    .first_p5         (first_p5),
+    .last_p5          (last_p5),
     .event_valid      (event_valid),
     .later            (event_data[11:10]),
     .last_ambient_sum (last_ambient_sum),
@@ -162,7 +164,8 @@ module mpx_macropixel #(
     .shot_index       (shot_index_p4),
     .read_select      (read_select),
     .spad_enable      (spad_enable),
-    .holdoff          (holdoff),
+    .holdoff_after    (holdoff_after),
+    .holdoff_over     (holdoff_over),
     .k_active         (k_active)
   );
 

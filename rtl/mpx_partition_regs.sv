@@ -18,7 +18,8 @@ module mpx_partition_regs (
   input  logic [9:0]       shot_index,
   output logic [1:0]       read_select,
   output logic [3:0][15:0] spad_enable,
-  output logic [5:0]       holdoff,
+  output logic [3:0][5:0]  holdoff_after,
+  output logic [2:0]       holdoff_over,
   output logic [3:0]       k_active
 );
 
@@ -49,6 +50,7 @@ module mpx_partition_regs (
   logic        k_next_clk;
   logic        k_active_clk;
   logic [3:0]  k_next;
+  logic [5:0]  holdoff;
 
   // Register the request at the boundary
   always_ff @(posedge clk or negedge rst_n) begin
@@ -111,6 +113,15 @@ module mpx_partition_regs (
     end else begin
       holdoff <= wdata_q[5:0];
     end
+  end
+
+  // Decode the hold-off once for all SPADs
+  for (genvar d = 0; d < 4; d++) begin : gen_holdoff_after
+    assign holdoff_after[d] = (holdoff > 6'(d)) ? holdoff - 6'(d) : 6'd0;
+  end
+
+  for (genvar d = 0; d < 3; d++) begin : gen_holdoff_over
+    assign holdoff_over[d] = holdoff <= 6'(d);
   end
 
   // Write k for the next shot
