@@ -9,8 +9,8 @@ module mpx_frame_control (
   output logic        first_p2,
   output logic        gated_p2,
   output logic        gated_p3,
+  output logic        gated_p4,
   output logic        first_p5,
-  output logic        gated_p5,
   output logic        last_p5,
   output logic [15:0] fine_p4,
   output logic [8:0]  coarse_p4,
@@ -18,7 +18,7 @@ module mpx_frame_control (
 );
 
   logic [5:1]       first;
-  logic [5:1]       gated;
+  logic [4:1]       gated;
   logic [5:3]       last;
   logic [4:1][15:0] fine;
 
@@ -37,11 +37,11 @@ module mpx_frame_control (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       first[5:2] <= '0;
-      gated[5:2] <= '0;
+      gated[4:2] <= '0;
       last       <= '0;
     end else begin
       first[5:2] <= first[4:1];
-      gated[5:2] <= gated[4:1];
+      gated[4:2] <= gated[3:1];
       last[3]    <= gated[2] & (~gated[1] | first[1]);
       last[5:4]  <= last[4:3];
     end
@@ -69,8 +69,8 @@ module mpx_frame_control (
   assign first_p2 = first[2];
   assign gated_p2 = gated[2];
   assign gated_p3 = gated[3];
+  assign gated_p4 = gated[4];
   assign first_p5 = first[5];
-  assign gated_p5 = gated[5];
   assign last_p5  = last[5];
   assign fine_p4  = fine[4];
 

@@ -5,9 +5,9 @@ module mpx_shot_stats (
   input  logic             rst_n,
   input  logic             test_enable,
   input  logic [15:0][4:0] pass_count,
-  input  logic             first,
-  input  logic             gated,
-  input  logic             last,
+  input  logic             gated_p4,
+  input  logic             first_p5,
+  input  logic             last_p5,
   input  logic             event_valid,
   input  logic [1:0]       later,
   output logic [15:0]      last_ambient_sum,
@@ -21,18 +21,14 @@ module mpx_shot_stats (
   logic [8:0]      frame_count_next;
 
   logic [15:0] ambient_sum;
-  logic [15:0] ambient_base;
-  logic [8:0]  ambient_increment;
   logic [16:0] ambient_total;
   logic [15:0] ambient_sum_next;
 
   logic [15:0] event_count;
-  logic [15:0] event_base;
   logic [16:0] event_total;
   logic [15:0] event_count_next;
 
   logic [15:0] later_count;
-  logic [15:0] later_base;
   logic [16:0] later_total;
   logic [15:0] later_count_next;
 
@@ -43,8 +39,8 @@ module mpx_shot_stats (
     assign quad_count_next[q] = ({2'd0, pass_count[4*q]} + {2'd0, pass_count[4*q+1]}) + ({2'd0, pass_count[4*q+2]} + {2'd0, pass_count[4*q+3]});
   end
 
-  // Add the quads at P5
-  assign frame_count_next = ({2'd0, quad_count[0]} + {2'd0, quad_count[1]}) + ({2'd0, quad_count[2]} + {2'd0, quad_count[3]});
+  // Add the quads of gated frames at P5
+  assign frame_count_next = gated_p4 ? ({2'd0, quad_count[0]} + {2'd0, quad_count[1]}) + ({2'd0, quad_count[2]} + {2'd0, quad_count[3]}) : 9'd0;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -56,20 +52,17 @@ module mpx_shot_stats (
     end
   end
 
-  // Accumulate gated frames from frame 0 on
-  assign ambient_base = first ? 16'd0 : ambient_sum;
-  assign ambient_increment = gated ? frame_count : 9'd0;
-  assign ambient_total = {1'b0, ambient_base} + {8'd0, ambient_increment};
-  assign ambient_sum_next = ambient_total[16] ? 16'hFFFF : ambient_total[15:0];
+  // Accumulate and restart at frame 0. The restart selects after the adder,
+  // so the frame-0 flag stays off the carry path.
+  assign ambient_total = {1'b0, ambient_sum} + {8'd0, frame_count};
+  assign ambient_sum_next = first_p5 ? {7'd0, frame_count} : (ambient_total[16] ? 16'hFFFF : ambient_total[15:0]);
 
   // Count events and later bins
-  assign event_base = first ? 16'd0 : event_count;
-  assign event_total = {1'b0, event_base} + {16'd0, event_valid};
-  assign event_count_next = event_total[16] ? 16'hFFFF : event_total[15:0];
+  assign event_total = {1'b0, event_count} + {16'd0, event_valid};
+  assign event_count_next = first_p5 ? {15'd0, event_valid} : (event_total[16] ? 16'hFFFF : event_total[15:0]);
 
-  assign later_base = first ? 16'd0 : later_count;
-  assign later_total = {1'b0, later_base} + {15'd0, later};
-  assign later_count_next = later_total[16] ? 16'hFFFF : later_total[15:0];
+  assign later_total = {1'b0, later_count} + {15'd0, later};
+  assign later_count_next = first_p5 ? {14'd0, later} : (later_total[16] ? 16'hFFFF : later_total[15:0]);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -86,7 +79,7 @@ module mpx_shot_stats (
   // Copy the totals after the last gated frame
   mpx_clock_gate u_last_gate (
     .clk         (clk),
-    .enable      (last),
+    .enable      (last_p5),
     .test_enable (test_enable),
     .gated_clk   (last_clk)
   );
