@@ -29,6 +29,7 @@ module mpx_shot_stats (
   logic [15:0] event_count_next;
 
   logic [15:0] later_count;
+  logic [1:0]  later_increment;
   logic [16:0] later_total;
   logic [15:0] later_count_next;
 
@@ -61,8 +62,9 @@ module mpx_shot_stats (
   assign event_total = {1'b0, event_count} + {16'd0, event_valid};
   assign event_count_next = first_p5 ? {15'd0, event_valid} : (event_total[16] ? 16'hFFFF : event_total[15:0]);
 
-  assign later_total = {1'b0, later_count} + {15'd0, later};
-  assign later_count_next = first_p5 ? {14'd0, later} : (later_total[16] ? 16'hFFFF : later_total[15:0]);
+  assign later_increment = event_valid ? later : 2'd0;
+  assign later_total = {1'b0, later_count} + {15'd0, later_increment};
+  assign later_count_next = first_p5 ? {14'd0, later_increment} : (later_total[16] ? 16'hFFFF : later_total[15:0]);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
