@@ -26,7 +26,7 @@ module mpx_macropixel #(
   output logic [3:0]   scan_out
 );
 
-  logic             test_enable;
+  logic             clock_gate_open;
 
   logic             first_p2;
   logic             gated_p2;
@@ -56,7 +56,10 @@ module mpx_macropixel #(
   logic [15:0]      last_events;
   logic [15:0]      last_later;
 
-  assign test_enable = scan_en | test_mode;
+  // Open the clock gates in scan and while reset is asserted. Registers
+  // behind a gate then see clock edges in reset, so they also reset in a
+  // simulation that holds reset low from time zero without a falling edge.
+  assign clock_gate_open = scan_en | test_mode | ~rst_core_n;
   assign scan_out = '0;
 
   // Frame flags, fine codes and timestamps
@@ -133,7 +136,7 @@ module mpx_macropixel #(
   mpx_shot_stats u_stats (
     .clk              (clk_core),
     .rst_n            (rst_core_n),
-    .test_enable      (test_enable),
+    .test_enable      (clock_gate_open),
     .pass_count       (group_pass_count),
     .gated_p4         (gated_p4),
     .first_p5         (first_p5),
@@ -149,7 +152,7 @@ module mpx_macropixel #(
   mpx_partition_regs u_regs (
     .clk              (clk_core),
     .rst_n            (rst_core_n),
-    .test_enable      (test_enable),
+    .test_enable      (clock_gate_open),
     .cfg_req          (cfg_req),
     .cfg_write        (cfg_write),
     .cfg_addr         (cfg_addr),
