@@ -10,12 +10,12 @@ module mpx_deadtime (
   output logic [3:0]      pass
 );
 
-  logic [5:0] count;
-  logic       count_high_zero;
-  logic [3:0] count_over;
-  logic [5:0] count_after;
-  logic [3:0] pass_next;
-  logic [5:0] count_next;
+  logic [5:0]      count;
+  logic            count_high_zero;
+  logic [3:0]      count_over;
+  logic [5:0]      count_after;
+  logic [3:0]      pass_next;
+  logic [4:0][5:0] remaining;
 
   // Decode the counter for the four bins
   assign count_high_zero = count[5:2] == 4'd0;
@@ -29,28 +29,22 @@ module mpx_deadtime (
   // chained through a decrement per bin, because that loop would not close
   // in one cycle at ss.
   for (genvar b = 0; b < 4; b++) begin : gen_bin
-    logic free;
+    logic [b:0] free;
 
-    always_comb begin
-      free = count_over[b];
-      for (int a = 0; a < b; a++) begin
-        if (pass_next[a]) begin
-          free = holdoff_over[b-a-1];
-        end
-      end
+    assign free[0] = count_over[b];
+
+    for (genvar a = 0; a < b; a++) begin : gen_earlier
+      assign free[a+1] = pass_next[a] ? holdoff_over[b-a-1] : free[a];
     end
 
-    assign pass_next[b] = pulse[b] & enable & free;
+    assign pass_next[b] = pulse[b] & enable & free[b];
   end
 
   // Take the hold-off left after the last pass
-  always_comb begin
-    count_next = count_after;
-    for (int a = 0; a < 4; a++) begin
-      if (pass_next[a]) begin
-        count_next = holdoff_after[3-a];
-      end
-    end
+  assign remaining[0] = count_after;
+
+  for (genvar a = 0; a < 4; a++) begin : gen_remaining
+    assign remaining[a+1] = pass_next[a] ? holdoff_after[3-a] : remaining[a];
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -58,7 +52,7 @@ module mpx_deadtime (
       count <= '0;
       pass  <= '0;
     end else begin
-      count <= count_next;
+      count <= remaining[4];
       pass  <= pass_next;
     end
   end

@@ -40,6 +40,8 @@ module mpx_partition_regs (
   logic        writing;
   logic        reading;
   logic [15:0] read_value;
+  logic        read_ambient;
+  logic [3:0]  read_group;
 
   logic [3:0]  write_spad_enable;
   logic        write_holdoff;
@@ -158,17 +160,19 @@ module mpx_partition_regs (
 
   // Select the read data
   assign read_select = address_q[1:0];
+  assign read_ambient = address_q[7:6] == 2'b00;
+  assign read_group = address_q[5:2];
 
   always_comb begin
     read_value = '0;
-    if (address_q[7:6] == 2'b00) begin
-      read_value[9:0] = group_ambient[address_q[5:2]];
+    if (read_ambient) begin
+      read_value[9:0] = group_ambient[read_group];
     end else begin
       case (address_q)
         ADDR_SPAD_ENABLE,
         ADDR_SPAD_ENABLE + 8'd1,
         ADDR_SPAD_ENABLE + 8'd2,
-        ADDR_SPAD_ENABLE + 8'd3: read_value = spad_enable[address_q[1:0]];
+        ADDR_SPAD_ENABLE + 8'd3: read_value = spad_enable[read_select];
         ADDR_HOLDOFF:            read_value[5:0] = holdoff;
         ADDR_K_NEXT:             read_value[3:0] = k_next;
         ADDR_K_ACTIVE:           read_value[3:0] = k_active;
