@@ -1,0 +1,97 @@
+# Macropixel partition constraints
+
+source /opt/signoff/sdc.tcl
+
+# Pick the mode
+# The flow reads this file without SIGNOFF_MODE and then holds no test input, so that the shift paths get hold
+# repair at the functional periods.
+set mode flow
+if {[info exists ::env(SIGNOFF_MODE)]} {
+    set mode $::env(SIGNOFF_MODE)
+}
+if {$mode ni {flow func shift}} {
+    error "mpx_macropixel.sdc: unknown mode $mode"
+}
+
+# clk_core
+set core_period [expr {$mode eq "shift" ? 40.0 : 12.0}]
+create_clock -name clk_core -period $core_period [get_ports clk_core]
+set_clock_uncertainty -setup 0.36 [get_clocks clk_core]
+set_clock_uncertainty -hold 0.05 [get_clocks clk_core]
+
+# Derates
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# Test mode
+# Hold the scan controls as the tester does: low in functional mode, high while shifting.
+if {$mode eq "func"} {
+    set_case_analysis 0 [get_ports scan_en]
+    set_case_analysis 0 [get_ports test_mode]
+}
+if {$mode eq "shift"} {
+    set_case_analysis 1 [get_ports scan_en]
+    set_case_analysis 1 [get_ports test_mode]
+
+    # Hold the reset inactive while shifting, because the tester keeps it released during a shift.
+    set_case_analysis 1 [get_ports rst_core_n]
+}
+
+# Drivers and loads
+# Leave out the drivers when the flow writes a timing view, because write_timing_model would count the clock
+# port's driver into every arc.
+if {![info exists ::env(MPX_TIMING_VIEW)]} {
+    set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]
+}
+set_load 0.020 [all_outputs]
+set_max_transition 0.75 [current_design]
+
+# Port budgets
+# Every minimum is -0.35 ns, because the partition's registers may be clocked up to 0.3 ns from the top's mean, and
+# the partition mends hold at its own pins.
+set core [at_mean_arrival clk_core]
+
+proc budget_inputs {clock ports max} {
+    set_input_delay {*}$clock -max $max $ports
+    set_input_delay {*}$clock -min -0.35 $ports
+}
+
+proc budget_outputs {clock ports max} {
+    set_output_delay {*}$clock -max $max $ports
+    set_output_delay {*}$clock -min -0.35 $ports
+}
+
+# Give every port a quarter of the tester's period while shifting
+if {$mode eq "shift"} {
+    set front_end 10.0
+    set event 10.0
+    set config 10.0
+    set scan 10.0
+} else {
+    set front_end 5.9
+    set event 9.0
+    set config 8.0
+    set reset 6.0
+    set scan [expr {0.25 * $core_period}]
+}
+
+# Front end
+budget_inputs $core [get_ports {bin_in[*] fine_in[*]}] $front_end
+
+# Event stream
+budget_outputs $core [get_ports {event_data[*] event_valid}] $event
+
+# Config bus and shot broadcast
+budget_inputs $core [get_ports {cfg_req cfg_write cfg_addr[*] cfg_wdata[*] shot_start shot_gate}] $config
+budget_outputs $core [get_ports {cfg_rdata[*] cfg_ack}] $config
+
+# Synchronized core reset
+if {$mode ne "shift"} {
+    budget_inputs $core [get_ports rst_core_n] $reset
+}
+
+# Scan chains
+budget_inputs $core [get_ports {scan_in[*]}] $scan
+budget_outputs $core [get_ports {scan_out[*]}] $scan

@@ -1,0 +1,78 @@
+# mpx_macropixel partition sign-off
+
+include = "signoff/mpx_macropixel.limits.toml"
+design = "designs/mpx_macropixel.json"
+
+[files]
+synth = "build/mpx_macropixel/synth.v"
+odb = "build/mpx_macropixel/final.odb"
+gds = "build/mpx_macropixel/final.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/mpx_macropixel.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/mpx_macropixel.sdc"]
+
+[timing]
+max_slew_ns = 0.75
+
+# Port budgets
+# Every minimum is -0.35 ns, because the partition's registers may be clocked up to 0.3 ns from the top's mean.
+[[timing.port]]
+name = ["bin_in*", "fine_in*"]
+modes = ["func"]
+input_ns = [-0.35, 5.9]
+
+[[timing.port]]
+name = ["event_data*", "event_valid"]
+modes = ["func"]
+output_ns = [-0.35, 9.0]
+
+[[timing.port]]
+name = ["cfg_req", "cfg_write", "cfg_addr*", "cfg_wdata*", "shot_start", "shot_gate"]
+modes = ["func"]
+input_ns = [-0.35, 8.0]
+
+[[timing.port]]
+name = ["cfg_rdata*", "cfg_ack"]
+modes = ["func"]
+output_ns = [-0.35, 8.0]
+
+[[timing.port]]
+name = "rst_core_n"
+modes = ["func"]
+input_ns = [-0.35, 6.0]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [-0.35, 3.0]
+output_ns = [-0.35, 3.0]
+
+[[timing.port]]
+name = "*"
+modes = ["func", "shift"]
+input_ns = [-0.35, 10.0]
+output_ns = [-0.35, 10.0]
+driver = "sky130_fd_sc_hd__buf_4"
+load_ff = 20.0
+against = "mean"
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps every flip-flop for a scan flip-flop and stitches the four chains to the scan ports, which the RTL leaves unread and tied low"
+
+# The SRAM stands in the top's bench only
+[[macro]]
+name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+model = ["tb/sky130_sram_2kbyte_1rw1r_32x512_8.sv"]
+
+[power]
+workload = "test=workload"
