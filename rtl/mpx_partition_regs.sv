@@ -23,36 +23,41 @@ module mpx_partition_regs (
   output logic [3:0]       k_active
 );
 
-  localparam logic [7:0] ADDR_SPAD_ENABLE     = 8'h40;
-  localparam logic [7:0] ADDR_HOLDOFF         = 8'h44;
-  localparam logic [7:0] ADDR_K_NEXT          = 8'h45;
-  localparam logic [7:0] ADDR_K_ACTIVE        = 8'h46;
-  localparam logic [7:0] ADDR_LAST_AMBIENT    = 8'h47;
-  localparam logic [7:0] ADDR_LAST_EVENTS     = 8'h48;
-  localparam logic [7:0] ADDR_LAST_LATER      = 8'h49;
-  localparam logic [7:0] ADDR_SHOT_INDEX      = 8'h4A;
+  localparam logic [7:0] ADDR_SPAD_ENABLE  = 8'h40;
+  localparam logic [7:0] ADDR_HOLDOFF      = 8'h44;
+  localparam logic [7:0] ADDR_K_NEXT       = 8'h45;
+  localparam logic [7:0] ADDR_K_ACTIVE     = 8'h46;
+  localparam logic [7:0] ADDR_LAST_AMBIENT = 8'h47;
+  localparam logic [7:0] ADDR_LAST_EVENTS  = 8'h48;
+  localparam logic [7:0] ADDR_LAST_LATER   = 8'h49;
+  localparam logic [7:0] ADDR_SHOT_INDEX   = 8'h4A;
 
-  logic        request_q;
-  logic        write_q;
-  logic [7:0]  address_q;
-  logic [15:0] wdata_q;
+  // Hold-off of 4 decoded, bin 3 first
+  localparam logic [23:0] HOLDOFF_AFTER_RESET = {6'd1, 6'd2, 6'd3, 6'd4};
 
-  logic        writing;
-  logic        reading;
-  logic [15:0] read_value;
-  logic        read_ambient;
-  logic [3:0]  read_group;
+  logic            request_q;
+  logic            write_q;
+  logic [7:0]      address_q;
+  logic [15:0]     wdata_q;
 
-  logic [3:0]  write_spad_enable;
-  logic        write_holdoff;
-  logic        write_k_next;
+  logic            writing;
+  logic            reading;
+  logic [15:0]     read_value;
+  logic            read_ambient;
+  logic [3:0]      read_group;
+  logic [5:0]      holdoff;
 
-  logic [3:0]  spad_enable_clk;
-  logic        holdoff_clk;
-  logic        k_next_clk;
-  logic        k_active_clk;
-  logic [3:0]  k_next;
-  logic [5:0]  holdoff;
+  logic [3:0]      write_spad_enable;
+  logic            write_holdoff;
+  logic            write_k_next;
+  logic [3:0][5:0] holdoff_after_next;
+  logic [2:0]      holdoff_over_next;
+
+  logic [3:0]      spad_enable_clk;
+  logic            holdoff_clk;
+  logic            k_next_clk;
+  logic            k_active_clk;
+  logic [3:0]      k_next;
 
   // Register the request at the boundary
   always_ff @(posedge clk or negedge rst_n) begin
@@ -101,7 +106,17 @@ module mpx_partition_regs (
   assign write_holdoff = writing & (address_q == ADDR_HOLDOFF);
   assign write_k_next = writing & (address_q == ADDR_K_NEXT);
 
-  // Write the hold-off length
+  // Decode the written hold-off for the dead-time units
+  for (genvar d = 0; d < 4; d++) begin : gen_holdoff_after
+    assign holdoff_after_next[d] = (wdata_q[5:0] > 6'(d)) ? wdata_q[5:0] - 6'(d) : 6'd0;
+  end
+
+  for (genvar d = 0; d < 3; d++) begin : gen_holdoff_over
+    assign holdoff_over_next[d] = wdata_q[5:0] <= 6'(d);
+  end
+
+  // Store the hold-off decoded, so that its broadcast to the 64 SPADs
+  // starts at a register and not behind the decode
   mpx_clock_gate u_holdoff_gate (
     .clk         (clk),
     .enable      (write_holdoff),
@@ -111,19 +126,12 @@ module mpx_partition_regs (
 
   always_ff @(posedge holdoff_clk or negedge rst_n) begin
     if (!rst_n) begin
-      holdoff <= 6'd4;
+      holdoff_after <= HOLDOFF_AFTER_RESET;
+      holdoff_over  <= '0;
     end else begin
-      holdoff <= wdata_q[5:0];
+      holdoff_after <= holdoff_after_next;
+      holdoff_over  <= holdoff_over_next;
     end
-  end
-
-  // Decode the hold-off once for all SPADs
-  for (genvar d = 0; d < 4; d++) begin : gen_holdoff_after
-    assign holdoff_after[d] = (holdoff > 6'(d)) ? holdoff - 6'(d) : 6'd0;
-  end
-
-  for (genvar d = 0; d < 3; d++) begin : gen_holdoff_over
-    assign holdoff_over[d] = holdoff <= 6'(d);
   end
 
   // Write k for the next shot
@@ -162,6 +170,7 @@ module mpx_partition_regs (
   assign read_select = address_q[1:0];
   assign read_ambient = address_q[7:6] == 2'b00;
   assign read_group = address_q[5:2];
+  assign holdoff = holdoff_after[0];
 
   always_comb begin
     read_value = '0;
