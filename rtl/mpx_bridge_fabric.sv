@@ -80,6 +80,7 @@ module mpx_bridge_fabric (
     end
   end
 
+  // Launch after the last acknowledge has fallen, and end only on this transfer's tag
   assign ready = core_cleared & fabric_up_sync & ~ack_sync;
   assign launch = busy & ~req & ready & core_up;
   assign done = busy & req & ack_sync & (ack_tag_sync == req_tag) & core_up;
@@ -127,6 +128,7 @@ module mpx_bridge_fabric (
     launch_wdata  <= start_wdata;
   end
 
+  // Check that a transfer starts only on an idle bridge
   a_start_idle : assert property (@(posedge clk)
     ~start | ~busy);
 

@@ -55,8 +55,8 @@ module mpx_readout (
     end
   end
 
-  // Check that the merge pushes only into room
-  a_push_space : assert property (@(posedge clk)
-    ~push | space);
+  // Check that no word is pushed into a full buffer
+  a_no_overflow : assert property (@(posedge clk)
+    ~(push & spare_valid & ~output_free));
 
 endmodule
