@@ -305,7 +305,7 @@ module mocoa_mpx (
     .cfg_rdata    (cfg_rdata[3])
   );
 
-  // Event FIFOs
+  // Event FIFOs, each written straight from its partition's event register
   mpx_event_fifo u_fifo0 (
     .clk         (clk_core),
     .rst_n       (core_reset_n),
