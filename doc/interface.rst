@@ -90,11 +90,11 @@ Top-level ports
 Shots
 -----
 
-Set ``CTRL.SHOT_ENABLE`` to allow shots. A shot request is a cycle in which ``laser_fire`` is high after a cycle in which it was low, both sampled by ``clk_core``. A request starts a shot when the sequencer is idle: no shot is active, no k update is running and no FIFO holds a pending marker. Otherwise the request is refused and ``MISSED_SHOTS`` counts it. A request while ``SHOT_ENABLE`` is 0 is ignored and not counted.
+Set ``CTRL.SHOT_ENABLE`` to allow shots. A shot request is a cycle in which ``laser_fire`` is high after a cycle in which it was low, both sampled by ``clk_core``. A ``laser_fire`` that is already high when the core domain leaves reset makes no request until it has been seen low. A request starts a shot when the sequencer is idle: no shot is active, no k update is running and no FIFO holds a pending marker. Otherwise the request is refused and ``MISSED_SHOTS`` counts it. A request while ``SHOT_ENABLE`` is 0 is ignored and not counted.
 
 The frame that is on the ``fe_*`` pins in the cycle after the request was sampled is frame 0 of the shot. It carries coarse count 0. The range gate covers frames 0 to ``GATE.LENGTH_M1``, so a shot has 1 to 512 gated frames and the 9-bit coarse count never wraps. Events come only from gated frames.
 
-A request sampled at edge *r* therefore makes the sequencer drive ``shot_start`` in cycle *r* and ``shot_gate`` in cycles *r* to *r* + ``LENGTH_M1``, and frame 0 is the frame on the pins in cycle *r*. The partition registers these two signals together with the frame.
+A request sampled at edge *r* therefore makes the sequencer drive ``shot_start`` in cycle *r* and ``shot_gate`` in cycles *r* to *r* + ``LENGTH_M1``, and frame 0 is the frame on the pins in cycle *r*. The partition registers these two signals together with the frame. ``GATE`` is taken when the shot starts, so a write during a shot acts from the next shot.
 
 The shot index is a 10-bit count of started shots. The first shot after a core reset has index 0, and the index wraps from 1023 to 0.
 
@@ -238,7 +238,7 @@ Each partition has its own config bus, driven by its config master ``u_cfg``\ *m
      - 0x3FF
      - bits 9:0, index of the current or last shot
 
-Other addresses read 0 and ignore writes. A write to a read-only register is acknowledged and ignored, so software can never disturb a counter that the partition updates. ``SPAD_ENABLE`` and ``HOLDOFF`` act on frames that reach dead-time after the write. ``K_NEXT`` is copied into ``K_ACTIVE`` when frame 0 of a shot is registered, so a ``K_NEXT`` write during a shot acts from the next shot on.
+Other addresses read 0 and ignore writes. A write to a read-only register is acknowledged and ignored, so software can never disturb a counter that the partition updates. ``SPAD_ENABLE`` and ``HOLDOFF`` act on frames that reach dead-time after the write. ``K_NEXT`` is copied into ``K_ACTIVE`` when frame 0 of a shot is registered, so a ``K_NEXT`` write during a shot acts from the next shot on. A write performed at the edge that registers frame 0 also acts from the next shot, because the copy takes the old value. ``SHOT_INDEX`` and the coarse count move with the event pipeline, so ``SHOT_INDEX`` shows the new shot from edge *r* + 4.
 
 AHB-Lite slave
 --------------
@@ -271,7 +271,7 @@ Responses:
 - An unmapped address, an ``ahb_hsize`` other than word, or a core or partition access while the core domain is in reset ends with the two-cycle ERROR response and has no effect.
 - An IDLE or BUSY transfer gets a zero-wait OKAY.
 
-Unused address bits within a register read 0 and ignore writes. Unmapped offsets inside the core window (0x0100 to 0x01FF) read 0 and ignore writes.
+Unused address bits within a register read 0 and ignore writes. Unmapped offsets inside the fabric window (0x0008 to 0x00FF) and the core window (0x0100 to 0x01FF) read 0 and ignore writes with OKAY, and so do writes to ``ID`` and ``STATUS``.
 
 .. list-table:: Fabric registers
    :header-rows: 1
@@ -334,7 +334,7 @@ Unused address bits within a register read 0 and ignore writes. Unmapped offsets
      - ``FIFO_LEVEL[m]``
      - R
      - 0
-     - bits 9:0, entries held by FIFO *m*
+     - bits 9:0, words of FIFO *m* from its write register until the merge takes them, prefetch registers included
    * - 0x140 + 4 *j*, *j* = 0 to 7
      - ``K_TABLE[j]``
      - RW
@@ -344,7 +344,7 @@ Unused address bits within a register read 0 and ignore writes. Unmapped offsets
 Automatic k
 ~~~~~~~~~~~
 
-When ``AUTO_K`` is 1, the sequencer updates every partition's k after each shot, once the markers are written. For each partition it reads ``LAST_AMBIENT_SUM``, selects the highest *j* whose threshold is at most the sum (entry 0 always matches, whatever its threshold), and writes that entry's k - 1 into ``K_NEXT``. Program the thresholds in ascending order. The first read is issued no earlier than cycle *g* + 7, after the copy at edge *g* + 6. The next shot can start only when all four writes are acknowledged. With ``AUTO_K`` at 0 the sequencer leaves k alone.
+When ``AUTO_K`` is 1, the sequencer updates every partition's k after each shot, once the markers are written. For each partition it reads ``LAST_AMBIENT_SUM``, selects the highest *j* whose threshold is at most the sum (entry 0 always matches, whatever its threshold), and writes that entry's k - 1 into ``K_NEXT``. Program the thresholds in ascending order. The first read is issued no earlier than cycle *g* + 7, after the copy at edge *g* + 6. ``AUTO_K`` is sampled at edge *g* + 7, and the update starts then even while a marker is pending. The next shot can start only when all four writes are acknowledged, which is the request sampled at edge *g* + 21 at the earliest. With ``AUTO_K`` at 0 and no pending marker it is the request sampled at edge *g* + 8. With ``AUTO_K`` at 0 the sequencer leaves k alone.
 
 Clock-domain bridge
 -------------------
