@@ -1,0 +1,114 @@
+# mocoa_mpx top flow through placement
+
+TOP := build/mocoa_mpx
+TOP_FLOW := flow/mocoa_mpx
+TOP_RTL ?= $(sort $(wildcard rtl/*.sv))
+TOP_SDC ?= constraints/mocoa_mpx.sdc
+
+# Partition views: the placed abstract, else the floorplan's, and the slow timing view where it exists
+MPX_VIEWS := build/mpx_macropixel
+MPX_LEF ?= $(firstword $(wildcard $(MPX_VIEWS)/mpx_macropixel.lef $(MPX_VIEWS)/mpx_macropixel_floorplan.lef) $(MPX_VIEWS)/mpx_macropixel.lef)
+MPX_SLOW_LIB ?= $(wildcard $(MPX_VIEWS)/mpx_macropixel_ss.lib)
+MPX_PLACED_DB ?= $(MPX_VIEWS)/place.odb
+
+# SRAM views, the run-time copy first
+TOP_SRAM := sky130_sram_2kbyte_1rw1r_32x512_8
+TOP_SRAM_KIT := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+TOP_SRAM_LEF ?= $(firstword $(wildcard build/views/$(TOP_SRAM).lef) $(TOP_SRAM_KIT)/lef/$(TOP_SRAM).lef)
+TOP_SRAM_LIB ?= $(firstword $(wildcard build/views/$(TOP_SRAM)_TT_1p8V_25C.lib) $(TOP_SRAM_KIT)/lib/$(TOP_SRAM)_TT_1p8V_25C.lib)
+
+# ----------------------------------------------------------------------
+# Top synthesis
+
+TOP_ORFS := $(TOP)/orfs
+TOP_RESULTS := $(TOP_ORFS)/results/$(PLATFORM)/mocoa_mpx/base
+TOP_NETLIST := $(TOP_RESULTS)/1_2_yosys.v
+
+TOP_ORFS_MAKE := env TMPDIR=$(YOSYS_TMPDIR) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/$(TOP_FLOW)/config.mk \
+  WORK_HOME=$(CURDIR)/$(TOP_ORFS) NUM_CORES=$(THREADS) \
+  LIB_FILES="$(SLOW_LIB) $(abspath $(TOP_SRAM_LIB))" \
+  VERILOG_FILES="$(addprefix $(CURDIR)/,$(TOP_RTL))" SDC_FILE=$(CURDIR)/$(TOP_SDC) \
+  SRAM_LEF=$(abspath $(TOP_SRAM_LEF)) SRAM_LIB=$(abspath $(TOP_SRAM_LIB))
+
+$(TOP)/synth.sha256: FORCE
+	@scripts/update_hash.sh $@ "lib=$(SLOW_LIB) sram=$(TOP_SRAM_LIB) threads=$(THREADS)" \
+	  $(TOP_RTL) $(TOP_SDC) $(TOP_FLOW)/config.mk flow/common.mk
+
+$(TOP_NETLIST): $(TOP)/synth.sha256
+	rm -rf $(TOP_ORFS)
+	$(TOP_ORFS_MAKE) $(CURDIR)/$(TOP_NETLIST)
+	touch $@
+
+# Drop the parameter values that synthesis writes on the black-box partitions, which OpenROAD's netlist reader
+# rejects. They hold the RTL's default and two loop variables of the partition, not an override.
+$(TOP)/synth.v: $(TOP_NETLIST)
+	perl -0pe 's/\bmpx_macropixel\s*#\((?:[^()]|\([^()]*\))*\)/mpx_macropixel/g' $< > $@
+	! grep -q "mpx_macropixel #" $@
+
+.PHONY: synth-top
+synth-top: $(TOP)/synth.v
+
+# ----------------------------------------------------------------------
+# Floorplan, power grid and placement
+
+# Routing layers from the synthesis settings, which the floorplan check reads too
+TOP_MIN_LAYER := $(shell sed -n 's/^export MIN_ROUTING_LAYER *= *//p' $(TOP_FLOW)/config.mk)
+TOP_MAX_LAYER := $(shell sed -n 's/^export MAX_ROUTING_LAYER *= *//p' $(TOP_FLOW)/config.mk)
+
+TOP_STAGE_ENV := env PLATFORM_DIR=$(FLOW_HOME)/platforms/$(PLATFORM) \
+  TECH_LEF=$(TECH_LEF) SC_LEF=$(CELL_LEF) SLOW_LIB=$(SLOW_LIB) \
+  SRAM_MASTER=$(TOP_SRAM) SRAM_LEF=$(TOP_SRAM_LEF) SRAM_LIB=$(TOP_SRAM_LIB) \
+  MPX_LEF=$(MPX_LEF) MPX_LIB="$(MPX_SLOW_LIB)" \
+  NETLIST=$(TOP)/synth.v SDC=$(TOP_SDC) OUT=$(TOP) \
+  TAP_CELL=sky130_fd_sc_hd__tapvpwrvgnd_1 PORT_BUFFER=sky130_fd_sc_hd__buf_2 \
+  MIN_ROUTING_LAYER=$(TOP_MIN_LAYER) MAX_ROUTING_LAYER=$(TOP_MAX_LAYER)
+
+TOP_COMMON := $(TOP_FLOW)/common.tcl
+
+$(TOP)/floorplan.odb: $(TOP)/synth.v $(TOP_FLOW)/floorplan.tcl $(TOP_COMMON) $(MPX_LEF) $(TOP_SRAM_LEF) $(TOP_SDC)
+	$(TOP_STAGE_ENV) $(OPENROAD) $(TOP_FLOW)/floorplan.tcl 2>&1 | tee $(TOP)/floorplan.log
+
+$(TOP)/pdn.odb: $(TOP)/floorplan.odb $(TOP_FLOW)/pdn.tcl $(TOP_COMMON)
+	$(TOP_STAGE_ENV) $(OPENROAD) $(TOP_FLOW)/pdn.tcl 2>&1 | tee $(TOP)/pdn.log
+
+$(TOP)/place.odb: $(TOP)/pdn.odb $(TOP_FLOW)/place.tcl $(TOP_COMMON) $(MPX_SLOW_LIB)
+	$(TOP_STAGE_ENV) $(OPENROAD) $(TOP_FLOW)/place.tcl 2>&1 | tee $(TOP)/place.log
+
+.PHONY: floorplan-top pdn-top place-top
+floorplan-top: $(TOP)/floorplan.odb
+pdn-top: $(TOP)/pdn.odb
+place-top: $(TOP)/place.odb
+
+# Picture of the placed top
+doc/images/mocoa_mpx_placed.png: $(TOP)/place.odb $(TOP_FLOW)/image.py
+	mkdir -p $(dir $@)
+	env DB=$< IMAGE=$@ openroad -python -no_splash -exit $(TOP_FLOW)/image.py 2>&1 | tee $(TOP)/image.log
+	test -s $@
+
+.PHONY: image-top
+image-top: doc/images/mocoa_mpx_placed.png
+
+# ----------------------------------------------------------------------
+# Floorplan and scan targets of both levels
+
+CHECK_FLOORPLAN := $(OPENROAD) scripts/check_floorplan.tcl
+CHECK_CASES := tests/cases/check_floorplan
+
+.PHONY: check-floorplan check-floorplan-bad
+check-floorplan: check-floorplan-bad
+	env PARTITION_DB=$(MPX_PLACED_DB) PARTITION_SETTINGS=flow/mpx_macropixel/config.mk \
+	  TOP_DB=$(TOP)/place.odb TOP_SETTINGS=$(TOP_FLOW)/config.mk \
+	  $(CHECK_FLOORPLAN)
+
+# Run the check on a deliberately wrong top and settings, and require it to fail on each planted fault
+check-floorplan-bad: $(TOP)/place.odb
+	$(OPENROAD) $(CHECK_CASES)/make_bad_top.tcl
+	! env PARTITION_DB=$(MPX_PLACED_DB) PARTITION_SETTINGS=$(CHECK_CASES)/bad_partition_config.mk \
+	  TOP_DB=$(TOP)/check_bad.odb TOP_SETTINGS=$(CHECK_CASES)/bad_top_config.mk \
+	  $(CHECK_FLOORPLAN) > $(TOP)/check_bad.log 2>&1
+	cat $(TOP)/check_bad.log
+	@while read -r item; do \
+	  grep -q "FAIL $$item" $(TOP)/check_bad.log || { echo "check-floorplan-bad: no FAIL on $$item"; exit 1; }; \
+	done < $(CHECK_CASES)/expected_failures.txt
+	@echo "check-floorplan-bad: every planted fault failed the check"

@@ -1,0 +1,2 @@
+# Partition settings with routing on met5
+export MAX_ROUTING_LAYER = met5

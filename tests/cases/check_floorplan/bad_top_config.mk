@@ -1,0 +1,2 @@
+# Top settings with routing only to met4
+export MAX_ROUTING_LAYER = met4
