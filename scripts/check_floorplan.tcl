@@ -134,17 +134,21 @@ proc check_sides {block item rules} {
     if {[$bterm getSigType] in {POWER GROUND}} continue
     set name [$bterm getName]
     set side [pin_side $block $bterm]
+    set planned 0
     foreach {pattern sides} $rules {
       if {[string match $pattern $name]} {
         dict incr counts "$pattern:$side"
         if {$side ni $sides} {
           lappend wrong "$name on $side"
         }
+        set planned 1
         break
       }
     }
+    if {!$planned} {
+      lappend wrong "$name has no planned side"
+    }
   }
-  set summary [join [lsort [dict keys $counts]] " "]
   set details [lmap key [lsort [dict keys $counts]] {format "%s %d" $key [dict get $counts $key]}]
   judge $item [expr {[llength $wrong] == 0}] "[join $details {, }][expr {[llength $wrong] ? "; off side: [join [lrange $wrong 0 9] {, }]" : ""}]"
 }
