@@ -1,0 +1,153 @@
+# mocoa-mpx build
+
+include flow/common.mk
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+
+.PHONY: FORCE
+FORCE:
+
+# Keep the hashes and stage databases that pattern rules make
+.SECONDARY:
+
+MACROPIXEL := build/mpx_macropixel
+MACROPIXEL_FLOW := flow/mpx_macropixel
+MACROPIXEL_RTL ?= $(addprefix rtl/,mpx_macropixel.sv mpx_frame_control.sv mpx_group.sv \
+  mpx_deadtime.sv mpx_ambient_counter.sv mpx_window.sv mpx_coincidence.sv \
+  mpx_capture.sv mpx_shot_stats.sv mpx_partition_regs.sv mpx_clock_gate.sv)
+MACROPIXEL_SDC ?= constraints/mpx_macropixel.sdc
+WINDOW_BINS ?=
+
+# ----------------------------------------------------------------------
+# Partition synthesis
+
+SYNTH_VARIANT = $(if $(WINDOW_BINS),window$(WINDOW_BINS),base)
+SYNTH_HOME := $(MACROPIXEL)/orfs
+SYNTH_RESULTS = $(SYNTH_HOME)/results/$(PLATFORM)/mpx_macropixel/$(SYNTH_VARIANT)
+SYNTH_REPORTS = $(SYNTH_HOME)/reports/$(PLATFORM)/mpx_macropixel/$(SYNTH_VARIANT)
+SYNTH_LOGS = $(SYNTH_HOME)/logs/$(PLATFORM)/mpx_macropixel/$(SYNTH_VARIANT)
+
+# Map against the slow corner's Liberty, where the partition must close
+ORFS_MAKE = env TMPDIR=$(YOSYS_TMPDIR) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/$(MACROPIXEL_FLOW)/config.mk \
+  WORK_HOME=$(CURDIR)/$(SYNTH_HOME) FLOW_VARIANT=$(SYNTH_VARIANT) \
+  NUM_CORES=$(THREADS) LIB_FILES=$(SLOW_LIB) \
+  MACROPIXEL_RTL="$(addprefix $(CURDIR)/,$(MACROPIXEL_RTL))" \
+  MACROPIXEL_SDC=$(CURDIR)/$(MACROPIXEL_SDC) \
+  $(if $(WINDOW_BINS),VERILOG_TOP_PARAMS="WINDOW_BINS $(WINDOW_BINS)")
+
+$(MACROPIXEL)/synth_%.sha256: FORCE
+	@scripts/update_hash.sh $@ "window=$(WINDOW_BINS) lib=$(SLOW_LIB) threads=$(THREADS)" \
+	  $(MACROPIXEL_RTL) $(MACROPIXEL_SDC) $(MACROPIXEL_FLOW)/config.mk flow/common.mk
+
+$(SYNTH_HOME)/results/$(PLATFORM)/mpx_macropixel/%/1_2_yosys.v: $(MACROPIXEL)/synth_%.sha256
+	rm -rf $(SYNTH_RESULTS) $(SYNTH_REPORTS) $(SYNTH_LOGS)
+	$(ORFS_MAKE) synth
+	touch $@
+
+# Copy the netlist that sign-off names as the synthesized one
+$(MACROPIXEL)/synth.v: $(SYNTH_HOME)/results/$(PLATFORM)/mpx_macropixel/base/1_2_yosys.v
+	cp $< $@
+
+.PHONY: synth-macropixel
+synth-macropixel: $(if $(WINDOW_BINS),$(SYNTH_RESULTS)/1_2_yosys.v,$(MACROPIXEL)/synth.v)
+
+# Count cells at each window length in build-only variants
+WINDOW_LENGTHS := 6 8 12
+
+.PHONY: window-cells
+window-cells:
+	for bins in $(WINDOW_LENGTHS); do $(MAKE) --no-print-directory synth-macropixel WINDOW_BINS=$$bins || exit 1; done
+	scripts/window_cells.sh $(SYNTH_HOME)/reports/$(PLATFORM)/mpx_macropixel $(WINDOW_LENGTHS) | tee $(MACROPIXEL)/window_cells.txt
+
+# ----------------------------------------------------------------------
+# Partition floorplan and placement
+
+STAGE_COMMON := $(MACROPIXEL_FLOW)/open.tcl $(MACROPIXEL_FLOW)/report.tcl flow/checks.tcl \
+  flow/common.mk $(MACROPIXEL_FLOW)/config.mk $(MACROPIXEL_SDC)
+MACROPIXEL_MIN_LAYER := $(shell sed -n 's/^export MIN_ROUTING_LAYER *= *//p' $(MACROPIXEL_FLOW)/config.mk)
+MACROPIXEL_MAX_LAYER := $(shell sed -n 's/^export MAX_ROUTING_LAYER *= *//p' $(MACROPIXEL_FLOW)/config.mk)
+STAGE_ENV = env MACROPIXEL_BUILD=$(MACROPIXEL) SDC_FILE=$(MACROPIXEL_SDC) \
+  SLOW_LIB=$(SLOW_LIB) FAST_LIB=$(FAST_LIB) TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) \
+  PLATFORM_DIR=$(FLOW_HOME)/platforms/$(PLATFORM) \
+  MIN_ROUTING_LAYER=$(MACROPIXEL_MIN_LAYER) MAX_ROUTING_LAYER=$(MACROPIXEL_MAX_LAYER)
+
+# Run one stage in its own session, keeping its log
+define run_stage
+@mkdir -p $(MACROPIXEL)/logs
+@echo "stage $(1): $(MACROPIXEL_FLOW)/$(1).tcl"
+@start=$$(date +%s); status=0; \
+  $(STAGE_ENV) $(OPENROAD) $(MACROPIXEL_FLOW)/$(1).tcl 2>&1 | tee $(MACROPIXEL)/logs/$(1).log || status=$$?; \
+  echo "stage $(1): $$(( $$(date +%s) - start )) s, exit $$status" | tee -a $(MACROPIXEL)/logs/$(1).log; \
+  exit $$status
+endef
+
+$(MACROPIXEL)/stage_%.sha256: FORCE
+	@scripts/update_hash.sh $@ "threads=$(THREADS)" $(MACROPIXEL_FLOW)/$*.tcl $(STAGE_COMMON) \
+	  $(if $(filter floorplan,$*),$(MACROPIXEL_FLOW)/pins.tcl)
+
+$(MACROPIXEL)/%.odb: $(MACROPIXEL)/stage_%.sha256
+	$(call run_stage,$*)
+
+$(MACROPIXEL)/floorplan.odb: $(MACROPIXEL)/synth.v
+$(MACROPIXEL)/scan.odb: $(MACROPIXEL)/floorplan.odb
+$(MACROPIXEL)/taps.odb: $(MACROPIXEL)/scan.odb
+$(MACROPIXEL)/pdn.odb: $(MACROPIXEL)/taps.odb
+$(MACROPIXEL)/global_place.odb: $(MACROPIXEL)/pdn.odb
+$(MACROPIXEL)/repair_design.odb: $(MACROPIXEL)/global_place.odb
+$(MACROPIXEL)/place.odb: $(MACROPIXEL)/repair_design.odb
+
+.PHONY: floorplan-macropixel place-macropixel ci-flow
+floorplan-macropixel: $(MACROPIXEL)/pdn.odb
+place-macropixel: $(MACROPIXEL)/place.odb
+
+# Run the partition through global placement with every flow check
+ci-flow: $(MACROPIXEL)/global_place.odb
+
+# Show that each flow check fails on its bad input
+.PHONY: flow-cases
+flow-cases: $(MACROPIXEL)/pdn.odb
+	$(STAGE_ENV) scripts/flow_cases.sh
+
+# ----------------------------------------------------------------------
+# Partition abstract
+
+$(MACROPIXEL)/mpx_macropixel.lef: $(MACROPIXEL)/place.odb $(MACROPIXEL_FLOW)/abstract.tcl
+	$(STAGE_ENV) ABSTRACT_SOURCE=$< ABSTRACT_LEF=$@ $(OPENROAD) $(MACROPIXEL_FLOW)/abstract.tcl
+
+# Write the outline and pins as soon as the grid is built
+$(MACROPIXEL)/mpx_macropixel_floorplan.lef: $(MACROPIXEL)/pdn.odb $(MACROPIXEL_FLOW)/abstract.tcl
+	$(STAGE_ENV) ABSTRACT_SOURCE=$< ABSTRACT_LEF=$@ $(OPENROAD) $(MACROPIXEL_FLOW)/abstract.tcl
+
+# Write each corner's timing view in a session of its own
+$(MACROPIXEL)/mpx_macropixel_ss.lib: VIEW_LIB = $(SLOW_LIB)
+$(MACROPIXEL)/mpx_macropixel_tt.lib: VIEW_LIB = $(TYPICAL_LIB)
+$(MACROPIXEL)/mpx_macropixel_ff.lib: VIEW_LIB = $(FAST_LIB)
+$(MACROPIXEL)/mpx_macropixel_%.lib: $(MACROPIXEL)/place.odb $(MACROPIXEL_FLOW)/timing_view.tcl $(MACROPIXEL_SDC)
+	$(STAGE_ENV) MPX_TIMING_VIEW=1 VIEW_LIB=$(VIEW_LIB) VIEW_FILE=$@ $(OPENROAD) $(MACROPIXEL_FLOW)/timing_view.tcl
+
+.PHONY: abstract-macropixel abstract-floorplan
+abstract-macropixel: $(addprefix $(MACROPIXEL)/mpx_macropixel,.lef _ss.lib _tt.lib _ff.lib)
+abstract-floorplan: $(MACROPIXEL)/mpx_macropixel_floorplan.lef
+
+# ----------------------------------------------------------------------
+# Pictures and views
+
+doc/images/mpx_macropixel_placed.png: $(MACROPIXEL)/place.odb $(MACROPIXEL_FLOW)/image.tcl
+	@mkdir -p $(@D)
+	$(STAGE_ENV) IMAGE_FILE=$@ QT_QPA_PLATFORM=offscreen openroad -gui -no_init -no_splash $(MACROPIXEL_FLOW)/image.tcl
+
+.PHONY: image-macropixel
+image-macropixel: doc/images/mpx_macropixel_placed.png
+
+# Write the SRAM run-time views
+.PHONY: views
+views:
+	scripts/macro_views.py
+
+# ----------------------------------------------------------------------
+# Top level
+
+-include flow/mocoa_mpx/top.mk

@@ -1,0 +1,10 @@
+run,date,commit,level,stage reached,WNS (ns),TNS (ns),hold (ns),overflow,DRC count,area (um2),cells,utilization (%),notes
+mpx-flow-checks,2026-12-20,cb07551,mpx_macropixel,global_place (failed),,,,,,,,,check_power_grid PSM-0069 on unlegalized cells; grid-only check until detailed placement
+mpx-scan-swap,2026-12-20,7942ad5,mpx_macropixel,scan,,,,,,155960,13475,49.9,scan_replace took sdfrbp_1 for 2056 dfrtp_1 (+7720 um2); own swap to sdfrtp_1
+mpx-synthesis-settings A,2026-12-20,4cc51ca,mpx_macropixel,place,0.000,0.000,-0.630,,,182086,23696,53.5,area ABC script; no adder map; -noabc; +4.36 ns between registers
+mpx-synthesis-settings B,2026-12-20,cb07551,mpx_macropixel,place,0.000,0.000,-0.621,,,160354,13981,53.4,stock settings; fa_1 chain in the window count; +1.02 ns
+mpx-synthesis-settings C,2026-12-20,cb07551,mpx_macropixel,place,0.000,0.000,-0.616,,,179137,22142,53.4,area ABC script; no adder map; +3.80 ns between registers
+mpx-synthesis-settings D,2026-12-20,cb07551,mpx_macropixel,place,0.000,0.000,-0.617,,,170489,15241,54.5,chosen; speed ABC script; no adder map; -noabc; +3.46 ns between registers
+mpx-placement-regions,2026-12-20,7942ad5,mpx_macropixel,global_place,0.000,0.000,-0.501,,,173279,15546,55.4,group columns and south band; HPWL +47%; slack 0.56 against 1.28 ns; not adopted
+mpx-window-bins,2026-12-20,4cc51ca,mpx_macropixel,synth,,,,,,141000,13411,,WINDOW_BINS 6 13411; 8 13475; 12 13571 cells; nearest 13000 is 6
+mpx-flow-checks,2026-12-20,4cc51ca,mpx_macropixel,floorplan (failed),,,,,,,,,committed SDC: scan_en and test_mode without input delay in flow mode

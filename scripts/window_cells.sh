@@ -1,0 +1,34 @@
+#!/bin/sh
+# Cell count of each window length
+#
+# Usage: window_cells.sh REPORTS_DIR LENGTH...
+# Reads each variant's synthesis statistics and names the length whose
+# count lies nearest the planned 13,000 cells.
+set -e
+reports=$1
+shift
+planned=13000
+best=""
+best_distance=""
+printf '%-12s %8s %12s\n' WINDOW_BINS cells area_um2
+for bins in "$@"; do
+  stat="$reports/window$bins/synth_stat.txt"
+  if [ ! -f "$stat" ]; then
+    echo "window_cells: missing $stat" >&2
+    exit 1
+  fi
+  line=$(awk '/=== design hierarchy ===/ {found = 1} found && $3 == "mpx_macropixel" {print $1, $2; exit}' "$stat")
+  if [ -z "$line" ]; then
+    echo "window_cells: no total in $stat" >&2
+    exit 1
+  fi
+  cells=${line% *}
+  area=${line#* }
+  printf '%-12s %8s %12s\n' "$bins" "$cells" "$area"
+  distance=$((cells > planned ? cells - planned : planned - cells))
+  if [ -z "$best_distance" ] || [ "$distance" -lt "$best_distance" ]; then
+    best=$bins
+    best_distance=$distance
+  fi
+done
+echo "nearest $planned cells: WINDOW_BINS $best"
