@@ -38,9 +38,11 @@ ORFS_MAKE = env TMPDIR=$(YOSYS_TMPDIR) $(MAKE) --no-print-directory -f $(FLOW_HO
   MACROPIXEL_SDC=$(CURDIR)/$(MACROPIXEL_SDC) \
   $(if $(WINDOW_BINS),VERILOG_TOP_PARAMS="WINDOW_BINS $(WINDOW_BINS)")
 
+# The SDC is left out of the hash: synthesis takes its period from the
+# settings and only copies the SDC.
 $(MACROPIXEL)/synth_%.sha256: FORCE
 	@scripts/update_hash.sh $@ "window=$(WINDOW_BINS) lib=$(SLOW_LIB) threads=$(THREADS)" \
-	  $(MACROPIXEL_RTL) $(MACROPIXEL_SDC) $(MACROPIXEL_FLOW)/config.mk flow/common.mk
+	  $(MACROPIXEL_RTL) $(MACROPIXEL_FLOW)/config.mk flow/common.mk
 
 $(SYNTH_HOME)/results/$(PLATFORM)/mpx_macropixel/%/1_2_yosys.v: $(MACROPIXEL)/synth_%.sha256
 	rm -rf $(SYNTH_RESULTS) $(SYNTH_REPORTS) $(SYNTH_LOGS)
