@@ -7,7 +7,10 @@ source flow/mpx_macropixel/open.tcl
 remove_buffers
 
 # Buffer each port, so that the top sees one cell at every pin
-buffer_ports -inputs -outputs
+# The cells are named, because buffer_ports otherwise takes the delay
+# buffer clkdlybuf4s15_1, which cost the event outputs 0.64 ns.
+buffer_ports -inputs -buffer_cell sky130_fd_sc_hd__buf_2
+buffer_ports -outputs -buffer_cell sky130_fd_sc_hd__buf_4
 global_connect
 
 # Limit routing to the partition's layers
