@@ -1,9 +1,5 @@
 #!/bin/bash
 # Flow checks against bad inputs
-#
-# Runs each case in tests/cases/ through the check that should stop it,
-# and fails when a case passes or stops for another reason. Runs from the
-# project's root with the stage environment that the Makefile sets.
 set -u
 build=${MACROPIXEL_BUILD:?}
 scratch=$build/cases
@@ -12,7 +8,7 @@ cp "$build/synth.v" "$scratch/synth.v"
 passed=0
 failed=0
 
-# Expect a command to fail with a message
+# Expect a command to fail with its own message, not another
 expect_failure() {
   local name=$1 pattern=$2
   shift 2

@@ -1,16 +1,16 @@
 #!/bin/sh
 # Cell count of each window length
-#
-# Usage: window_cells.sh REPORTS_DIR LENGTH...
-# Reads each variant's synthesis statistics and names the length whose
-# count lies nearest the planned 13,000 cells.
 set -e
+
+# Take REPORTS_DIR LENGTH...
 reports=$1
 shift
 planned=13000
 best=""
 best_distance=""
 printf '%-12s %8s %12s\n' WINDOW_BINS cells area_um2
+
+# Read each variant's total and keep the one nearest the planned count
 for bins in "$@"; do
   stat="$reports/window$bins/synth_stat.txt"
   if [ ! -f "$stat" ]; then

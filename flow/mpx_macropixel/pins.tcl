@@ -1,9 +1,9 @@
 # Partition pins
 
 # Both edges that hold pins run east-west, so the pins are on a vertical
-# layer. met2 rather than met4: its 0.46 um pitch gives some 900 tracks
-# on the north edge for its 272 pins, against about 480 on met4, which
-# also carries the supply straps that the top joins on met5.
+# layer. met2 rather than met4: its 0.46 um pitch gives about 1,000
+# tracks on the north edge for its 272 pins, against about 500 on met4,
+# which also carries the supply straps that the top joins on met5.
 set pin_layer met2
 set track_pitch 0.46
 set track_offset 0.23
@@ -11,7 +11,8 @@ set pin_size {0.14 0.8}
 
 set block [ord::get_db_block]
 set die [$block getDieArea]
-set die_top [expr {[$die yMax] / double($dbu)}]
+set north [expr {[$die yMax] / double($dbu) - [lindex $pin_size 1] / 2}]
+set south [expr {[lindex $pin_size 1] / 2}]
 set core [$block getCoreArea]
 set core_left [expr {[$core xMin] / double($dbu)}]
 set core_width [expr {[$core dx] / double($dbu)}]
@@ -59,7 +60,7 @@ for {set group 0} {$group < $groups} {incr group} {
   set centre [expr {$core_left + ($group + 0.5) * $column_width}]
   set span [expr {([llength $names] - 1) * $group_step}]
   set first [expr {round(($centre - $track_offset) / $track_pitch) - $span / 2}]
-  place_on_tracks $names $first $group_step $die_top
+  place_on_tracks $names $first $group_step $north
 }
 puts "pins: bin_in in $groups groups of 16 on $pin_layer, columns of [format %.2f $column_width] um"
 
@@ -70,7 +71,7 @@ puts "pins: bin_in in $groups groups of 16 on $pin_layer, columns of [format %.2
 set names [ports_of {fine_in[*]}]
 set centre [expr {$core_left + 8 * $column_width}]
 set first [expr {round(($centre - $track_offset) / $track_pitch) - ([llength $names] - 1) / 2}]
-place_on_tracks $names $first 1 $die_top
+place_on_tracks $names $first 1 $north
 puts "pins: fine_in at the middle of the north edge"
 
 # Place the south pins around the clock in the middle
@@ -78,17 +79,17 @@ puts "pins: fine_in at the middle of the north edge"
 # shot, reset and test controls next to the clock, four tracks apart.
 set south_step 4
 set middle [expr {round(([$die xMax] / double($dbu) / 2 - $track_offset) / $track_pitch)}]
-place_on_tracks [ports_of clk_core] $middle 1 0
+place_on_tracks [ports_of clk_core] $middle 1 $south
 
 set west [concat [ports_of {event_data[*]}] [ports_of event_valid] \
   [ports_of shot_start] [ports_of shot_gate] [ports_of rst_core_n]]
-place_on_tracks $west [expr {$middle - $south_step * [llength $west]}] $south_step 0
+place_on_tracks $west [expr {$middle - $south_step * [llength $west]}] $south_step $south
 
 set east [concat [ports_of test_mode] [ports_of scan_en] [ports_of {scan_in[*]}] \
   [ports_of {scan_out[*]}] [ports_of cfg_req] [ports_of cfg_write] \
   [ports_of {cfg_addr[*]}] [ports_of {cfg_wdata[*]}] [ports_of {cfg_rdata[*]}] \
   [ports_of cfg_ack]]
-place_on_tracks $east [expr {$middle + $south_step}] $south_step 0
+place_on_tracks $east [expr {$middle + $south_step}] $south_step $south
 puts "pins: [llength $west] west and [llength $east] east of clk_core on the south edge"
 
 # Fail on a port that was missed or placed twice
