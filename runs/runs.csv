@@ -8,4 +8,4 @@ mpx-synthesis-settings D,2026-12-20,cb07551,mpx_macropixel,place,0.000,0.000,-0.
 mpx-placement-regions,2026-12-20,7942ad5,mpx_macropixel,global_place,0.000,0.000,-0.501,,,173279,15546,55.4,group columns and south band; HPWL +47%; slack 0.56 against 1.28 ns; not adopted
 mpx-window-bins,2026-12-20,4cc51ca,mpx_macropixel,synth,,,,,,141000,13411,,WINDOW_BINS 6 13411; 8 13475; 12 13571 cells; nearest 13000 is 6
 mpx-flow-checks,2026-12-20,4cc51ca,mpx_macropixel,floorplan (failed),,,,,,,,,committed SDC: scan_en and test_mode without input delay in flow mode
-mpx-placed,2026-12-20,2fec99f,mpx_macropixel,place,0.000,0.000,-0.625,,,168943,15285,54.0,worst +1.41 ns at event_data; +3.31 ns between registers; hold misses only on -0.35 ns input budgets; ideal clocks
+mpx-placed,2026-12-20,8dcb829,mpx_macropixel,place,0.000,0.000,-0.625,,,168943,15285,54.0,worst +1.41 ns at event_data; +3.31 ns between registers; hold misses only on -0.35 ns input budgets; ideal clocks
