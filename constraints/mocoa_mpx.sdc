@@ -137,3 +137,9 @@ if {!$shift} {
     set_max_delay 12.0 -ignore_clock_latency -from [get_ports rst_core_n]
     set_false_path -hold -from [get_ports rst_core_n]
 }
+
+# Scan controls in the flow
+# The flow leaves scan_en and test_mode free so that shift paths get hold repair, so they need a budget there.
+if {$mode eq "flow"} {
+    budget_inputs $core [get_ports {scan_en test_mode}] $core_scan
+}

@@ -95,3 +95,9 @@ if {$mode ne "shift"} {
 # Scan chains
 budget_inputs $core [get_ports {scan_in[*]}] $scan
 budget_outputs $core [get_ports {scan_out[*]}] $scan
+
+# Scan controls in the flow
+# The flow leaves scan_en and test_mode free so that shift paths get hold repair, so they need a budget there.
+if {$mode eq "flow"} {
+    budget_inputs $core [get_ports {scan_en test_mode}] $scan
+}
