@@ -153,3 +153,19 @@ views:
 # Top level
 
 -include flow/mocoa_mpx/top.mk
+
+# ----------------------------------------------------------------------
+# Project test run, as continuous integration calls it
+
+.PHONY: test
+test:
+	scripts/test.sh
+
+# Four-state reset simulation of the top level
+.PHONY: fourstate fourstate-cases
+fourstate:
+	scripts/fourstate.sh
+
+# Show that the four-state check fails on each bad input
+fourstate-cases:
+	scripts/fourstate.sh --cases

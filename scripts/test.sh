@@ -1,0 +1,94 @@
+#!/usr/bin/env bash
+# Project test run
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+out=build/ci
+mkdir -p "$out"
+passed=0
+failed=0
+failures=()
+
+# Run one step and count it
+step() {
+    local name=$1
+    shift
+    local log="$out/$name.log"
+    local start=$SECONDS
+    echo "test $name: $*"
+    if "$@" >"$log" 2>&1; then
+        passed=$((passed + 1))
+        echo "test $name: passed in $((SECONDS - start)) s"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "test $name: FAILED in $((SECONDS - start)) s, last lines of $log:"
+        tail -n 15 "$log" | sed 's/^/    /'
+    fi
+}
+
+# Pass a sign-off run only on its verdict line
+verdict() {
+    local want=$1
+    shift
+    local log
+    log=$(mktemp)
+    "$@" 2>&1 | tee "$log"
+    local status=${PIPESTATUS[0]}
+    local last
+    last=$(grep -E '^SIGNOFF (PASS|OPEN|PARTIAL|FAIL|ERROR)' "$log" | tail -n 1)
+    rm -f "$log"
+    [[ $status -eq 0 && $last == "SIGNOFF $want"* ]]
+}
+
+# Run the function checks beside the flow
+function_checks() {
+    verdict PARTIAL signoff run signoff/mpx_macropixel.toml -j 6 --only lock,design,bench,mutants \
+        --out "$out/mpx_macropixel_function" &&
+    verdict PARTIAL signoff run signoff/mocoa_mpx.toml -j 6 --only lock,design,bench,mutants \
+        --out "$out/mocoa_mpx_function"
+}
+function_log="$out/function.log"
+function_checks >"$function_log" 2>&1 &
+function_pid=$!
+
+# Partition flow through global placement
+step views make views
+step partition-flow make ci-flow
+step partition-flow-cases make flow-cases
+step partition-early verdict PARTIAL signoff run signoff/mpx_macropixel.toml \
+    --early build/mpx_macropixel/global_place.odb --out "$out/mpx_macropixel_early"
+
+# Partition placement and views for the top
+step partition-place make place-macropixel abstract-macropixel
+
+# Top synthesis, early sign-off and placement
+step top-synth make synth-top
+step top-early verdict PARTIAL signoff run signoff/mocoa_mpx.toml \
+    --early build/mocoa_mpx/synth.v --out "$out/mocoa_mpx_early"
+step top-place make place-top
+
+# Floorplan and scan targets of both levels
+step floorplan-check make check-floorplan
+
+# Four-state reset simulation
+step fourstate make fourstate
+step fourstate-cases make fourstate-cases
+
+# Collect the function checks
+echo "test function: waiting for the sign-off function checks"
+if wait "$function_pid"; then
+    passed=$((passed + 1))
+    echo "test function: passed"
+else
+    failed=$((failed + 1))
+    failures+=(function)
+    echo "test function: FAILED, last lines of $function_log:"
+    tail -n 25 "$function_log" | sed 's/^/    /'
+fi
+
+if ((failed)); then
+    echo "failed steps: ${failures[*]}"
+fi
+echo "$passed passed, $failed failed"
+((failed == 0))
