@@ -282,6 +282,7 @@ package mocoa_mpx_model;
     int dropped [MACROPIXELS];
     int undecided [MACROPIXELS];
     int delivered [MACROPIXELS];
+    int accepted [MACROPIXELS];
     marker_state_t marker [MACROPIXELS];
     bit marker_placed;
   endclass
@@ -442,6 +443,7 @@ package mocoa_mpx_model;
           shot.dropped[m] = 0;
           shot.undecided[m] = 0;
           shot.delivered[m] = 0;
+          shot.accepted[m] = 0;
           shot.marker[m] = MARKER_WRITTEN;
         end
         shot.marker_placed = 1'b0;
@@ -510,6 +512,7 @@ package mocoa_mpx_model;
             fifo[m].push_back('{word: candidate.word, shot: candidate.shot, marker: 1'b0, maybe: 1'b0,
                                 written: candidate.frame + 7});
             written_low[m]++;
+            if (shot != null) shot.accepted[m]++;
           end else if (FIFO_ENTRIES - held_low < 2) begin
             if (shot != null) shot.dropped[m]++;
             drops_known[m] = saturate(drops_known[m] + 1, 65535);
@@ -528,7 +531,8 @@ package mocoa_mpx_model;
           int held_low;
           held_high = written_low[m] + maybe_open[m] - delivered_at(m, newest_shot.last_gated + 3);
           held_low = written_low[m] - delivered_at(m, newest_shot.last_gated + 8) - READ_SLACK;
-          if (FIFO_ENTRIES - held_high >= 1) newest_shot.marker[m] = MARKER_WRITTEN;
+          // An accepted event leaves at least one entry free, and only accepts take entries
+          if (FIFO_ENTRIES - held_high >= 1 || newest_shot.accepted[m] > 0) newest_shot.marker[m] = MARKER_WRITTEN;
           else if (FIFO_ENTRIES - held_low < 1) newest_shot.marker[m] = MARKER_PENDING;
           else newest_shot.marker[m] = MARKER_EITHER;
           fifo[m].push_back('{word: {22'h0, 10'(newest_shot.index)}, shot: newest_shot.number, marker: 1'b1,
@@ -723,11 +727,23 @@ package mocoa_mpx_model;
       else if (offset >= ADDRESS_K_TABLE && offset < ADDRESS_K_TABLE + 32) k_table[(offset - ADDRESS_K_TABLE) / 4] = data[19:0];
     endfunction
 
-    // Partition registers that change with shots are steady from 12 cycles after the gate
-    function bit partition_steady(int n);
+    function bit shot_register(int register);
+      return register < 64 || (register >= REGISTER_K_ACTIVE && register <= REGISTER_SHOT_INDEX);
+    endfunction
+
+    // Whether a partition register holds still around cycle n
+    function bit partition_steady(int register, int n);
+      bit in_shot;
+      bit near_start;
+      bit k_update;
       if (newest_shot == null) return 1'b1;
-      if (n < last_start - 1) return 1'b1;
-      return n > last_gated + 12 && (!last_auto_k || idle_observed);
+      in_shot = n >= last_start - 1 && n <= last_gated + 12;
+      near_start = n >= last_start - 1 && n <= last_start + 12;
+      k_update = last_auto_k && n >= last_gated - 2 && !idle_observed;
+      if (register < 64 || (register >= REGISTER_LAST_AMBIENT_SUM && register <= REGISTER_LAST_LATER)) return !in_shot;
+      if (register == REGISTER_K_ACTIVE || register == REGISTER_SHOT_INDEX) return !near_start;
+      if (register == REGISTER_K_NEXT) return !k_update;
+      return 1'b1;
     endfunction
   endclass
 

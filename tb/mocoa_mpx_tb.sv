@@ -738,7 +738,7 @@ module mocoa_mpx_tb;
     offset = int'(address[13:0]);
     first = cycle;
     shots_before = model.shots_started;
-    steady = model.partition_steady(cycle);
+    steady = offset < 'h1000 || offset >= 'h2000 || model.partition_steady((offset % 'h400) / 4, cycle);
     execute_read(address, data, result);
     if (result.aborted || result.error) begin
       if (result.expected == EXPECT_BRIDGE || result.expected == EXPECT_ZERO_WAIT)
@@ -751,8 +751,8 @@ module mocoa_mpx_tb;
     if (offset >= 'h1000 && offset < 'h2000) begin
       int register;
       register = (offset % 'h400) / 4;
-      if ((register < 64 || register >= REGISTER_K_NEXT) && register <= REGISTER_SHOT_INDEX)
-        if (!steady || !model.partition_steady(cycle) || model.shots_started != shots_before) begin
+      if (!steady || !model.partition_steady(register, cycle) ||
+          (model.shots_started != shots_before && model.shot_register(register))) begin
           model.fail($sformatf("bench read partition register %04h while it can change", offset));
           return;
         end
@@ -860,10 +860,11 @@ module mocoa_mpx_tb;
 
   // Fire the next shot at the first edge that the model calls idle
   task automatic next_shot(input int width = 1);
+    wait_cycle(model.last_gated + 8);
     if (model.last_auto_k || !model.markers_written()) begin
       wait_cycle(model.last_gated + 13);
       wait_idle();
-    end else wait_cycle(model.last_gated + 8);
+    end
     shot(width);
   endtask
 
@@ -1420,6 +1421,20 @@ module mocoa_mpx_tb;
       drain();
       check_counters();
     end
+
+    $display("limits: 1030 one-frame shots, the shot index wraps from 1023 to 0");
+    set_frames(FRAME_DARK);
+    ahb_write(ADDRESS_GATE, 0);
+    all_partitions_write(REGISTER_K_NEXT, 0);
+    for (int i = 0; i < 1030; i++) begin
+      if (i == 1015) set_frames(FRAME_RANDOM, 4);
+      next_shot();
+      if (i % 256 == 255) $display("limits: shot index %0d at cycle %0d", model.shot_index, cycle);
+    end
+    settle();
+    check_shot_totals();
+    drain();
+    check_counters();
   endtask
 
   // Ambient sum saturation and automatic k
@@ -1451,6 +1466,49 @@ module mocoa_mpx_tb;
     settle();
     check_shot_totals();
     for (int s = 1; s < SPADS; s += 9) read_check(partition_address(1, s));
+    drain();
+
+    $display("ambient: K_NEXT written during a shot");
+    configure(2, 5);
+    set_frames(FRAME_RANDOM, 3);
+    ahb_write(ADDRESS_GATE, 200);
+    ahb_write(ADDRESS_CTRL, 1);
+    shot();
+    wait_cycle(model.last_start + 20);
+    all_partitions_write(REGISTER_K_NEXT, 9);
+    read_check(partition_address(1, REGISTER_K_NEXT));
+    settle();
+    check_shot_totals();
+    wait_cycle(model.last_gated + 12);
+    ahb_write(ADDRESS_CTRL, 3);
+    next_shot();
+    wait_cycle(model.last_start + 20);
+    all_partitions_write(REGISTER_K_NEXT, 1);
+    settle();
+    check_shot_totals();
+    drain();
+
+    $display("ambient: SEQ_STATUS swept across the k update");
+    set_frames(FRAME_DARK);
+    begin
+      int seen_update;
+      int seen_active;
+      bit [31:0] status;
+      seen_update = 0;
+      seen_active = 0;
+      ahb_write(ADDRESS_GATE, 15);
+      for (int offset = 0; offset < 40; offset++) begin
+        next_shot();
+        wait_cycle(model.last_gated - 15 + offset);
+        status_check(status);
+        if (status[1]) seen_update++;
+        if (status[0]) seen_active++;
+      end
+      $display("ambient: k update seen in %0d of 40 reads, shot active in %0d", seen_update, seen_active);
+      model.check(seen_update > 0, "SEQ_STATUS never showed the k update running");
+      model.check(seen_active > 0, "SEQ_STATUS never showed a shot active");
+    end
+    settle();
     drain();
 
     $display("ambient: thresholds between the sums");
