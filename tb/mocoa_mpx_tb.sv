@@ -958,7 +958,7 @@ module mocoa_mpx_tb;
   endtask
 
   // Every register against its reset value
-  task automatic check_reset_values(bit all_ambient);
+  task automatic check_reset_values(bit [MACROPIXELS-1:0] all_ambient);
     $display("check reset values at cycle %0d", cycle);
     read_check(ADDRESS_ID);
     read_check(ADDRESS_STATUS);
@@ -975,7 +975,7 @@ module mocoa_mpx_tb;
     for (int m = 0; m < MACROPIXELS; m++) begin
       for (int register = REGISTER_SPAD_ENABLE; register <= REGISTER_SHOT_INDEX + 1; register++)
         read_check(partition_address(m, register));
-      if (all_ambient && m == 3) for (int s = 0; s < SPADS; s++) read_check(partition_address(m, s));
+      if (all_ambient[m]) read_all_ambient(m);
       else begin
         read_check(partition_address(m, 0));
         read_check(partition_address(m, 63));
@@ -983,6 +983,10 @@ module mocoa_mpx_tb;
       end
       read_check(partition_address(m, 'hFF));
     end
+  endtask
+
+  task automatic read_all_ambient(int m);
+    for (int s = 0; s < SPADS; s++) read_check(partition_address(m, s));
   endtask
 
   // Partition settings for all macropixels, written with quiet inputs
@@ -1406,6 +1410,34 @@ module mocoa_mpx_tb;
     drain();
     check_counters();
 
+    $display("limits: every register away from its reset value, then a core reset");
+    inputs_quiet = 1'b1;
+    core_wait(20);
+    for (int m = 0; m < MACROPIXELS; m++) begin
+      for (int i = 0; i < 4; i++) partition_write(m, REGISTER_SPAD_ENABLE + i, 16'hFFFF ^ (16'h0101 << (m + i)));
+      partition_write(m, REGISTER_HOLDOFF, 1 + m);
+      partition_write(m, REGISTER_K_NEXT, 8 + m);
+    end
+    program_k_table('{1, 2, 3, 4, 5, 6, 7, 8}, '{9, 10, 11, 12, 13, 14, 15, 0});
+    ahb_write(ADDRESS_GATE, 300);
+    ahb_write(ADDRESS_CTRL, 1);
+    inputs_quiet = 1'b0;
+    set_frames(FRAME_BRIGHT);
+    ready_mode = READY_LOW;
+    next_shot();
+    wait_cycle(model.last_start + 100);
+    refused_shot(2);
+    next_shot();
+    settle();
+    check_shot_totals();
+    for (int m = 0; m < MACROPIXELS; m++) read_check(ADDRESS_FIFO_LEVEL + 4 * m);
+    @(negedge clk_core);
+    #3.3;
+    core_reset_pulse(30.0);
+    wait_served();
+    check_reset_values(4'b1111);
+    ready_mode = READY_HIGH;
+
     $display("limits: first shots after a core reset");
     for (int i = 0; i < 2; i++) begin
       @(negedge clk_core);
@@ -1455,17 +1487,20 @@ module mocoa_mpx_tb;
     settle();
     check_shot_totals();
     model.check(model.partition[0].last_ambient_sum == 65535, "model sum not saturated");
-    for (int s = 0; s < SPADS; s += 5) read_check(partition_address(0, s));
-    for (int s = 0; s < SPADS; s += 7) read_check(partition_address(3, s));
+    for (int m = 0; m < MACROPIXELS; m++) if (m != 2) read_all_ambient(m);
     drain();
 
     $display("ambient: hold-off 0");
     configure(0, 0);
-    model.partition[0].k_next = model.partition[0].k_next;
+    frame_mode[0] = FRAME_DARK;
+    frame_mode[1] = FRAME_RANDOM;
+    frame_level[1] = 1;
+    frame_mode[2] = FRAME_BRIGHT;
+    frame_mode[3] = FRAME_BRIGHT;
     shot();
     settle();
     check_shot_totals();
-    for (int s = 1; s < SPADS; s += 9) read_check(partition_address(1, s));
+    for (int m = 0; m < MACROPIXELS; m++) read_all_ambient(m);
     drain();
 
     $display("ambient: K_NEXT written during a shot");
@@ -1581,7 +1616,7 @@ module mocoa_mpx_tb;
     bit writes [3];
     bit [31:0] data [3];
     start_up();
-    check_reset_values(1'b1);
+    check_reset_values(4'b1000);
     $display("core_reset: traffic with random frames and ro_ready");
     ahb_write(ADDRESS_GATE, 199);
     ahb_write(ADDRESS_CTRL, 1);
@@ -1651,7 +1686,7 @@ module mocoa_mpx_tb;
     reset_noise = 1'b0;
 
     $display("core_reset: registers after the reset");
-    check_reset_values(1'b0);
+    check_reset_values(4'b0000);
 
     $display("core_reset: first shot after the reset");
     ahb_write(ADDRESS_CTRL, 1);
@@ -1726,6 +1761,7 @@ module mocoa_mpx_tb;
   task automatic test_fabric_reset();
     int release_edge;
     int id;
+    bit [31:0] care;
     ahb_result_t result;
     start_up();
     $display("fabric_reset: bus reset during shots and readout");
@@ -1777,6 +1813,30 @@ module mocoa_mpx_tb;
       ahb_write(ADDRESS_GATE, 255);
     end
     drain();
+
+    // Bus reset at every edge of a read, then a read of another register
+    $display("fabric_reset: bus reset swept across bridge reads");
+    ahb_write(ADDRESS_K_TABLE + 20, 32'hA5A5A);
+    partition_write(2, REGISTER_SPAD_ENABLE + 1, 16'h1234);
+    partition_write(1, REGISTER_HOLDOFF, 5);
+    for (int i = 0; i < 48; i++) begin
+      bit [31:0] old_address;
+      bit [31:0] new_address;
+      int base;
+      old_address = (i % 2 == 0) ? ADDRESS_K_TABLE + 20 : partition_address(2, REGISTER_SPAD_ENABLE + 1);
+      new_address = (i % 4 < 2) ? ADDRESS_GATE : partition_address(1, REGISTER_HOLDOFF);
+      @(negedge clk_fabric);
+      base = fabric_edge;
+      ahb_issue(1'b0, old_address, 0, id, 3'd2, 2'b10, base);
+      while (fabric_edge < base + (i / 2) % 12) @(negedge clk_fabric);
+      fabric_reset(1 + i / 24, release_edge);
+      ahb_issue(1'b0, new_address, 0, id, 3'd2, 2'b10, release_edge);
+      ahb_wait(id, result);
+      model.check(!result.error && result.rdata == model_value(new_address, care),
+                  $sformatf("read of %04h at the first edge after a bus reset gave %08h", new_address[13:0], result.rdata));
+    end
+    partition_write(2, REGISTER_SPAD_ENABLE + 1, 16'hFFFF);
+    partition_write(1, REGISTER_HOLDOFF, 1);
 
     // Bridge request waiting behind the automatic k update
     $display("fabric_reset: bus reset while a bridge write waits behind a k update");
@@ -1917,7 +1977,7 @@ module mocoa_mpx_tb;
     ahb_result_t result;
     bit [31:0] data;
     start_up();
-    check_reset_values(1'b1);
+    check_reset_values(4'b1000);
 
     $display("registers: read-write fields");
     foreach (unmapped[i]) unmapped[i] = 0;
