@@ -1,7 +1,7 @@
 // Macropixel partition
 
 module mpx_macropixel #(
-  parameter int unsigned WINDOW_BINS = 8
+  parameter int unsigned WINDOW_BINS = 6
 ) (
   input  logic         clk_core,
   input  logic         rst_core_n,

@@ -3,7 +3,7 @@
 package mocoa_mpx_model;
 
   // Window length in bins, equal to WINDOW_BINS of mpx_macropixel
-  localparam int WINDOW_BINS = 8;
+  localparam int WINDOW_BINS = 6;
 
   localparam int MACROPIXELS = 4;
   localparam int SPADS = 64;
@@ -301,7 +301,7 @@ package mocoa_mpx_model;
     int shot;
   } candidate_t;
 
-  // Sequencer, FIFOs, merge order and register map
+  // Sequencer, FIFOs, merge order and register_index map
   class cluster_model;
     partition_model partition [MACROPIXELS];
 
@@ -646,7 +646,7 @@ package mocoa_mpx_model;
       return 1'b0;
     endfunction
 
-    // Expected core register; care marks the bits that are known
+    // Expected core register_index; care marks the bits that are known
     function void core_expect(int offset, int n, output bit [31:0] value, output bit [31:0] care);
       value = '0;
       care = '1;
@@ -727,12 +727,12 @@ package mocoa_mpx_model;
       else if (offset >= ADDRESS_K_TABLE && offset < ADDRESS_K_TABLE + 32) k_table[(offset - ADDRESS_K_TABLE) / 4] = data[19:0];
     endfunction
 
-    function bit shot_register(int register);
-      return register < 64 || (register >= REGISTER_K_ACTIVE && register <= REGISTER_SHOT_INDEX);
+    function bit shot_register(int register_index);
+      return register_index < 64 || (register_index >= REGISTER_K_ACTIVE && register_index <= REGISTER_SHOT_INDEX);
     endfunction
 
-    // Whether a partition register holds still around cycle n
-    function bit partition_steady(int register, int n);
+    // Whether a partition register_index holds still around cycle n
+    function bit partition_steady(int register_index, int n);
       bit in_shot;
       bit near_start;
       bit k_update;
@@ -740,9 +740,9 @@ package mocoa_mpx_model;
       in_shot = n >= last_start - 1 && n <= last_gated + 12;
       near_start = n >= last_start - 1 && n <= last_start + 12;
       k_update = last_auto_k && n >= last_gated - 2 && !idle_observed;
-      if (register < 64 || (register >= REGISTER_LAST_AMBIENT_SUM && register <= REGISTER_LAST_LATER)) return !in_shot;
-      if (register == REGISTER_K_ACTIVE || register == REGISTER_SHOT_INDEX) return !near_start;
-      if (register == REGISTER_K_NEXT) return !k_update;
+      if (register_index < 64 || (register_index >= REGISTER_LAST_AMBIENT_SUM && register_index <= REGISTER_LAST_LATER)) return !in_shot;
+      if (register_index == REGISTER_K_ACTIVE || register_index == REGISTER_SHOT_INDEX) return !near_start;
+      if (register_index == REGISTER_K_NEXT) return !k_update;
       return 1'b1;
     endfunction
   endclass
