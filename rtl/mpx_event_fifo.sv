@@ -132,15 +132,17 @@ module mpx_event_fifo (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      level      <= '0;
-      event_room <= 1'b1;
-      full       <= 1'b0;
+      level <= '0;
     end else begin
-      level      <= level_next;
-      event_room <= (level_next <= DEPTH - 10'd2);
-      full       <= (level_next == DEPTH);
+      level <= level_next;
     end
   end
+
+  // Decode room from the level register
+  // The flags follow the level register rather than level_next, so that the merge's pop
+  // no longer runs through the compare into a register.
+  assign event_room = level <= DEPTH - 10'd2;
+  assign full = level == DEPTH;
 
   // Read the next entry in every cycle that has one, and keep the word only when the
   // prefetch has room. The SRAM select then comes from registers alone, and the

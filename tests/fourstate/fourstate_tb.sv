@@ -37,7 +37,8 @@ module fourstate_tb;
   localparam int TRANSFER_LIMIT = 200;
   localparam int WORD_LIMIT = 2000;
   localparam int PRINT_LIMIT = 10;
-  localparam int EVENTS_PER_SHOT = 3;
+  // Events of one coincidence in a six-bin window
+  localparam int EVENTS_PER_SHOT = 2;
 
   // Ports, every input known from time zero
   logic clk_core = 1'b0;
