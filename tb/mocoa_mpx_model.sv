@@ -301,7 +301,7 @@ package mocoa_mpx_model;
     int shot;
   } candidate_t;
 
-  // Sequencer, FIFOs, merge order and register_index map
+  // Sequencer, FIFOs, merge order and register map
   class cluster_model;
     partition_model partition [MACROPIXELS];
 
@@ -646,7 +646,7 @@ package mocoa_mpx_model;
       return 1'b0;
     endfunction
 
-    // Expected core register_index; care marks the bits that are known
+    // Expected core register; care marks the bits that are known
     function void core_expect(int offset, int n, output bit [31:0] value, output bit [31:0] care);
       value = '0;
       care = '1;
@@ -731,7 +731,7 @@ package mocoa_mpx_model;
       return register_index < 64 || (register_index >= REGISTER_K_ACTIVE && register_index <= REGISTER_SHOT_INDEX);
     endfunction
 
-    // Whether a partition register_index holds still around cycle n
+    // Whether a partition register holds still around cycle n
     function bit partition_steady(int register_index, int n);
       bit in_shot;
       bit near_start;

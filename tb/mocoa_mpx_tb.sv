@@ -749,10 +749,10 @@ module mocoa_mpx_tb;
 
     // Registers that change with shots need a steady window
     if (offset >= 'h1000 && offset < 'h2000) begin
-      int register;
-      register = (offset % 'h400) / 4;
-      if (!steady || !model.partition_steady(register, cycle) ||
-          (model.shots_started != shots_before && model.shot_register(register))) begin
+      int register_index;
+      register_index = (offset % 'h400) / 4;
+      if (!steady || !model.partition_steady(register_index, cycle) ||
+          (model.shots_started != shots_before && model.shot_register(register_index))) begin
           model.fail($sformatf("bench read partition register %04h while it can change", offset));
           return;
         end
@@ -794,18 +794,18 @@ module mocoa_mpx_tb;
     ahb_read(address, data, result);
   endtask
 
-  function automatic bit [31:0] partition_address(int m, int register);
-    return ADDRESS_PARTITION + 'h400 * m + 4 * register;
+  function automatic bit [31:0] partition_address(int m, int register_index);
+    return ADDRESS_PARTITION + 'h400 * m + 4 * register_index;
   endfunction
 
-  task automatic partition_write(int m, int register, bit [31:0] data);
-    ahb_write(partition_address(m, register), data);
+  task automatic partition_write(int m, int register_index, bit [31:0] data);
+    ahb_write(partition_address(m, register_index), data);
   endtask
 
-  task automatic all_partitions_write(int register, bit [31:0] data);
+  task automatic all_partitions_write(int register_index, bit [31:0] data);
     int ids [MACROPIXELS];
     ahb_result_t result;
-    for (int m = 0; m < MACROPIXELS; m++) ahb_issue(1'b1, partition_address(m, register), data, ids[m]);
+    for (int m = 0; m < MACROPIXELS; m++) ahb_issue(1'b1, partition_address(m, register_index), data, ids[m]);
     for (int m = 0; m < MACROPIXELS; m++) ahb_wait(ids[m], result);
   endtask
 
@@ -973,8 +973,8 @@ module mocoa_mpx_tb;
     end
     for (int j = 0; j < 8; j++) read_check(ADDRESS_K_TABLE + 4 * j);
     for (int m = 0; m < MACROPIXELS; m++) begin
-      for (int register = REGISTER_SPAD_ENABLE; register <= REGISTER_SHOT_INDEX + 1; register++)
-        read_check(partition_address(m, register));
+      for (int register_index = REGISTER_SPAD_ENABLE; register_index <= REGISTER_SHOT_INDEX + 1; register_index++)
+        read_check(partition_address(m, register_index));
       if (all_ambient[m]) read_all_ambient(m);
       else begin
         read_check(partition_address(m, 0));
@@ -1918,7 +1918,9 @@ module mocoa_mpx_tb;
         bit written_after;
         real executed_by;
         int base;
-        case (iteration % 3)
+        int kind;
+        kind = iteration % 4;
+        case (kind)
           0: begin
             address = partition_address(iteration % 4, REGISTER_HOLDOFF);
             value = 5 + iteration % 50;
@@ -1927,19 +1929,37 @@ module mocoa_mpx_tb;
             address = ADDRESS_GATE;
             value = 100 + iteration;
           end
-          default: begin
+          2: begin
             address = partition_address(iteration % 4, REGISTER_SPAD_ENABLE + iteration % 4);
             value = 16'h1234 + iteration;
+          end
+          default: begin
+            address = (iteration % 8 == 3) ? ADDRESS_K_TABLE + 20 : partition_address(2, REGISTER_K_NEXT);
+            value = (iteration % 8 == 3) ? 32'hA5A5A : 32'h9;
+            ahb_write(address, value);
           end
         endcase
 
         // Pulse the core reset delta after the address phase
         @(negedge clk_fabric);
         base = fabric_edge;
-        ahb_issue(1'b1, address, value, id, 3'd2, 2'b10, base);
+        ahb_issue(kind != 3, address, value, id, 3'd2, 2'b10, base);
         #(FABRIC_PERIOD / 2.0 + FABRIC_PERIOD + delta);
         core_reset_pulse(widths[w]);
         ahb_wait(id, result);
+
+        // A cut read answers ERROR or the value from before the reset
+        if (kind == 3) begin
+          if (!result.error) model.check(result.rdata == value, $sformatf("cut read of %04h gave %08h, expected %08h",
+                                                                        address[13:0], result.rdata, value));
+          $display("bridge_cut: %0.0f ns pulse %5.1f ns after the address phase of a read of %04h: %s", widths[w], delta,
+                   address[13:0], result.error ? "ERROR" : "OKAY");
+          wait_served();
+          read_check(ADDRESS_GATE);
+          read_check(partition_address(1, REGISTER_SHOT_INDEX));
+          iteration++;
+          continue;
+        end
         wait_served();
 
         // Read back: the reset clears a write done before it
@@ -1953,7 +1973,7 @@ module mocoa_mpx_tb;
                  address[13:0], result.error ? "ERROR" : "OKAY ", written_after ? "written after the reset" : "not written");
 
         // The acknowledge leaves the core two fabric edges ahead of the response at the latest
-        executed_by = longest[iteration % 3 == 1 ? 1 : 0] - 2.0 * FABRIC_PERIOD;
+        executed_by = longest[kind == 1 ? 1 : 0] - 2.0 * FABRIC_PERIOD;
         if (written_after && delta > executed_by)
           model.fail($sformatf("write to %04h done before a reset %0.1f ns after its address phase and again after it",
                                address[13:0], delta));
@@ -1965,7 +1985,7 @@ module mocoa_mpx_tb;
         iteration++;
       end
     end
-    $display("bridge_cut: %0d cut writes: %0d OKAY, %0d ERROR not performed, %0d ERROR performed after the reset",
+    $display("bridge_cut: %0d cut transfers; writes: %0d OKAY, %0d ERROR not performed, %0d ERROR performed after the reset",
              iteration, okay_count, error_old, error_new);
   endtask
 
@@ -1993,9 +2013,9 @@ module mocoa_mpx_tb;
         read_check(ADDRESS_K_TABLE + 4 * j);
       end
       for (int m = 0; m < MACROPIXELS; m++)
-        for (int register = REGISTER_SPAD_ENABLE; register <= REGISTER_K_NEXT; register++) begin
-          partition_write(m, register, value ^ (m << 2) ^ register);
-          read_check(partition_address(m, register));
+        for (int register_index = REGISTER_SPAD_ENABLE; register_index <= REGISTER_K_NEXT; register_index++) begin
+          partition_write(m, register_index, value ^ (m << 2) ^ register_index);
+          read_check(partition_address(m, register_index));
         end
     end
     ahb_write(ADDRESS_CTRL, 0);
@@ -2014,10 +2034,10 @@ module mocoa_mpx_tb;
       read_check(ADDRESS_DROPS + 4 * m);
       ahb_write(ADDRESS_FIFO_LEVEL + 4 * m, random.next());
       read_check(ADDRESS_FIFO_LEVEL + 4 * m);
-      for (int register = REGISTER_K_ACTIVE; register <= REGISTER_SHOT_INDEX; register++)
-        if (register != REGISTER_K_NEXT) begin
-          partition_write(m, register, random.next());
-          read_check(partition_address(m, register));
+      for (int register_index = REGISTER_K_ACTIVE; register_index <= REGISTER_SHOT_INDEX; register_index++)
+        if (register_index != REGISTER_K_NEXT) begin
+          partition_write(m, register_index, random.next());
+          read_check(partition_address(m, register_index));
         end
       partition_write(m, 17 * m, random.next());
       read_check(partition_address(m, 17 * m));
