@@ -1546,6 +1546,35 @@ module mocoa_mpx_tb;
     settle();
     drain();
 
+    $display("ambient: hold-off 63 with all SPADs firing");
+    configure(63, 0);
+    set_frames(FRAME_BRIGHT);
+    ahb_write(ADDRESS_GATE, 511);
+    ahb_write(ADDRESS_CTRL, 1);
+    shot();
+    settle();
+    check_shot_totals();
+    for (int m = 0; m < MACROPIXELS; m++) read_all_ambient(m);
+    drain();
+
+    $display("ambient: every SPAD disabled with all SPADs firing");
+    inputs_quiet = 1'b1;
+    core_wait(20);
+    for (int m = 0; m < MACROPIXELS; m++)
+      for (int i = 0; i < 4; i++) partition_write(m, REGISTER_SPAD_ENABLE + i, 0);
+    configure(0, 0);
+    inputs_quiet = 1'b0;
+    ahb_write(ADDRESS_GATE, 63);
+    shot();
+    settle();
+    check_shot_totals();
+    inputs_quiet = 1'b1;
+    core_wait(20);
+    for (int m = 0; m < MACROPIXELS; m++)
+      for (int i = 0; i < 4; i++) partition_write(m, REGISTER_SPAD_ENABLE + i, 16'hFFFF);
+    inputs_quiet = 1'b0;
+    ahb_write(ADDRESS_CTRL, 3);
+
     $display("ambient: thresholds between the sums");
     program_k_table('{0, 2000, 4000, 8000, 16000, 24000, 32000, 48000}, '{0, 3, 5, 7, 9, 11, 13, 15});
     configure(2, 0);
@@ -1992,7 +2021,6 @@ module mocoa_mpx_tb;
   // Register map, responses and request counting
   task automatic test_registers();
     int unmapped [6];
-    int core_unmapped [5];
     int id;
     ahb_result_t result;
     bit [31:0] data;
@@ -2043,17 +2071,18 @@ module mocoa_mpx_tb;
       read_check(partition_address(m, 17 * m));
     end
 
-    $display("registers: unmapped offsets in the core and partition windows");
-    core_unmapped = '{'h114, 'h118, 'h11C, 'h160, 'h1FC};
-    foreach (core_unmapped[i]) begin
-      ahb_write(core_unmapped[i], 32'hFFFF_FFFF);
-      read_check(core_unmapped[i]);
-    end
+    $display("registers: every offset of the core window written, then read");
+    for (int offset = 'h100; offset < 'h200; offset += 4)
+      if (offset != ADDRESS_CTRL && offset != ADDRESS_GATE && (offset < ADDRESS_K_TABLE || offset >= ADDRESS_K_TABLE + 32))
+        ahb_write(offset, 32'hFFFF_FFFF ^ offset);
+    for (int offset = 'h100; offset < 'h200; offset += 4) read_check(offset);
+
+    $display("registers: every offset of each partition written, then read");
     for (int m = 0; m < MACROPIXELS; m++) begin
-      partition_write(m, REGISTER_SHOT_INDEX + 1 + m, 32'hFFFF_FFFF);
-      read_check(partition_address(m, REGISTER_SHOT_INDEX + 1 + m));
-      partition_write(m, 'h80 + 31 * m, 32'hFFFF_FFFF);
-      read_check(partition_address(m, 'h80 + 31 * m));
+      for (int register_index = 0; register_index < 256; register_index++)
+        if (register_index < REGISTER_SPAD_ENABLE || register_index > REGISTER_K_NEXT)
+          partition_write(m, register_index, 32'hFFFF_0000 | (16'hFFFF ^ register_index));
+      for (int register_index = 0; register_index < 256; register_index++) read_check(partition_address(m, register_index));
     end
 
     $display("registers: unmapped addresses and sizes answer ERROR");
@@ -2111,6 +2140,29 @@ module mocoa_mpx_tb;
       end
     end
     ahb_pipeline = 1'b1;
+
+    $display("registers: reads at the first edges after a core reset, a write from edge 5");
+    for (int pass = 0; pass < 3; pass++) begin
+      bit [31:0] addresses [3];
+      bit writes [3];
+      bit [31:0] values [3];
+      @(negedge clk_core);
+      #(2.9 + pass);
+      rst_core_n = 1'b0;
+      fabric_wait(4);
+      addresses[0] = (pass == 1) ? partition_address(1, REGISTER_K_NEXT) : ADDRESS_CTRL;
+      addresses[1] = (pass == 2) ? ADDRESS_GATE : partition_address(2, REGISTER_SHOT_INDEX);
+      addresses[2] = (pass == 2) ? partition_address(3, REGISTER_HOLDOFF) : ADDRESS_K_TABLE + 4 * pass;
+      writes[0] = 1'b0;
+      writes[1] = pass == 2;
+      writes[2] = pass == 2;
+      values[0] = 0;
+      values[1] = 99;
+      values[2] = 9;
+      release_with_accesses(pass + 1, addresses, writes, values);
+      read_check(ADDRESS_GATE);
+      read_check(partition_address(3, REGISTER_HOLDOFF));
+    end
 
     $display("registers: requests with SHOT_ENABLE low, refused requests, SEQ_STATUS in a shot");
     ahb_write(ADDRESS_CTRL, 0);
