@@ -65,6 +65,7 @@ module mpx_bridge (
     .test_enable   (test_enable),
     .req           (req),
     .req_tag       (req_tag),
+    .core_up       (core_up),
     .launch_target (launch_target),
     .ack           (ack),
     .ack_tag       (ack_tag),

@@ -7,6 +7,7 @@ module mpx_bridge_core (
   input  logic             test_enable,
   input  logic             req,
   input  logic             req_tag,
+  input  logic             core_up,
   input  logic [2:0]       launch_target,
   output logic             ack,
   output logic             ack_tag,
@@ -32,6 +33,9 @@ module mpx_bridge_core (
   logic       req_sync;
   logic       tag_sync;
   logic       armed;
+  logic       core_up_sync;
+  logic       reset_seen;
+  logic       request_low_seen;
   logic       accept;
   logic [3:0] partition;
   logic       cfg_done;
@@ -67,13 +71,35 @@ module mpx_bridge_core (
     .q     ({tag_sync, req_sync})
   );
 
-  // Take no request after a core reset until it has been seen low.
-  // The clear must not reset this flag, or a request raised during the clear would wait forever.
+  // Follow the fabric half's view of the core reset.
+  // This synchronizer has no reset, so that a short core reset pulse cannot make the view
+  // look low before the fabric half has really seen the pulse.
+  mpx_sync u_core_up_sync (
+    .clk   (clk),
+    .rst_n (1'b1),
+    .d     (core_up),
+    .q     (core_up_sync)
+  );
+
+  // Take no request after a core reset until the fabric half has seen that reset come and
+  // go, and the request has been seen low. A request that the fabric half launched before
+  // it saw a short pulse is then answered ERROR there and never performed here.
+  // The clear must not reset these flags, or a request raised during the clear would wait forever.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      armed <= 1'b0;
-    end else if (!req_sync) begin
-      armed <= 1'b1;
+      reset_seen       <= 1'b0;
+      request_low_seen <= 1'b0;
+      armed            <= 1'b0;
+    end else begin
+      if (!core_up_sync) begin
+        reset_seen <= 1'b1;
+      end
+      if (!req_sync) begin
+        request_low_seen <= 1'b1;
+      end
+      if (reset_seen & request_low_seen & core_up_sync) begin
+        armed <= 1'b1;
+      end
     end
   end
 

@@ -61,6 +61,11 @@ from = ["u_bridge.u_core.u_fabric_up_sync.q"]
 reason = "the core half's clear, a level that follows the bus reset, into the fabric half"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_bridge.u_fabric.u_core_up_sync.q"]
+reason = "the fabric half's view of the core reset, a level, into the core half, which arms only after seeing it fall and rise"
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_bridge.u_fabric.launch_target", "u_bridge.u_fabric.launch_addr", "u_bridge.u_fabric.launch_write", "u_bridge.u_fabric.launch_wdata"]
 reason = "the transfer is loaded at launch with the request and held until the next launch, which waits for the acknowledge; the core half reads it only after the synchronized request"

@@ -19,6 +19,9 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -
 # Place
 global_placement -timing_driven -routability_driven -density 0.55 -pad_left 1 -pad_right 1
 
+# Stitch the top's scan chains by location
+source [file join [file dirname [info script]] scan.tcl]
+
 # Repair slew, load and long wires
 estimate_parasitics -placement
 repair_design -slew_margin 20 -cap_margin 20
