@@ -738,6 +738,8 @@ package mocoa_mpx_model;
       bit k_update;
       if (newest_shot == null) return 1'b1;
       in_shot = n >= last_start - 1 && n <= last_gated + 12;
+      if (register_index >= REGISTER_LAST_AMBIENT_SUM && register_index <= REGISTER_LAST_LATER)
+        return !(n >= last_gated - 1 && n <= last_gated + 12);
       near_start = n >= last_start - 1 && n <= last_start + 12;
       k_update = last_auto_k && n >= last_gated - 2 && !idle_observed;
       if (register_index < 64 || (register_index >= REGISTER_LAST_AMBIENT_SUM && register_index <= REGISTER_LAST_LATER)) return !in_shot;

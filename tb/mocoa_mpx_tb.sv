@@ -135,6 +135,7 @@ module mocoa_mpx_tb;
   bit core_reset_seen = 1'b0;
   bit inputs_quiet = 1'b0;
   bit reset_noise = 1'b0;
+  bit early_frames = 1'b0;
   int frame_mode [MACROPIXELS] = '{default: FRAME_DARK};
   int frame_level [MACROPIXELS] = '{default: 3};
   bit [255:0] frame_mask [MACROPIXELS] = '{default: '1};
@@ -255,8 +256,9 @@ module mocoa_mpx_tb;
     ready = ready_now;
     cycle++;
 
-    // Follow the core reset
-    if (!rst_core_n || core_reset_seen) core_edges = 0;
+    // Count edges since the core reset rose
+    if (!rst_core_n) core_edges = 0;
+    else if (core_reset_seen) core_edges = 1;
     else if (core_edges < 1000000) core_edges++;
     core_reset_seen = 1'b0;
     running = core_edges >= 3;
@@ -310,7 +312,7 @@ module mocoa_mpx_tb;
     for (int m = 0; m < MACROPIXELS; m++) begin
       if (!rst_core_n && reset_noise) begin
         for (int i = 0; i < 8; i++) frame_bins[m][32*i +: 32] = random.next();
-      end else if (inputs_quiet || core_edges < 6) frame_bins[m] = '0;
+      end else if (inputs_quiet || core_edges < (early_frames ? 1 : 6)) frame_bins[m] = '0;
       else frame_bins[m] = next_frame(m);
       frame_fine[m] = 16'(random.next());
     end
@@ -342,8 +344,8 @@ module mocoa_mpx_tb;
       end
     endcase
 
-    // Run the model on the frame of this cycle
-    if (running) model.frame(cycle, frame_bins, frame_fine);
+    // Run the model on the frame of this cycle; the second edge after the rise releases the core
+    if (core_edges >= 2) model.frame(cycle, frame_bins, frame_fine);
     model.close_cycle(cycle);
 
     laser_before = laser_now;
@@ -1438,6 +1440,26 @@ module mocoa_mpx_tb;
     check_reset_values(4'b1111);
     ready_mode = READY_HIGH;
 
+    $display("limits: bright frames from the first edge after a core reset, one-frame shots");
+    set_frames(FRAME_BRIGHT);
+    early_frames = 1'b1;
+    @(negedge clk_core);
+    #3.3;
+    core_reset_pulse(30.0);
+    wait_served();
+    ahb_write(ADDRESS_CTRL, 1);
+    ahb_write(ADDRESS_GATE, 0);
+    all_partitions_write(REGISTER_K_NEXT, 15);
+    for (int i = 0; i < 6; i++) begin
+      core_wait(i);
+      if (i == 0) shot();
+      else next_shot();
+      settle();
+      for (int m = 0; m < MACROPIXELS; m++) read_check(partition_address(m, REGISTER_LAST_AMBIENT_SUM));
+    end
+    drain();
+    early_frames = 1'b0;
+
     $display("limits: first shots after a core reset");
     for (int i = 0; i < 2; i++) begin
       @(negedge clk_core);
@@ -1546,12 +1568,16 @@ module mocoa_mpx_tb;
     settle();
     drain();
 
-    $display("ambient: hold-off 63 with all SPADs firing");
+    $display("ambient: hold-off 63 with all SPADs firing, the last shot's totals read inside the shot");
     configure(63, 0);
     set_frames(FRAME_BRIGHT);
     ahb_write(ADDRESS_GATE, 511);
     ahb_write(ADDRESS_CTRL, 1);
     shot();
+    wait_cycle(model.last_start + 50);
+    for (int m = 0; m < MACROPIXELS; m++)
+      for (int register_index = REGISTER_K_ACTIVE; register_index <= REGISTER_SHOT_INDEX; register_index++)
+        read_check(partition_address(m, register_index));
     settle();
     check_shot_totals();
     for (int m = 0; m < MACROPIXELS; m++) read_all_ambient(m);
@@ -1609,7 +1635,7 @@ module mocoa_mpx_tb;
       int edge_number;
       ahb_wait(ids[i], result);
       edge_number = result.accept_edge - base - 1;
-      $display("core_reset: %s of %04h sampled at fabric edge %0d after release: %s",
+      $display("release: %s of %04h sampled at fabric edge %0d after the core reset rose: %s",
                writes[i] ? "write" : "read", addresses[i][13:0], edge_number, result.error ? "ERROR" : "OKAY");
       if (i == 0) model.check(edge_number == first, $sformatf("first access sampled at edge %0d", edge_number));
       model.check(result.error == (edge_number <= 4), $sformatf("access at edge %0d after release answered %s",
