@@ -114,21 +114,43 @@ flow-cases: $(MACROPIXEL)/pdn.odb
 	$(STAGE_ENV) scripts/flow_cases.sh
 
 # ----------------------------------------------------------------------
+# Partition scan chains, clock tree and routing
+
+$(MACROPIXEL)/stitch.odb: $(MACROPIXEL)/place.odb
+$(MACROPIXEL)/cts.odb: $(MACROPIXEL)/stitch.odb
+$(MACROPIXEL)/grt.odb: $(MACROPIXEL)/cts.odb
+$(MACROPIXEL)/route.odb: $(MACROPIXEL)/grt.odb
+$(MACROPIXEL)/final.odb: $(MACROPIXEL)/route.odb
+
+# Stream with KLayout, from the DEF that the final stage writes beside the database
+$(MACROPIXEL)/final.gds: $(MACROPIXEL)/final.odb $(MACROPIXEL_FLOW)/stream.py
+	$(STAGE_ENV) $(PYTHON_EXE) $(MACROPIXEL_FLOW)/stream.py 2>&1 | tee $(MACROPIXEL)/logs/stream.log
+
+.PHONY: route-macropixel signoff-macropixel
+route-macropixel: $(MACROPIXEL)/final.odb $(MACROPIXEL)/final.gds
+
+# Sign off the partition where the top's level check finds it
+signoff-macropixel: $(MACROPIXEL)/final.odb $(MACROPIXEL)/final.gds $(MACROPIXEL)/synth.v
+	signoff run signoff/mpx_macropixel.toml -j 6 --out build/signoff/mpx_macropixel
+
+# ----------------------------------------------------------------------
 # Partition abstract
 
-$(MACROPIXEL)/mpx_macropixel.lef: $(MACROPIXEL)/place.odb $(MACROPIXEL_FLOW)/abstract.tcl
+# Write the routed partition's outline, pins and blockages
+$(MACROPIXEL)/mpx_macropixel.lef: $(MACROPIXEL)/final.odb $(MACROPIXEL_FLOW)/abstract.tcl
 	$(STAGE_ENV) ABSTRACT_SOURCE=$< ABSTRACT_LEF=$@ $(OPENROAD) $(MACROPIXEL_FLOW)/abstract.tcl
 
 # Write the outline and pins as soon as the grid is built
 $(MACROPIXEL)/mpx_macropixel_floorplan.lef: $(MACROPIXEL)/pdn.odb $(MACROPIXEL_FLOW)/abstract.tcl
 	$(STAGE_ENV) ABSTRACT_SOURCE=$< ABSTRACT_LEF=$@ $(OPENROAD) $(MACROPIXEL_FLOW)/abstract.tcl
 
-# Write each corner's timing view in a session of its own
+# Write each corner's timing view in a session of its own, on extracted wires
 $(MACROPIXEL)/mpx_macropixel_ss.lib: VIEW_LIB = $(SLOW_LIB)
 $(MACROPIXEL)/mpx_macropixel_tt.lib: VIEW_LIB = $(TYPICAL_LIB)
 $(MACROPIXEL)/mpx_macropixel_ff.lib: VIEW_LIB = $(FAST_LIB)
-$(MACROPIXEL)/mpx_macropixel_%.lib: $(MACROPIXEL)/place.odb $(MACROPIXEL_FLOW)/timing_view.tcl $(MACROPIXEL_SDC)
-	$(STAGE_ENV) MPX_TIMING_VIEW=1 VIEW_LIB=$(VIEW_LIB) VIEW_FILE=$@ $(OPENROAD) $(MACROPIXEL_FLOW)/timing_view.tcl
+$(MACROPIXEL)/mpx_macropixel_%.lib: $(MACROPIXEL)/final.odb $(MACROPIXEL_FLOW)/timing_view.tcl $(MACROPIXEL_SDC)
+	$(STAGE_ENV) MPX_TIMING_VIEW=1 VIEW_ROUTED=1 VIEW_SOURCE=$< VIEW_LIB=$(VIEW_LIB) VIEW_FILE=$@ \
+	  $(OPENROAD) $(MACROPIXEL_FLOW)/timing_view.tcl
 
 .PHONY: abstract-macropixel abstract-floorplan
 abstract-macropixel: $(addprefix $(MACROPIXEL)/mpx_macropixel,.lef _ss.lib _tt.lib _ff.lib)
@@ -141,8 +163,12 @@ doc/images/mpx_macropixel_placed.png: $(MACROPIXEL)/place.odb $(MACROPIXEL_FLOW)
 	@mkdir -p $(@D)
 	$(STAGE_ENV) IMAGE_FILE=$@ QT_QPA_PLATFORM=offscreen openroad -gui -no_init -no_splash $(MACROPIXEL_FLOW)/image.tcl
 
+doc/images/mpx_macropixel_routed.png: $(MACROPIXEL)/final.odb $(MACROPIXEL_FLOW)/image_routed.tcl
+	@mkdir -p $(@D)
+	$(STAGE_ENV) IMAGE_FILE=$@ QT_QPA_PLATFORM=offscreen openroad -gui -no_init -no_splash $(MACROPIXEL_FLOW)/image_routed.tcl
+
 .PHONY: image-macropixel
-image-macropixel: doc/images/mpx_macropixel_placed.png
+image-macropixel: doc/images/mpx_macropixel_placed.png doc/images/mpx_macropixel_routed.png
 
 # Write the SRAM run-time views
 .PHONY: views

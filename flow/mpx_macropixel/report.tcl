@@ -25,8 +25,11 @@ proc report_stage {stage} {
   set setup [sta::worst_slack_cmd max]
   set hold [sta::worst_slack_cmd min]
   set tns [sta::total_negative_slack_cmd max]
-  puts [format "%s: setup slack %.3f ns (WNS %.3f, TNS %.3f), hold slack %.3f ns, ideal clocks" \
-    $stage [expr {$setup * 1e9}] [expr {min($setup, 0) * 1e9}] [expr {$tns * 1e9}] [expr {$hold * 1e9}]]
+  set hold_tns [sta::total_negative_slack_cmd min]
+  set clocks [expr {[info exists ::clock_tree_built] ? "propagated clocks" : "ideal clocks"}]
+  puts [format "%s: setup slack %.3f ns (WNS %.3f, TNS %.3f), hold slack %.3f ns (TNS %.3f), %s" \
+    $stage [expr {$setup * 1e9}] [expr {min($setup, 0) * 1e9}] [expr {$tns * 1e9}] \
+    [expr {$hold * 1e9}] [expr {$hold_tns * 1e9}] $clocks]
   puts [format "%s: %d cells, %.0f um2, utilization %.1f%% (%.1f%% with %d taps)" \
     $stage $cells $area [expr {100 * $area / $core_area}] \
     [expr {100 * ($area + $tap_area) / $core_area}] $taps]

@@ -1,0 +1,44 @@
+# Partition global route
+
+set ::clock_tree_built 1
+set stage_input $::env(MACROPIXEL_BUILD)/cts.odb
+source flow/mpx_macropixel/open.tcl
+
+# Route on met1 to met4, the clock on met3 and met4
+# The adjustments keep met1 for the cells' pins and rails. With 0.6 on
+# met1 and 0.45 on met2, 34 cells of the grid overflowed by one track
+# in the band under the north pins.
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock met3-$::env(MAX_ROUTING_LAYER)
+set_global_routing_layer_adjustment met1 0.5
+set_global_routing_layer_adjustment met2 0.3
+set_global_routing_layer_adjustment met3 0.2
+set_global_routing_layer_adjustment met4 0.15
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+file mkdir $build/reports
+pin_access
+global_route -congestion_report_file $build/reports/congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_stage grt_initial
+
+# Repair on the routed estimate
+repair_design
+repair_timing -setup -setup_margin 0.05 -repair_tns 100
+repair_timing -hold -hold_margin 0.1
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/reports/congestion_repair.rpt
+
+# Repair antennas with diodes
+# A margin of 30% on the ratios covers the difference between the
+# global route and the detailed wires.
+repair_antennas -ratio_margin 30 -iterations 5
+check_placement -verbose
+check_antennas -report_file $build/reports/grt_antennas.rpt
+global_connect
+estimate_parasitics -global_routing
+
+report_stage grt
+check_constrained
+check_supplies {VDD VSS}
+write_db $build/grt.odb
+puts "grt: wrote $build/grt.odb"
