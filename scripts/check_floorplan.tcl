@@ -235,6 +235,11 @@ proc check_scan {block level expected_chains} {
       incr loose
       continue
     }
+    # A scan input tied to its own flop's output holds the flop while shifting, not a chain link
+    if {$kind eq "flop" && $name eq [$inst getName]} {
+      incr loose
+      continue
+    }
     if {$kind eq "port" && [string match scan_in* $name]} {
       incr heads
     } elseif {$kind eq "flop"} {
@@ -320,12 +325,14 @@ proc check_partition {block} {
       incr unplaced
       continue
     }
-    if {[[$inst getMaster] getType] in {CORE_SPACER}} continue
+    # Count logic only: taps, fill, decap and diodes are not part of the planned utilization
+    if {[[$inst getMaster] getType] in {CORE_SPACER CORE_WELLTAP CORE_ANTENNACELL ENDCAP}} continue
+    if {[string match *decap* [[$inst getMaster] getName]] || [string match *fill* [[$inst getMaster] getName]]} continue
     set cell_area [expr {$cell_area + [master_area $block $inst]}]
   }
   set utilization [expr {100.0 * $cell_area / $core_area}]
   judge "partition utilization" [expr {abs($utilization - 50.0) <= 5.0 && $unplaced == 0}] \
-    "[format %.1f $utilization]% of [format %.0f $core_area] um2, target 50% +/- 5, $unplaced unplaced"
+    "[format %.1f $utilization]% of [format %.0f $core_area] um2 without taps, fill and diodes, target 50% +/- 5, $unplaced unplaced"
 
   check_sides $block "partition pin sides" {bin_in* N fine_in* N * S}
   set clock [$block findBTerm clk_core]
