@@ -31,6 +31,50 @@ proc read_timing_views {} {
   }
 }
 
+# Legalize, letting the port buffers that repair has grown move off their neighbours
+proc legalize {} {
+  set port_buffers [fixed_port_buffers]
+  foreach inst $port_buffers {
+    $inst setPlacementStatus PLACED
+  }
+  detailed_placement
+  foreach inst $port_buffers {
+    $inst setPlacementStatus FIRM
+  }
+  check_placement -verbose
+}
+
+# Slow and fast corners, the SRAM's typical view in both
+proc read_corner_views {} {
+  define_corners ss ff
+  read_liberty -corner ss $::env(SLOW_LIB)
+  read_liberty -corner ff $::env(FAST_LIB)
+  read_liberty -corner ss $::env(SRAM_LIB)
+  read_liberty -corner ff $::env(SRAM_LIB)
+  if {$::env(MPX_LIB) eq "" || $::env(MPX_FAST_LIB) eq ""} {
+    fail "the partition needs a slow and a fast timing view"
+  }
+  read_liberty -corner ss $::env(MPX_LIB)
+  read_liberty -corner ff $::env(MPX_FAST_LIB)
+}
+
+# Constraints once the clock tree is built, which the SDC's port budgets count from
+proc read_built_constraints {} {
+  set ::clock_tree_built 1
+  read_sdc $::env(SDC)
+  set_propagated_clock [all_clocks]
+}
+
+proc report_corners {stage} {
+  foreach corner {ss ff} {
+    set setup [sta::worst_slack -max -corner $corner]
+    set hold [sta::worst_slack -min -corner $corner]
+    puts [format "%s: %s setup %.3f ns, hold %.3f ns" $stage $corner $setup $hold]
+  }
+  report_tns -max
+  report_tns -min
+}
+
 proc instances_of {master} {
   set found {}
   foreach inst [[ord::get_db_block] getInsts] {

@@ -1,4 +1,4 @@
-# mocoa_mpx top flow through placement
+# mocoa_mpx top flow
 
 TOP := build/mocoa_mpx
 TOP_FLOW := flow/mocoa_mpx
@@ -9,7 +9,14 @@ TOP_SDC ?= constraints/mocoa_mpx.sdc
 MPX_VIEWS := build/mpx_macropixel
 MPX_LEF ?= $(firstword $(wildcard $(MPX_VIEWS)/mpx_macropixel.lef $(MPX_VIEWS)/mpx_macropixel_floorplan.lef) $(MPX_VIEWS)/mpx_macropixel.lef)
 MPX_SLOW_LIB ?= $(wildcard $(MPX_VIEWS)/mpx_macropixel_ss.lib)
+MPX_FAST_LIB ?= $(wildcard $(MPX_VIEWS)/mpx_macropixel_ff.lib)
+MPX_GDS ?= $(MPX_VIEWS)/final.gds
 MPX_PLACED_DB ?= $(MPX_VIEWS)/place.odb
+
+# Hash the partition views rather than depend on them, so that the top reruns on new views and never starts
+# the partition's own rules
+$(TOP)/partition_views.sha256: FORCE
+	@scripts/update_hash.sh $@ "partition views" $(MPX_LEF) $(MPX_SLOW_LIB) $(MPX_FAST_LIB)
 
 # SRAM views, the run-time copy first
 TOP_SRAM := sky130_sram_2kbyte_1rw1r_32x512_8
@@ -59,20 +66,20 @@ TOP_MAX_LAYER := $(shell sed -n 's/^export MAX_ROUTING_LAYER *= *//p' $(TOP_FLOW
 TOP_STAGE_ENV := env PLATFORM_DIR=$(FLOW_HOME)/platforms/$(PLATFORM) \
   TECH_LEF=$(TECH_LEF) SC_LEF=$(CELL_LEF) SLOW_LIB=$(SLOW_LIB) \
   SRAM_MASTER=$(TOP_SRAM) SRAM_LEF=$(TOP_SRAM_LEF) SRAM_LIB=$(TOP_SRAM_LIB) \
-  MPX_LEF=$(MPX_LEF) MPX_LIB="$(MPX_SLOW_LIB)" \
+  FAST_LIB=$(FAST_LIB) MPX_LEF=$(MPX_LEF) MPX_LIB="$(MPX_SLOW_LIB)" MPX_FAST_LIB="$(MPX_FAST_LIB)" \
   NETLIST=$(TOP)/synth.v SDC=$(TOP_SDC) OUT=$(TOP) \
   TAP_CELL=sky130_fd_sc_hd__tapvpwrvgnd_1 PORT_BUFFER=sky130_fd_sc_hd__buf_2 \
   MIN_ROUTING_LAYER=$(TOP_MIN_LAYER) MAX_ROUTING_LAYER=$(TOP_MAX_LAYER)
 
 TOP_COMMON := $(TOP_FLOW)/common.tcl
 
-$(TOP)/floorplan.odb: $(TOP)/synth.v $(TOP_FLOW)/floorplan.tcl $(TOP_COMMON) $(MPX_LEF) $(TOP_SRAM_LEF) $(TOP_SDC)
+$(TOP)/floorplan.odb: $(TOP)/synth.v $(TOP_FLOW)/floorplan.tcl $(TOP_COMMON) $(TOP)/partition_views.sha256 $(TOP_SRAM_LEF) $(TOP_SDC)
 	$(TOP_STAGE_ENV) $(OPENROAD) $(TOP_FLOW)/floorplan.tcl 2>&1 | tee $(TOP)/floorplan.log
 
 $(TOP)/pdn.odb: $(TOP)/floorplan.odb $(TOP_FLOW)/pdn.tcl $(TOP_COMMON)
 	$(TOP_STAGE_ENV) $(OPENROAD) $(TOP_FLOW)/pdn.tcl 2>&1 | tee $(TOP)/pdn.log
 
-$(TOP)/place.odb: $(TOP)/pdn.odb $(TOP_FLOW)/place.tcl $(TOP_COMMON) $(MPX_SLOW_LIB)
+$(TOP)/place.odb: $(TOP)/pdn.odb $(TOP_FLOW)/place.tcl $(TOP_FLOW)/scan.tcl $(TOP_COMMON) $(TOP)/partition_views.sha256
 	$(TOP_STAGE_ENV) $(OPENROAD) $(TOP_FLOW)/place.tcl 2>&1 | tee $(TOP)/place.log
 
 .PHONY: floorplan-top pdn-top place-top
@@ -112,3 +119,63 @@ check-floorplan-bad: $(TOP)/place.odb
 	  grep -q "FAIL $$item" $(TOP)/check_bad.log || { echo "check-floorplan-bad: no FAIL on $$item"; exit 1; }; \
 	done < $(CHECK_CASES)/expected_failures.txt
 	@echo "check-floorplan-bad: every planted fault failed the check"
+
+# ----------------------------------------------------------------------
+# Clock tree, routing, fill and GDS
+
+TOP_LATENCY := $(TOP_FLOW)/latency.tcl
+
+$(TOP)/cts.odb: $(TOP)/place.odb $(TOP_FLOW)/cts.tcl $(TOP_LATENCY) $(TOP_COMMON) $(TOP)/partition_views.sha256
+	$(TOP_STAGE_ENV) $(OPENROAD) $(TOP_FLOW)/cts.tcl 2>&1 | tee $(TOP)/cts.log
+
+$(TOP)/grt.odb: $(TOP)/cts.odb $(TOP_FLOW)/grt.tcl $(TOP_LATENCY) $(TOP_COMMON)
+	$(TOP_STAGE_ENV) $(OPENROAD) $(TOP_FLOW)/grt.tcl 2>&1 | tee $(TOP)/grt.log
+
+$(TOP)/route.odb: $(TOP)/grt.odb $(TOP_FLOW)/route.tcl $(TOP_COMMON)
+	$(TOP_STAGE_ENV) $(OPENROAD) $(TOP_FLOW)/route.tcl 2>&1 | tee $(TOP)/route.log
+
+$(TOP)/final.odb: $(TOP)/route.odb $(TOP_FLOW)/final.tcl $(TOP_COMMON)
+	$(TOP_STAGE_ENV) $(OPENROAD) $(TOP_FLOW)/final.tcl 2>&1 | tee $(TOP)/final.log
+
+# Copy the platform's KLayout technology with absolute LEF paths, since a relative one counts from the DEF's
+# folder and a wrong one drops every signal via with only a warning
+TOP_LEFS = $(TECH_LEF) $(CELL_LEF) $(abspath $(TOP_SRAM_LEF)) $(abspath $(MPX_LEF))
+$(TOP)/klayout.lyt: $(FLOW_HOME)/platforms/$(PLATFORM)/$(PLATFORM).lyt $(TOP)/partition_views.sha256
+	perl -0pe 's|<lef-files>.*?</lef-files>|join("", map {"<lef-files>$$_</lef-files>"} qw($(TOP_LEFS)))|se' $< > $@
+	test $$(grep -o "<lef-files>/" $@ | wc -l) -eq $(words $(TOP_LEFS))
+
+# Stream the cells', the SRAM's and the partition's GDS into the top. Without the partition's GDS the partition
+# cell is streamed empty, with a warning, and the top streams again once that GDS is written.
+TOP_GDS_FILES = $(wildcard $(FLOW_HOME)/platforms/$(PLATFORM)/gds/*.gds) $(TOP_SRAM_KIT)/gds/$(TOP_SRAM).gds \
+  $(wildcard $(MPX_GDS))
+$(TOP)/partition_gds.sha256: FORCE
+	@scripts/update_hash.sh $@ "partition gds" $(or $(wildcard $(MPX_GDS)),/dev/null)
+
+$(TOP)/final.gds: $(TOP)/final.odb $(TOP)/klayout.lyt $(TOP)/partition_gds.sha256
+	$(if $(wildcard $(MPX_GDS)),,@echo "WARNING: $(MPX_GDS) does not exist, the partition cell is streamed empty")
+	env $(if $(wildcard $(MPX_GDS)),,GDS_ALLOW_EMPTY=mpx_macropixel) \
+	  klayout -zz -rd design_name=mocoa_mpx -rd in_def=$(abspath $(TOP)/final.def) \
+	  -rd in_files="$(TOP_GDS_FILES)" -rd seal_file= -rd layer_map= \
+	  -rd tech_file=$(abspath $(TOP)/klayout.lyt) -rd out_file=$(abspath $@) \
+	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(TOP)/gds.log
+
+.PHONY: cts-top grt-top route-top
+cts-top: $(TOP)/cts.odb
+grt-top: $(TOP)/grt.odb
+route-top: $(TOP)/final.odb $(TOP)/final.gds
+
+# Picture of the routed top
+doc/images/mocoa_mpx_routed.png: $(TOP)/final.odb $(TOP_FLOW)/image.py
+	mkdir -p $(dir $@)
+	env DB=$< IMAGE=$@ openroad -python -no_splash -exit $(TOP_FLOW)/image.py 2>&1 | tee $(TOP)/image_routed.log
+	test -s $@
+
+# ----------------------------------------------------------------------
+# Sign-off
+
+.PHONY: signoff-top signoff-top-timing
+signoff-top: $(TOP)/final.odb $(TOP)/final.gds
+	signoff run signoff/mocoa_mpx.toml --out $(TOP)/signoff
+
+signoff-top-timing: $(TOP)/final.odb
+	signoff run signoff/mocoa_mpx.toml --only timing,layout --out $(TOP)/signoff_timing

@@ -1,0 +1,46 @@
+# mocoa_mpx global route
+
+source [file join [file dirname [info script]] common.tcl]
+
+read_db $::env(OUT)/cts.odb
+read_corner_views
+read_built_constraints
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+set_dont_use [get_lib_cells {*/sky130_fd_sc_hd__probe* */sky130_fd_sc_hd__lpflow_*}]
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+
+# Route signals on met1 to met5 and clocks from met3
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock met3-$::env(MAX_ROUTING_LAYER)
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.2
+
+# Route
+global_route -congestion_report_file $::env(OUT)/grt_congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_corners "grt before repair"
+
+# Repair timing on the routed estimate
+global_route -start_incremental
+repair_design -slew_margin 20 -cap_margin 20
+repair_timing -setup -repair_tns 100
+repair_timing -hold -hold_margin 0.05 -max_buffer_percent 40
+legalize
+global_route -end_incremental -congestion_report_file $::env(OUT)/grt_congestion_repair.rpt
+
+# Repair antennas with diodes, keeping a margin on each ratio
+repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+check_placement -verbose
+check_antennas -report_file $::env(OUT)/grt_antennas.rpt
+global_connect
+
+# Report timing on the routed estimate
+estimate_parasitics -global_routing
+report_corners grt
+report_checks -path_delay max -corner ss -group_path_count 3 -format full_clock_expanded -fields {slew cap fanout}
+report_checks -path_delay min -corner ff -group_path_count 3 -format full_clock_expanded -fields {slew cap fanout}
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+source [file join [file dirname [info script]] latency.tcl]
+report_partition_latency grt
+
+write_db $::env(OUT)/grt.odb
+write_guides $::env(OUT)/grt.guide
