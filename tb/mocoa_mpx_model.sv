@@ -107,6 +107,10 @@ package mocoa_mpx_model;
       pulses[when * 4 + m] = bits;
     endfunction
 
+    function void add_bits(int when, int m, bit [255:0] bits);
+      pulses[when * 4 + m] = bits | (pulses.exists(when * 4 + m) ? pulses[when * 4 + m] : '0);
+    endfunction
+
     function bit [255:0] take(int when, int m);
       bit [255:0] bits;
       if (!pulses.exists(when * 4 + m)) return '0;

@@ -1350,6 +1350,24 @@ module mocoa_mpx_tb;
     read_check(partition_address(1, REGISTER_SPAD_ENABLE + 1));
     check_shot_totals();
 
+    $display("coincidence: every hold-off length with random pulses");
+    ahb_write(ADDRESS_GATE, 39);
+    for (int holdoff = 0; holdoff < 64; holdoff++) begin
+      inputs_quiet = 1'b1;
+      core_wait(18);
+      all_partitions_write(REGISTER_HOLDOFF, holdoff);
+      set_frames(FRAME_RANDOM, 1 + holdoff % 3);
+      inputs_quiet = 1'b0;
+      core_wait(holdoff % 5);
+      shot();
+      settle();
+      for (int m = 0; m < MACROPIXELS; m++) read_check(partition_address(m, REGISTER_LAST_AMBIENT_SUM));
+      if (holdoff <= 2) for (int m = 0; m < MACROPIXELS; m++) read_all_ambient(m);
+      if (holdoff % 16 == 15) $display("coincidence: hold-off %0d done at cycle %0d", holdoff, cycle);
+    end
+    set_frames(FRAME_DARK);
+    drain();
+
     $display("coincidence: hold-off 0 and 63, k = 16");
     configure(0, 15);
     partition_write(1, REGISTER_HOLDOFF, 63);
@@ -1600,6 +1618,46 @@ module mocoa_mpx_tb;
       for (int i = 0; i < 4; i++) partition_write(m, REGISTER_SPAD_ENABLE + i, 16'hFFFF);
     inputs_quiet = 1'b0;
     ahb_write(ADDRESS_CTRL, 3);
+
+    $display("ambient: sums on each side of every threshold bit");
+    configure(0, 0);
+    ahb_write(ADDRESS_CTRL, 3);
+    set_frames(FRAME_DARK);
+    for (int j = 1; j < 8; j++)
+      for (int pattern = 0; pattern < 2; pattern++) begin
+        int threshold;
+        int thresholds [8];
+        int k_m1 [8];
+        int sums [MACROPIXELS];
+        int start;
+        int frames;
+        threshold = (pattern == 0) ? 'hAAAA : 'h5555;
+        for (int i = 0; i < 8; i++) begin
+          thresholds[i] = (i < j) ? 0 : (i == j) ? threshold : 'hFFFF;
+          k_m1[i] = (i + 5 * j + pattern) % 16;
+        end
+        settle();
+        program_k_table(thresholds, k_m1);
+        sums = '{threshold, threshold - 1, threshold + 1, threshold - 2};
+
+        // Place exactly each sum's pulses in the gate of the next shot
+        frames = (threshold + 1) / 256 + 1;
+        ahb_write(ADDRESS_GATE, frames - 1);
+        wait_cycle(cycle + 2);
+        start = cycle + 2;
+        for (int m = 0; m < MACROPIXELS; m++) begin
+          bit [255:0] remainder;
+          for (int f = 0; f < sums[m] / 256; f++) script.add_bits(start + f, m, '1);
+          remainder = '0;
+          for (int i = 0; i < sums[m] % 256; i++) remainder[i] = 1'b1;
+          script.add_bits(start + sums[m] / 256, m, remainder);
+        end
+        shot();
+        model.check(model.last_start == start, "threshold shot did not start where its pulses were placed");
+        settle();
+        check_shot_totals();
+      end
+    drain();
 
     $display("ambient: thresholds between the sums");
     program_k_table('{0, 2000, 4000, 8000, 16000, 24000, 32000, 48000}, '{0, 3, 5, 7, 9, 11, 13, 15});
