@@ -29,10 +29,39 @@ set partition_pins [lmap inst [instances_of mpx_macropixel] {$inst findITerm clk
 set pin_xs [lmap iterm $partition_pins {expr {([lindex [pin_box $iterm] 1] + [lindex [pin_box $iterm] 3]) / 2.0}}]
 set pin_y [lindex [pin_box [lindex $partition_pins 0]] 2]
 set root_x [expr {([tcl::mathfunc::min {*}$pin_xs] + [tcl::mathfunc::max {*}$pin_xs]) / 2.0}]
-insert_buffer -net clk_core -buffer_cell sky130_fd_sc_hd__buf_16 -location [list $root_x [expr {$pin_y - 12.0}]] \
-  -buffer_name clk_core_root -net_name clk_core_root
-set root [[lindex [[$block findNet clk_core] getITerms] 0] getInst]
-set root_net [[$root findITerm X] getNet]
+
+# Buffer the clock port at its pin and repeat it at the root, because its wire runs 1 mm from the west edge to the
+# root and 1.5 mm along the partitions' pins
+proc buffer_after {net master location name} {
+  insert_buffer -net [$net getName] -buffer_cell $master -location $location -buffer_name $name -net_name $name
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match $name* [[$iterm getInst] getName]]} {
+      return $net
+    }
+  }
+  return [[[sole_load $net] findITerm X] getNet]
+}
+
+proc sole_load {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lappend loads [$iterm getInst]
+    }
+  }
+  if {[llength $loads] != 1} {
+    fail "[$net getName] has [llength $loads] loads after buffering"
+  }
+  return [lindex $loads 0]
+}
+set port_net [[ord::get_db_block] findNet clk_core]
+lassign [bterm_center [$block findBTerm clk_core]] port_x port_y
+set trunk_net [buffer_after $port_net sky130_fd_sc_hd__clkbuf_16 [list [expr {[um $port_x] + 6.0}] [um $port_y]] clk_core_port]
+set trunk_net [buffer_after $trunk_net sky130_fd_sc_hd__clkbuf_16 [list $root_x [expr {$pin_y - 16.0}]] clk_core_trunk]
+
+# Put the tree's root on the trunk. A plain buffer, since the tree builder skips a net that a clock buffer drives.
+set root_net [buffer_after $trunk_net sky130_fd_sc_hd__buf_16 [list $root_x [expr {$pin_y - 12.0}]] clk_core_root]
+set root [[lindex [lmap iterm [$root_net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0] getInst]
 puts [format "cts: clk_core root at (%.1f, %.1f), %s driving %s" $root_x [expr {$pin_y - 12.0}] [$root getName] [$root_net getName]]
 
 # Take the partitions' clock pins off the root net for the tree builder, which skips a net that already has
@@ -54,7 +83,7 @@ clock_tree_synthesis -clk_nets [join $clock_nets " "] -root_buf sky130_fd_sc_hd_
   -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 60 \
   -repair_clock_nets -dont_use_dummy_load
 
-# Drive each partition's clock pin from the clock port, beside the root, through one buffer at the pin. The
+# Drive each partition's clock pin from the trunk, beside the root, through one buffer at the pin. The
 # partitions are then the earliest sinks, and their own tree, which the view puts at 2.2 to 2.4 ns at ss,
 # comes on top.
 set buffer_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
@@ -63,7 +92,7 @@ foreach iterm $partition_pins x $pin_xs {
   set buffer [odb::dbInst_create $block $buffer_master $name]
   set net [odb::dbNet_create $block $name]
   $net setSigType CLOCK
-  [$buffer findITerm A] connect [$block findNet clk_core]
+  [$buffer findITerm A] connect $trunk_net
   [$buffer findITerm X] connect $net
   $iterm connect $net
   $buffer setLocation [dbu [expr {$x - [um [$buffer_master getWidth]] / 2.0}]] [dbu [expr {$pin_y - 8.0}]]

@@ -33,6 +33,9 @@ check_placement -verbose
 check_antennas -report_file $::env(OUT)/grt_antennas.rpt
 global_connect
 
+write_db $::env(OUT)/grt.odb
+write_guides $::env(OUT)/grt.guide
+
 # Report timing on the routed estimate
 estimate_parasitics -global_routing
 report_corners grt
@@ -41,6 +44,3 @@ report_checks -path_delay min -corner ff -group_path_count 3 -format full_clock_
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 source [file join [file dirname [info script]] latency.tcl]
 report_partition_latency grt
-
-write_db $::env(OUT)/grt.odb
-write_guides $::env(OUT)/grt.guide
