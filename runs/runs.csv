@@ -9,6 +9,8 @@ mpx-placement-regions,2026-12-20,7942ad5,mpx_macropixel,global_place,0.000,0.000
 mpx-window-bins,2026-12-20,4cc51ca,mpx_macropixel,synth,,,,,,141000,13411,,WINDOW_BINS 6 13411; 8 13475; 12 13571 cells; nearest 13000 is 6
 mpx-flow-checks,2026-12-20,4cc51ca,mpx_macropixel,floorplan (failed),,,,,,,,,committed SDC: scan_en and test_mode without input delay in flow mode
 mpx-placed,2026-12-20,8dcb829,mpx_macropixel,place,0.000,0.000,-0.625,,,168943,15285,54.0,worst +1.41 ns at event_data; +3.31 ns between registers; hold misses only on -0.35 ns input budgets; ideal clocks
+mpx-routed A,2026-12-20,a6f2a55,mpx_macropixel,grt (failed),0.000,0.000,0.009,34,,184984,16607,59.6,buf_2 port buffers; hold margin 0.05 ns; 657 hold buffers; figures after the tree; GRT-0116 with 34 overflowing cells under the north pins at met1/met2 adjustments 0.6/0.45
+mpx-routed B,2026-12-20,a6f2a55,mpx_macropixel,grt,-0.098,-0.201,0.114,0,,184457,16641,59.5,dlygate4sd3_1 front-end port buffers; hold margin 0.05 ns; 385 hold buffers; 304 antenna diodes; after the tree +0.061/+0.009 ns; setup miss on config inputs at ss
 mocoa-mpx-cts A,2026-12-20,06cf766,mocoa_mpx,cts (failed),-6.310,-1194.810,-6.797,,,,,,stock tree from the placed partition views: partition pins (4.99 pF) and 42 clock gates on one macro tree; registers 3.2 to 11.0 ns at ss; DPL-0033 on a grown port buffer; working copy before 06cf766
 mocoa-mpx-cts B,2026-12-20,06cf766,mocoa_mpx,cts,0.044,0.000,0.103,,,,,,partition pins straight from the clock port; offset +0.27/+0.14 ns ss/ff on scratch views of the partition's tree; clock port net 2.2 ns slew and 0.51 pF
 mocoa-mpx-cts C,2026-12-20,cd95592,mocoa_mpx,grt,-0.243,-0.430,0.071,0,,,,7.1,port buffered and repeated at the root; offset +0.41/+0.17 ns after the tree and +0.36 to +0.44 ns at ss after global route (scratch views); 494 diodes 409 jumpers; laser_fire to u_seq.shot_index[7] at ss
