@@ -156,6 +156,23 @@ $(MACROPIXEL)/mpx_macropixel_%.lib: $(MACROPIXEL)/final.odb $(MACROPIXEL_FLOW)/t
 abstract-macropixel: $(addprefix $(MACROPIXEL)/mpx_macropixel,.lef _ss.lib _tt.lib _ff.lib)
 abstract-floorplan: $(MACROPIXEL)/mpx_macropixel_floorplan.lef
 
+# Write placed views, so that the top can be placed before the partition is routed.
+# Their clock pin carries the untimed clock net, so they serve placement, not clock tree work.
+PLACED_VIEWS := $(MACROPIXEL)/placed
+$(PLACED_VIEWS)/mpx_macropixel.lef: $(MACROPIXEL)/place.odb $(MACROPIXEL_FLOW)/abstract.tcl
+	@mkdir -p $(@D)
+	$(STAGE_ENV) ABSTRACT_SOURCE=$< ABSTRACT_LEF=$@ $(OPENROAD) $(MACROPIXEL_FLOW)/abstract.tcl
+
+$(PLACED_VIEWS)/mpx_macropixel_ss.lib: VIEW_LIB = $(SLOW_LIB)
+$(PLACED_VIEWS)/mpx_macropixel_ff.lib: VIEW_LIB = $(FAST_LIB)
+$(PLACED_VIEWS)/mpx_macropixel_%.lib: $(MACROPIXEL)/place.odb $(MACROPIXEL_FLOW)/timing_view.tcl $(MACROPIXEL_SDC)
+	@mkdir -p $(@D)
+	$(STAGE_ENV) MPX_TIMING_VIEW=1 VIEW_SOURCE=$< VIEW_LIB=$(VIEW_LIB) VIEW_FILE=$@ \
+	  $(OPENROAD) $(MACROPIXEL_FLOW)/timing_view.tcl
+
+.PHONY: abstract-placed
+abstract-placed: $(addprefix $(PLACED_VIEWS)/mpx_macropixel,.lef _ss.lib _ff.lib)
+
 # ----------------------------------------------------------------------
 # Pictures and views
 

@@ -59,17 +59,22 @@ step partition-flow-cases make flow-cases
 step partition-early verdict PARTIAL signoff run signoff/mpx_macropixel.toml \
     --early build/mpx_macropixel/global_place.odb --out "$out/mpx_macropixel_early"
 
-# Partition placement and views for the top
-step partition-place make place-macropixel abstract-macropixel
+# Partition placement, scan chains and placed views for the top
+step partition-place make place-macropixel build/mpx_macropixel/stitch.odb abstract-placed
+
+# Place the top on the placed partition views
+placed=build/mpx_macropixel/placed
+top_views=(MPX_LEF=$placed/mpx_macropixel.lef MPX_SLOW_LIB=$placed/mpx_macropixel_ss.lib
+    MPX_FAST_LIB=$placed/mpx_macropixel_ff.lib MPX_PLACED_DB=build/mpx_macropixel/stitch.odb)
 
 # Top synthesis, early sign-off and placement
 step top-synth make synth-top
 step top-early verdict PARTIAL signoff run signoff/mocoa_mpx.toml \
     --early build/mocoa_mpx/synth.v --out "$out/mocoa_mpx_early"
-step top-place make place-top
+step top-place make place-top "${top_views[@]}"
 
 # Floorplan and scan targets of both levels
-step floorplan-check make check-floorplan
+step floorplan-check make check-floorplan "${top_views[@]}"
 
 # Four-state reset simulation
 step fourstate make fourstate
