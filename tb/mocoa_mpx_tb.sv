@@ -1362,7 +1362,14 @@ module mocoa_mpx_tb;
       shot();
       settle();
       for (int m = 0; m < MACROPIXELS; m++) read_check(partition_address(m, REGISTER_LAST_AMBIENT_SUM));
-      if (holdoff <= 2) for (int m = 0; m < MACROPIXELS; m++) read_all_ambient(m);
+
+      // Count every SPAD after a bright shot too short to saturate
+      if (holdoff <= 2) begin
+        set_frames(FRAME_BRIGHT);
+        next_shot();
+        settle();
+        for (int m = 0; m < MACROPIXELS; m++) read_all_ambient(m);
+      end
       if (holdoff % 16 == 15) $display("coincidence: hold-off %0d done at cycle %0d", holdoff, cycle);
     end
     set_frames(FRAME_DARK);
