@@ -216,44 +216,46 @@ proc check_scan {block level expected_chains} {
   judge "$level scan flops" [expr {[llength $plain] == 0 && [llength $scan] > 0}] \
     "[llength $scan] scan flops, [llength $plain] plain flops[expr {[llength $plain] ? " ([join [lrange $plain 0 4] {, }])" : ""}]"
 
-  set heads 0
-  set linked 0
-  set loose 0
+  # Map each flop to the flops whose scan input it drives
+  set heads {}
+  set next [dict create]
   foreach inst $scan {
     set scan_in [$inst findITerm SCD]
-    set data [$inst findITerm D]
-
-    # A scan input on the data net or on nothing is not on a chain yet
-    if {$scan_in eq "NULL" || [$scan_in getNet] eq "NULL" || ($data ne "NULL" && [$scan_in getNet] eq [$data getNet])} {
-      incr loose
-      continue
-    }
+    if {$scan_in eq "NULL" || [$scan_in getNet] eq "NULL"} continue
     lassign [source_of $scan_in] kind name
 
-    # A scan input fed from where the data input is fed is a functional tie, not a chain link
-    if {$data ne "NULL" && [list $kind $name] eq [source_of $data]} {
-      incr loose
-      continue
-    }
     # A scan input tied to its own flop's output holds the flop while shifting, not a chain link
-    if {$kind eq "flop" && $name eq [$inst getName]} {
-      incr loose
-      continue
-    }
+    if {$kind eq "flop" && $name eq [$inst getName]} continue
     if {$kind eq "port" && [string match scan_in* $name]} {
-      incr heads
+      lappend heads $inst
     } elseif {$kind eq "flop"} {
-      incr linked
-    } else {
-      incr loose
+      dict lappend next $name $inst
     }
   }
-  if {$heads + $linked == 0} {
+
+  if {[llength $heads] == 0 && [dict size $next] == 0} {
     not_checked "$level scan chains" "not stitched: no scan input is driven by a scan port or a flop, so the chain count ($expected_chains expected) is judged only on a stitched database"
     return
   }
-  judge "$level scan chains" [expr {$heads == $expected_chains && $loose == 0}] \
-    "$heads chains of $expected_chains, $linked flops linked, $loose flops off every chain"
+
+  # Walk every chain from its scan port
+  set on_chain [dict create]
+  set forks 0
+  foreach head $heads {
+    set inst $head
+    while {$inst ne "" && ![dict exists $on_chain [$inst getName]]} {
+      dict set on_chain [$inst getName] 1
+      set followers [expr {[dict exists $next [$inst getName]] ? [dict get $next [$inst getName]] : {}}]
+      if {[llength $followers] > 1} {
+        incr forks
+      }
+      set inst [lindex $followers 0]
+    }
+  }
+  set linked [dict size $on_chain]
+  set loose [expr {[llength $scan] - $linked}]
+  judge "$level scan chains" [expr {[llength $heads] == $expected_chains && $loose == 0 && $forks == 0}] \
+    "[llength $heads] chains of $expected_chains, $linked flops on them, $loose flops off every chain, $forks forks"
 }
 
 # Shapes of a routed net as layer, routing level and box
