@@ -43,9 +43,9 @@ verdict() {
 
 # Run the function checks beside the flow
 function_checks() {
-    verdict PARTIAL signoff run signoff/mpx_macropixel.toml -j 6 --only lock,design,bench,mutants \
+    verdict PARTIAL signoff run signoff/mpx_macropixel.toml -j 6 --only lock,design,bench,coverage,mutants \
         --out "$out/mpx_macropixel_function" &&
-    verdict PARTIAL signoff run signoff/mocoa_mpx.toml -j 6 --only lock,design,bench,mutants \
+    verdict PARTIAL signoff run signoff/mocoa_mpx.toml -j 6 --only lock,design,bench,coverage,mutants \
         --out "$out/mocoa_mpx_function"
 }
 function_log="$out/function.log"
