@@ -3,7 +3,7 @@ mocoa-mpx specification
 
 mocoa-mpx is the photon coincidence and timestamp cluster of an automotive dToF SPAD sensor. It serves four macropixels of 64 SPADs each. In every 12 ns cycle of ``clk_core`` the front end delivers, for each macropixel, four 3 ns bins of SPAD pulses and a 4-bit fine code per bin. Each macropixel partition removes afterpulses and hot pixels, finds coincidences between its 16 SPAD groups and emits at most one timestamped event per cycle. The top level buffers each macropixel's events in a separate SRAM FIFO, closes every laser shot with end-of-shot markers and merges the four FIFOs in timestamp order onto one readout stream. Software configures the cluster over an AHB-Lite slave on the 50 MHz ``clk_fabric``.
 
-The design uses the sky130 PDK with sky130hd cells and the kit's ``sky130_sram_2kbyte_1rw1r_32x512_8`` macro. The partition ``mpx_macropixel`` is hardened once and placed four times as ``u_mpx0`` to ``u_mpx3``, west to east. The plan is 13,000 cells per partition and 9,000 cells of the top's own, about 61,000 in all, plus four SRAMs. Ports, registers and their timing are specified in the Interface document and are not repeated here.
+The design uses the sky130 PDK with sky130hd cells and the kit's ``sky130_sram_2kbyte_1rw1r_32x512_8`` macro. The partition ``mpx_macropixel`` is hardened once and placed four times as ``u_mpx0`` to ``u_mpx3``, west to east. The plan is 13,000 cells per partition and 9,000 cells of the top's own, about 61,000 in all, plus four SRAMs. The first synthesis of the partition counted 13,411 cells (run mpx-window-bins). Ports, registers and their timing are specified in the Interface document and are not repeated here.
 
 Units
 -----
@@ -81,15 +81,15 @@ A frame is on the ``fe_*`` pins in cycle *f*, launched by the front end at edge 
      - *f* + 5
      - earliest qualifying bin, fine-code select, later-bin count, event word into ``event_data``
 
-P2 holds nothing but the dead-time loop. Each SPAD's 6-bit hold-off counter is stepped through the four bins of a frame in one cycle, because a hold-off opened in bin 0 can close in bin 2 of the same frame. The ambient counters therefore add the passed pulses one stage later. P3 keeps each group's flags for the ``WINDOW_BINS`` - 1 bins before the frame, 16 x 7 = 112 registers at the planned window of 8, so that windows cross frame boundaries and the gate.
+P2 holds nothing but the dead-time loop. Each SPAD's 6-bit hold-off counter is stepped through the four bins of a frame in one cycle, because a hold-off opened in bin 0 can close in bin 2 of the same frame. The ambient counters therefore add the passed pulses one stage later, at edge *f* + 3. P3 keeps each group's flags for the ``WINDOW_BINS`` - 1 bins before the frame, 16 x 5 = 80 registers at ``WINDOW_BINS`` = 6, so that windows cross frame boundaries and the gate.
 
-A bin of a gated frame qualifies when its window count is at least k, and the earliest qualifying bin of a frame makes the event. This level rule has two consequences that you should expect downstream. A single coincidence makes an event in every frame that has a window holding it, which is up to ceil((``WINDOW_BINS`` + 3) / 4) consecutive frames (three at 8). Each of these events carries the timestamp of its own earliest qualifying bin, so the first has the coincidence's bin and the later ones have bin 0 of the following coarse counts. The host can merge them. Saturating input, with a hold-off shorter than the window, makes one event per gated frame. A rule that made events only where the window count rises to k was rejected, because it loses returns over steady ambient light (Design review, S1).
+A bin of a gated frame qualifies when its window count is at least k, and the earliest qualifying bin of a frame makes the event. This level rule has two consequences that you should expect downstream. A single coincidence makes an event in every frame that has a window holding it, which is up to ceil((``WINDOW_BINS`` + 3) / 4) = 3 consecutive frames. At ``WINDOW_BINS`` = 6 a coincidence in bins 0 to 2 makes events in two frames and one in bin 3 makes events in three. Each of these events carries the timestamp of its own earliest qualifying bin, so the first has the coincidence's bin and the later ones have bin 0 of the following coarse counts. The host can merge them. Saturating input, with a hold-off shorter than the window, makes one event per gated frame. A rule that made events only where the window count rises to k was rejected, because it loses returns over steady ambient light (Design review, S1).
 
 k is held as k - 1 in 4 bits. Frame 0 of a shot is on the pins in cycle *r*. ``K_NEXT`` is copied into ``K_ACTIVE`` at edge *r* + 1, when frame 0 is registered, and P4 uses it from frame 0 on. The previous shot's frames have left P5 by then, because a shot starts only after the previous shot's markers are written.
 
-The ambient sum adds the passed pulses of all 64 SPADs in gated frames. Its population count of 256 bits is split over P3 and P4, and the 16-bit sum is updated at edge *f* + 5, saturating at 65,535. Saturation is needed because a 512-cycle gate with every SPAD firing in every bin passes 64 x 4 x 512 = 131,072 pulses at hold-off 0 and 64 x 1,024 = 65,536 at hold-off 1, and a wrapped sum would select the lowest k in the brightest light. The event and later-bin counts of the shot are updated at the same edge.
+The ambient sum adds the passed pulses of all 64 SPADs in gated frames. Its population count of 256 bits is spread over three stages. Each group's pass count is registered at edge *f* + 3, four quarter sums at *f* + 4 and the frame total at *f* + 5. The 16-bit sum takes the frame at edge *f* + 6 and saturates at 65,535. Saturation is needed because a 512-cycle gate with every SPAD firing in every bin passes 64 x 4 x 512 = 131,072 pulses at hold-off 0 and 64 x 1,024 = 65,536 at hold-off 1, and a wrapped sum would select the lowest k in the brightest light. The event and later-bin counts of the shot take the frame's event at the same edge, *f* + 6.
 
-``WINDOW_BINS`` is the one sizing parameter. The specification accepts 6 to 12 bins and the plan uses 8. It is set once, at the first synthesis, to the accepted value that brings the partition nearest 13,000 cells, and is not changed afterwards. The value is chosen at the first synthesis and is entered here when that run exists.
+``WINDOW_BINS`` is the one sizing parameter. The specification accepts 6 to 12 bins. It was set once, at the first synthesis, to the accepted value that brings the partition nearest 13,000 cells, and is not changed afterwards. That synthesis counted 13,411 cells at 6 bins, 13,475 at 8 and 13,571 at 12 (run mpx-window-bins), so ``WINDOW_BINS`` is 6. The length moves the partition by only 160 cells over the accepted range, because the partition's size is set by the 64 dead-time units and the 64 ambient counters.
 
 Event and marker words
 ----------------------
@@ -124,28 +124,56 @@ Shot end
 
 The last gated frame of a shot is on the pins in cycle *g* = *r* + ``LENGTH_M1``. Its event, if any, is sampled by the SRAM at edge *g* + 7. The sequencer presents one marker to every FIFO in cycle *g* + 6, the write register takes it at edge *g* + 7, and the SRAM samples it at edge *g* + 8, one edge after the last event. The write register is free in cycle *g* + 7 because frame *g* + 1 is outside the gate and cannot make an event.
 
-The ambient sum, the event count and the later-bin count of frame *g* are complete at edge *g* + 5 and are copied into ``LAST_AMBIENT_SUM``, ``LAST_EVENTS`` and ``LAST_LATER`` at edge *g* + 6. With ``AUTO_K`` set, the sequencer issues its first read in cycle *g* + 7 or later, so it always reads the final sum. The next shot can start only when all four ``K_NEXT`` writes are acknowledged.
+The running ambient sum, the event count and the later-bin count take frame *g* at edge *g* + 6. At the same edge the values that include frame *g* are copied into ``LAST_AMBIENT_SUM``, ``LAST_EVENTS`` and ``LAST_LATER``. With ``AUTO_K`` set, the sequencer issues its first read in cycle *g* + 7 or later, so it always reads the final sum. The next shot can start only when all four ``K_NEXT`` writes are acknowledged.
 
 Throughput
 ----------
 
 Each partition writes at most one event per cycle, and one per gated frame under saturating input. The readout moves one word per cycle while ``ro_ready`` is high. The four partitions can therefore produce four times what the readout drains, and the FIFOs absorb the difference. A FIFO keeps its last free entry for the marker, so it holds at most 511 events.
 
-In a full 512-cycle gate with all four macropixels saturated, 2,048 events arrive. The merge drains the four FIFOs in turn, one word per cycle, so each FIFO peaks near 512 x 3/4 = 384 entries and a single shot loses nothing. The 1,536 words left at the end of the gate take 1,536 more cycles to drain. A saturated shot that starts before they are gone raises the backlog further, and a FIFO that reaches 511 events drops the rest of that shot. Drops are counted in the shot's marker and in ``DROPS[m]``. Markers are never dropped. A marker that finds its FIFO full waits in the pending register, and shot requests are refused and counted in ``MISSED_SHOTS`` until it is written. The testbench's workload run (``test=workload``) measures both rates.
+Each FIFO counts its words in a level register from acceptance until the merge takes them, prefetch registers included. Its room and full flags are decoded from that register and are not registered themselves. The merge's pop then runs into the level register alone and not through a 10-bit compare into a flag register.
+
+In a full 512-cycle gate with all four macropixels saturated, 2,048 events arrive. The merge drains the four FIFOs in turn, one word per cycle, so each FIFO peaks near 512 x 3/4 = 384 entries and a single shot loses nothing. The 1,536 words left at the end of the gate take 1,536 more cycles to drain. A saturated shot that starts before they are gone raises the backlog further, and a FIFO that reaches 511 events drops the rest of that shot. Drops are counted in the shot's marker and in ``DROPS[m]``. Markers are never dropped. A marker that finds its FIFO full waits in the pending register, and shot requests are refused and counted in ``MISSED_SHOTS`` until it is written. The testbench's workload run (``test=workload``) measures both rates, and both come out at 1,000 per mille (Verification, section Figures).
 
 Floorplan
 ---------
 
-Nothing has been synthesized or placed yet. The sizes below are derived from the planned cell counts and the SRAM view, and the real partition outline is set from the cell area of the first synthesis in the same way.
+The outlines were first derived from the planned cell counts and the SRAM view. The flow derives them again in the same way from the synthesized netlist and the macro views, so each planned derivation below is followed by the as-built figures. The partition figures come from the floorplan of run mpx-routed, at ``WINDOW_BINS`` = 6, and the top figures from ``make place-top`` in run mocoa-mpx-cts.
 
 Partition
 ~~~~~~~~~
 
-The partition is a 1:1.5 rectangle, taller than wide, routed on met1 to met4 at 50% utilization. The mean cell area is assumed to be 10.8 um², a cell about 4 um wide on the 2.72 um row, which allows for the large share of scan flops.
+The partition is a 1:1.5 rectangle, taller than wide, routed on met1 to met4 at 50% utilization. The plan assumed a mean cell area of 10.8 um², a cell about 4 um wide on the 2.72 um row, which allows for the large share of scan flops.
 
 - Cell area: 13,000 x 10.8 um² = 140,400 um².
 - Core area at 50%: 140,400 / 0.5 = 280,800 um².
 - Width: sqrt(280,800 / 1.5) = 433 um. Height: 1.5 x 433 = 649.5 um, rounded up to 650 um (239 rows of 2.72 um).
+
+The flow takes the cell area of the synthesized netlist with every flop counted as the scan flop that replaces it, and applies the same ratio and utilization.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Plan
+     - As built
+   * - Cells
+     - 13,000
+     - 13,411
+   * - Cell area
+     - 140,400 um²
+     - 141,133 um², 154,919 um² with scan flops
+   * - Core
+     - 433 x 650 um
+     - 452.64 x 685.44 um (252 rows)
+   * - Die
+     -
+     - 463.68 x 696.32 um (1:1.502)
+   * - Utilization at the floorplan
+     - 50%
+     - 49.9%
+
+After placement and scan stitching the logic cells, without taps, fill and diodes, take 54.1% of the core (floorplan check in the project test run at commit 3417c94).
 
 .. list-table::
    :header-rows: 1
@@ -153,104 +181,155 @@ The partition is a 1:1.5 rectangle, taller than wide, routed on met1 to met4 at 
    * - Pins
      - Count
      - Edge
-   * - ``bin_in``, ``fine_in``
-     - 272
-     - north, ordered by group, the 16 pins of one 2x2 group side by side, ``fine_in`` in the middle
+   * - ``bin_in``
+     - 256
+     - north, in 16 groups of 16 pins, each group centred over its 28.29 um column, the four bins of one SPAD side by side
+   * - ``fine_in``
+     - 16
+     - north, together at the middle of the edge between groups 7 and 8
    * - ``clk_core``
      - 1
      - south, middle
-   * - ``event_data``, ``event_valid``, ``cfg_*``, ``shot_start``, ``shot_gate``, ``rst_core_n``, ``scan_*``, ``test_mode``
-     - 89
-     - south, either side of ``clk_core``
+   * - ``event_data``, ``event_valid``, ``shot_start``, ``shot_gate``, ``rst_core_n``
+     - 36
+     - south, west of ``clk_core``
+   * - ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``, ``cfg_*``
+     - 53
+     - south, east of ``clk_core``
 
-The 272 north pins sit 1.59 um apart on met2. Each group's dead-time, ambient counters and window history sit in a column about 27 um wide under its pins. The population counts, the capture logic and the registers sit near the south edge with the event and config pins.
+Every pin is on met2. Within a group the bin pins sit on every second met2 track, 0.92 um apart, so that each SPAD's dead-time counter, which steps through the four bins in turn, finds its four pins together. The ``fine_in`` pins sit one track apart at the middle of the north edge, because only the capture logic at the south middle reads them. The south pins are four tracks, 1.84 um, apart.
+
+The plan put each group's dead-time, ambient counters and window history in a column under its pins, and the population counts, the capture logic and the registers near the south edge. The flow places freely instead. Placement regions in that shape cost 47% more wire length and 0.7 ns of slack on ``event_data`` (run mpx-placement-regions), because the window flags, pass counts and register reads of all 16 groups meet in the shared units, which free placement puts in the middle.
 
 Top
 ~~~
 
-The top is a 1.25:1 rectangle routed on met1 to met5. Its height is fixed by what is stacked from south to north, and the aspect ratio then sets the width.
+The top is a 1.25:1 rectangle routed on met1 to met5. Its height is fixed by what is stacked from south to north, and the aspect ratio then sets the width. The flow moves both SRAM pairs so that the top edge of each sits 1.2 um above a multiple of 6.9 um, which lets routes reach its pins, and rounds the die height to whole rows.
 
 .. list-table::
    :header-rows: 1
 
    * - From south to north
-     - Height (um)
+     - Plan (um)
+     - As built (um)
    * - south strip
      - 67
+     - 60.76
    * - lower SRAM pair (R0)
+     - 416.54
      - 416.54
    * - middle channel
      - 100
+     - 100.96
    * - upper SRAM pair (MX)
+     - 416.54
      - 416.54
    * - channel below the partitions
      - 80
+     - 82.24
    * - partitions
      - 650
+     - 696.32
    * - north strip
      - 30
+     - 30.00
    * - die height
      - 1,760
+     - 1,803.36
 
-The width is 1.25 x 1,760 = 2,200 um. The partition row needs 4 x 433 + 3 x 20 = 1,792 um. The SRAM block with its west channel needs 40 + 683.1 + 60 + 683.1 = 1,466.2 um, which leaves 2,200 - 200 - 1,466.2 = 533.8 um between the lower-right SRAM and the keep-out. The top's own 9,000 cells take about 9,000 x 10.8 = 97,200 um² of the 1,568,000 um² left beside the partitions (1,125,800 um²), the SRAMs (1,138,154 um²) and the keep-out (40,000 um²). The top outline is therefore set by the macros and not by the top's logic.
+In the plan the width is 1.25 x 1,760 = 2,200 um. The partition row needs 4 x 433 + 3 x 20 = 1,792 um. The SRAM block with its west channel needs 40 + 683.1 + 60 + 683.1 = 1,466.2 um, which leaves 2,200 - 200 - 1,466.2 = 533.8 um between the lower-right SRAM and the keep-out. The top's own 9,000 cells take about 9,000 x 10.8 = 97,200 um² of the 1,568,000 um² left beside the partitions (1,125,800 um²), the SRAMs (1,138,154 um²) and the keep-out (40,000 um²). The top outline is therefore set by the macros and not by the top's logic.
+
+As built, the die is 2,254.00 x 1,803.36 um. The partition row starts 40.02 um from the west edge, above the west channel, and runs 4 x 463.68 + 3 x 20.24 = 1,915.44 um, which leaves 298.54 um to the east edge. The SRAM block ends at x = 1,466.20 um, 587.8 um west of the keep-out.
 
 .. list-table::
    :header-rows: 1
 
-   * - Object (writer)
-     - Lower-left corner (um)
+   * - Object
+     - Planned lower-left corner (um)
+     - As-built lower-left corner (um)
      - Orientation
    * - ``u_mpx0`` to ``u_mpx3``
      - (0, 1080), (453, 1080), (906, 1080), (1359, 1080)
+     - (40.02, 1077.04), (523.94, 1077.04), (1007.86, 1077.04), (1491.78, 1077.04)
      - R0
-   * - upper-left and upper-right SRAM (``u_mpx0``, ``u_mpx1``)
+   * - upper-left and upper-right SRAM (``u_fifo0``, ``u_fifo1``)
      - (40, 583.46), (783.1, 583.46)
+     - (40.00, 578.26), (783.10, 578.26)
      - MX
-   * - lower-left and lower-right SRAM (``u_mpx2``, ``u_mpx3``)
+   * - lower-left and lower-right SRAM (``u_fifo2``, ``u_fifo3``)
      - (40, 66.92), (783.1, 66.92)
+     - (40.00, 60.76), (783.10, 60.76)
      - R0
    * - keep-out, 200 x 200 um
      - (2000, 0)
+     - (2054.00, 0)
      -
 
-The floorplan script snaps these positions to the site grid. The upper pair is mirrored about the x axis, so its write data faces the partitions and its read data faces the middle channel. The lower pair at R0 has its read data on the middle channel and its write data on the south strip. The rest of the write port (``addr0[8:2]``, ``csb0``, ``web0``, ``clk0``) is on the west face, the rest of the read port (``addr1[6:2]``, ``csb1``) on the east face, and ``addr1[8:7]`` on the write-data face near the east corner. Each FIFO write register therefore sits at the corner of its SRAM's write-data and west faces, and each read head at the end of the middle channel nearest its SRAM's east face. No SRAM is turned by 90 degrees, because its met4 pins would then face sideways.
+The upper pair is mirrored about the x axis, so its write data faces the partitions and its read data faces the middle channel. The lower pair at R0 has its read data on the middle channel and its write data on the south strip. The rest of the write port (``addr0[8:2]``, ``csb0``, ``web0``, ``clk0``) is on the west face, the rest of the read port (``addr1[6:2]``, ``csb1``) on the east face, and ``addr1[8:7]`` on the write-data face near the east corner. Each FIFO write register therefore sits at the corner of its SRAM's write-data and west faces, and each read head at the end of the middle channel nearest its SRAM's east face. No SRAM is turned by 90 degrees, because its met4 pins would then face sideways. The floorplan check lists the face of every SRAM signal pin and the free width in front of it. The smallest is 40 um, on the west face of the left column.
 
 .. list-table::
    :header-rows: 1
 
    * - Channel
-     - Width
+     - Planned width
+     - As-built width
      - Contents
    * - between partitions
      - 20 um
-     - clock trunk between ``u_mpx1`` and ``u_mpx2``, within the specification's 30 um
+     - 20.24 um
+     - within the specification's 30 um
    * - north strip
      - 30 um, 11 rows
+     - 30.00 um
      - one port buffer per front-end port
    * - below the partitions
      - 80 um, 29 rows
-     - config masters under their partitions, upper write registers, core reset synchronizer, clock root
+     - 82.24 um
+     - config masters under their partitions, upper write registers, core reset synchronizer, clock port buffer, trunk and root
    * - SRAM column gap
      - 60 um
+     - 60 um, soft placement blockage
      - west-face pins of the right column, east-face pins of the left column, event bus of ``u_mpx2``
    * - middle channel
      - 100 um
+     - 100.96 um
      - read data of all four SRAMs, read heads, merge, readout buffer beside the west ``ro_*`` pins
    * - west channel
+     - 40 um
      - 40 um
      - west-face pins of the left column, write registers of ``u_mpx0`` and ``u_mpx2``
    * - south strip
      - 67 um
+     - 60.76 um
      - write data of the lower pair, write registers of ``u_mpx2`` and ``u_mpx3``, their event buses
    * - east strip
      - 534 to 734 um
+     - 587.8 to 787.8 um beside the SRAM block, 298.54 um beside the partitions
      - AHB slave, bridge, registers and sequencer above the keep-out, event bus of ``u_mpx3``
 
-The channel below the partitions is the busiest. At its busiest cut it carries about 190 horizontal wires: the 33-bit event bus of ``u_mpx2`` on its way to the column gap, the sequencer's and the bridge's config requests (26 bits each), four 17-bit config responses, the shot broadcast and reset, and the partitions' scan and test nets. These use about half of the 117 met3 tracks and 235 met1 tracks that an 80 um channel offers. Global routing of the top checks this.
+The contents column is the plan. The placer is free within each channel, and the placed positions of these units have not been compared with it.
 
-The event routes differ by instance. From the middle of each partition's south edge to its write register they are about 0.26 mm (``u_mpx0``), 0.2 mm (``u_mpx1``), 2.1 mm (``u_mpx2``, down the column gap and west along the south strip) and 1.8 mm (``u_mpx3``, down the east strip and west along the south strip). The keep-out in the south-east corner has a hard placement blockage and routing blockages on met1 to met4. The AHB pins and ``clk_fabric`` are on the east edge above it, ``laser_fire`` and the scan and test pins on the south edge.
+The channel below the partitions is the busiest. At its busiest cut it carries about 190 horizontal wires. They are the 33-bit event bus of ``u_mpx2`` on its way to the column gap, the sequencer's and the bridge's config requests (26 bits each), four 17-bit config responses, the shot broadcast and reset, and the partitions' scan and test nets. These use about half of the 117 met3 tracks and 235 met1 tracks that an 80 um channel offers. The top's global route had no overflow and used 10.2% of the routing resources (run mocoa-mpx-cts). Detailed route of the top has not run.
 
-The north strip holds 11 rows over the 1,792 um of the partition row, 19,712 um in all, or about 19,060 um after one 0.46 um tap per 14 um of row. The front-end ports are 4 x 256 ``fe_bin`` and 4 x 16 ``fe_fine``, 1,088 in all, each buffered by a ``sky130_fd_sc_hd__buf_4`` of 2.76 um. The 3,003 um of buffers fill 16% of the strip. The top's front-end pins sit directly above the partition pins in the same order, and each connection is a short straight wire through one buffer. Hold buffers for these inputs are placed inside the partition at its pins, not in the strip.
+The event routes differ by instance. From the middle of each partition's south edge to its write register they are about 0.26 mm (``u_mpx0``), 0.2 mm (``u_mpx1``), 2.1 mm (``u_mpx2``, down the column gap and west along the south strip) and 1.8 mm (``u_mpx3``, down the east strip and west along the south strip). The keep-out in the south-east corner has a hard placement blockage and routing blockages on met1 to met4.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top pins
+     - Edge
+   * - ``fe_bin*``, ``fe_fine*``
+     - north, each straight above the partition pin that it feeds
+   * - ``clk_core``, ``rst_core_n``
+     - west, in the band below the partitions, at about y = 1,036 um
+   * - ``ro_*``
+     - west, at the middle channel
+   * - ``ahb_*``, ``clk_fabric``
+     - east, above the keep-out
+   * - ``laser_fire``, ``scan_*``, ``test_mode``
+     - south, on met2, between the SRAM block and the keep-out
+
+The front-end ports are 4 x 256 ``fe_bin`` and 4 x 16 ``fe_fine``, 1,088 in all. The plan buffered each with a ``sky130_fd_sc_hd__buf_4`` of 2.76 um, whose 3,003 um fill 16% of the 19,060 um of rows in the strip. As built, each front-end port has one port buffer, inserted as a ``sky130_fd_sc_hd__buf_2``, in the north strip below its pin, and the strip's cells and taps take 10.7% of its 62,345 um² of rows (run mocoa-mpx-cts). Each connection is a short straight wire through one buffer. Hold delay for these inputs is added inside the partition at its pins. There the front-end port buffers are ``dlygate4sd3_1`` delay cells, and hold repair adds 385 delay buffers in all (run mpx-routed).
 
 Clocks
 ------
@@ -275,7 +354,35 @@ The two clocks are asynchronous in both modes. In ``shift`` the tester drives bo
 
 Only ``mpx_sync`` instances and the bridge cross between the domains. The bridge holds its address, write data and read data stable while the request or acknowledge passes two synchronizer stages. Those held paths carry a maximum delay of one period of the receiving clock, so that they settle before the receiving side can use them.
 
-Each partition builds its own tree from its ``clk_core`` pin at the middle of its south edge. The top tree is built after the partitions are hardened, and it must bring the partitions' registers within 300 ps of the top registers' mean arrival. Because a partition's insertion delay comes on top of the latency at its pin, the four partition clock pins must be the earliest sinks of the top tree. The ``clk_core`` port, with ``rst_core_n`` beside it, is therefore placed on the north edge between ``u_mpx1`` and ``u_mpx2``, the trunk runs down the 20 um channel, and the root in the channel below the partitions reaches the four clock pins 226 um and 680 um either side. The SRAM clock pins are balanced on the top tree like registers. Only flat timing across both levels shows the offset, at both corners.
+Each partition builds its own tree from its ``clk_core`` pin at the middle of its south edge. The top tree is built after the partitions are hardened, and it must bring the partitions' registers within 300 ps of the top registers' mean arrival. Because a partition's insertion delay comes on top of the latency at its pin, the four partition clock pins must be the earliest sinks of the top tree.
+
+The ``clk_core`` port, with ``rst_core_n`` beside it, is therefore on the west edge at the height of the band between the SRAM block and the partitions, at about y = 1,036 um. That band runs past all four partition clock pins, and its west end is next to the SRAM block and the merge, which hold most of the top's own registers. The top tree is built in the parts below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Cell
+     - Place
+   * - port buffer
+     - ``clkbuf_16``
+     - at the ``clk_core`` port
+   * - trunk repeater
+     - ``clkbuf_16``
+     - in the band, at the middle of the four partition clock pins
+   * - partition pin buffers
+     - one ``clkbuf_16`` each, driven from the trunk
+     - at each partition's clock pin
+   * - register tree root
+     - ``buf_16``
+     - beside the repeater, on the trunk
+   * - SRAM ``clk0`` and ``clk1``
+     -
+     - reconnected to the nearest register leaf
+
+The partition clock pins are taken off the net while the register tree is built, because the tree builder skips a net that a clock buffer drives, and are then hung on the trunk through their buffers. The register tree and the trees below each clock gate grow from the ``buf_16`` root. The SRAM clock pins are also taken off before the tree is built, so that they are not balanced with the partitions, and are reconnected to the nearest register leaf afterwards. ``clk_fabric`` gets its own tree in the same step.
+
+The offset is an open item. After the tree the partitions' registers are estimated +0.41 ns after the top registers' mean at ss and +0.17 ns at ff, and after global route +0.36 to +0.44 ns at ss, against the 300 ps limit (run mocoa-mpx-cts). These estimates rest on partition views written from the partition's clock-tree stage, which put its insertion delay at 2.16 to 2.37 ns at ss, and on placement or global-route parasitics. Only flat timing across both levels shows the offset at both corners, and it has not produced a result yet.
 
 Resets
 ------
@@ -286,7 +393,7 @@ Resets
 
 Each half of ``mpx_bridge`` is reset by the reset of its domain and sees the other domain's reset through a view clocked by that half. The view is a reset stretcher, set asynchronously by the other reset and released by two clock edges, followed by an ``mpx_sync``. The stretcher holds a reset pulse of any length, even one that falls between two of its clock edges, and the ``mpx_sync`` removes the asynchronous assertion. The view's output is used only as a synchronous clear of that half and as the abort to its neighbours, the AHB slave on the fabric side and the four config masters on the core side. No register that live logic samples is therefore cleared asynchronously by the other domain's reset. The view is not reset by the domain it sits in, which lets a half that leaves reset see the other domain's state at once. The view asserts within two clock edges and releases four edges after the other reset rises.
 
-Requests carry a one-bit tag that the acknowledge returns, and the fabric half completes a transfer only on an acknowledge with the current tag. After a core reset the core half takes a request only once it has seen the request low. A config master drops a queued bridge request on the abort. A transfer cut by either reset ends with ERROR and has been performed once or not at all.
+Requests carry a one-bit tag that the acknowledge returns, and the fabric half completes a transfer only on an acknowledge with the current tag. After a core reset the core half arms only when two things have been seen. The fabric half's view of the core reset, synchronized back into the core domain, must have been low and high again, and the request must have been low. A request that the fabric half launched before it noticed a short core pulse is then answered ERROR there and never performed here. An earlier form that waited only for the request low performed such a write although the fabric half answered ERROR, which the bench run ``core_reset`` found. A config master drops a queued bridge request on the abort. A transfer cut by either reset ends with ERROR and has been performed once or not at all.
 
 .. list-table:: First served access after a reset
    :header-rows: 1
@@ -310,9 +417,13 @@ Static IR drop is limited to 3% per rail, shared as 1.5% at the top and 1.5% in 
 Scan and clock gating
 ---------------------
 
-Every register is a scan flop. The partition has four chains on ``scan_in[3:0]`` and ``scan_out[3:0]``, all on ``clk_core``. At the top, bits 4\ *m* + *c* of ``scan_in`` and ``scan_out`` carry chain *c* of ``u_mpx``\ *m*, bits 18 to 16 the top's three core chains and bit 19 its fabric chain. Every chain stays inside one clock domain, so no lockup latch is needed. Scan insertion balances the chains within each level. The scan ports have 10.0 ns, 25% of the 40 ns shift period.
+Every register is a scan flop, and the SRAMs are not in the chains. Every chain stays inside one clock domain, so no lockup latch is needed. The scan ports have 10.0 ns, 25% of the 40 ns shift period.
 
-Clock gates are instances of ``mpx_clock_gate`` (``sky130_fd_sc_hd__sdlclkp_1``) on register groups that hold their value for most cycles, such as the partition and top configuration registers and the last-shot copies. The test enable of a gate is high when ``scan_en`` or ``test_mode`` is high, which keeps the gated registers shifting. The SRAMs are not in the chains.
+The partition has four chains on ``scan_in[3:0]`` and ``scan_out[3:0]``, all on ``clk_core``. They are stitched by location and hold 546 to 547 flops each, 2,187 in all. Each chain walks one quarter of the partition in lanes about 20 um wide and starts and ends at the south edge beside its ports (run mpx-routed). The partition replaces each flop by its scan twin itself, ``dfrtp`` by ``sdfrtp``, ``dfxtp`` by ``sdfxtp`` and ``dfstp`` by ``sdfstp``, because ``scan_replace`` chose the larger ``sdfrbp`` (run mpx-scan-swap).
+
+At the top, bits 4\ *m* + *c* of ``scan_in`` and ``scan_out`` carry chain *c* of ``u_mpx``\ *m*, which passes straight through the top. Bits 18 to 16 are the top's three core chains of 394 flops each and bit 19 its fabric chain of 84 flops (run mocoa-mpx-cts). These are also stitched by location. Each synchronizer goes into its chain in data order together with its reset stretcher, so that a first stage feeds only its second stage and no chain ends on a first stage. The top's flops are replaced by ``scan_replace`` at the floorplan, which takes ``sdfrbp`` for the flops with an asynchronous reset.
+
+Clock gates are instances of ``mpx_clock_gate`` (``sky130_fd_sc_hd__sdlclkp_1``) on register groups that hold their value for most cycles, such as the partition and top configuration registers and the last-shot copies. The test enable of a gate is high when ``scan_en`` or ``test_mode`` is high, which keeps the gated registers shifting. In the partition it is also high while the core reset is asserted, so that the gated registers see clock edges in reset and leave it reset even in a simulation that holds the reset low from time zero.
 
 Partition budgets
 -----------------
@@ -368,14 +479,14 @@ Risks
    * - The window tree sits behind 272 inputs.
      - P3 and P4 split the OR and the count.
    * - The event latency has no spare cycle, and two event routes are about 2 mm long.
-     - 9.0 ns ``event_data`` budget, with the longest route checked in flat timing at ss.
+     - 9.0 ns ``event_data`` budget. The RTL assertions check the write edge in every bench run, and flat timing of the longest route at ss has not yet run.
    * - Partitions are clocked late at the top.
-     - The clock port and root sit next to the partition clock pins, checked in flat timing at both corners.
+     - The clock port and root sit in the band beside the partition clock pins, which hang on the trunk through one buffer each. The estimate is +0.36 to +0.44 ns at ss after global route, over the 300 ps limit, and flat timing at both corners has not yet run.
    * - The SRAM views are typical only.
      - 10% derate, and figures that rest on them are marked as estimates.
    * - The SRAM view asks for 0.04 ns input slew on its pins.
      - The flow reads a run-time copy of the view without that limit, the constraints' own slew limit applies, and the pins concerned are listed.
-   * - One return makes events in up to three consecutive frames at a window of 8, and ambient light alone can reach k.
+   * - One return makes events in two or three consecutive frames at ``WINDOW_BINS`` = 6, and ambient light alone can reach k.
      - The host merges repeated events, and automatic k raises k with the ambient sum.
    * - The first synthesis lands away from 13,000 cells.
-     - ``WINDOW_BINS`` is chosen then, and the outline follows from the synthesized cell area.
+     - ``WINDOW_BINS`` was set to 6 at 13,411 cells, and the outline follows from the synthesized cell area.
