@@ -129,7 +129,7 @@ module mpx_bridge_fabric (
   end
 
   // Check that a transfer starts only on an idle bridge
-  a_start_idle : assert property (@(posedge clk)
+  a_start_idle : assert property (@(posedge clk) disable iff (!rst_n)
     ~start | ~busy);
 
 endmodule

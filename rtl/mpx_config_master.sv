@@ -101,7 +101,7 @@ module mpx_config_master (
   end
 
   // Check that a bridge acknowledge belongs to an issued request
-  a_bridge_ack_issued : assert property (@(posedge clk)
+  a_bridge_ack_issued : assert property (@(posedge clk) disable iff (!rst_n)
     ~bridge_ack | bridge_issued);
 
 endmodule

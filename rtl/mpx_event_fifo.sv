@@ -223,22 +223,22 @@ module mpx_event_fifo (
   // Check the event and marker timing against the shot. An event of frame f sits in the
   // write register in cycle f+6, when the sequencer counts f+6 cycles from frame 0, so
   // the SRAM samples it exactly seven edges after its frame.
-  a_event_latency : assert property (@(posedge clk)
+  a_event_latency : assert property (@(posedge clk) disable iff (!rst_n)
     write_select_n | (write_word[16:12] == 5'd0) | (shot_active & (({1'b0, write_word[31:23]} + 10'd6) == frame_count)));
 
-  a_marker_after_events : assert property (@(posedge clk)
+  a_marker_after_events : assert property (@(posedge clk) disable iff (!rst_n)
     write_select_n | (write_word[16:12] != 5'd0) | ~shot_active);
 
-  a_pending_free : assert property (@(posedge clk)
+  a_pending_free : assert property (@(posedge clk) disable iff (!rst_n)
     ~(marker & pending));
 
-  a_marker_apart : assert property (@(posedge clk)
+  a_marker_apart : assert property (@(posedge clk) disable iff (!rst_n)
     ~((marker | pending) & event_valid));
 
-  a_ports_apart : assert property (@(posedge clk)
+  a_ports_apart : assert property (@(posedge clk) disable iff (!rst_n)
     read_select_n | write_select_n | (read_pointer[8:0] != write_pointer[8:0]));
 
-  a_pop_head : assert property (@(posedge clk)
+  a_pop_head : assert property (@(posedge clk) disable iff (!rst_n)
     ~pop | head_valid);
 
 endmodule

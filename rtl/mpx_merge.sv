@@ -83,13 +83,13 @@ module mpx_merge (
     assign same_shot[m] = head_word[m][9:0] == head_word[3][9:0];
   end
 
-  a_one_shot : assert property (@(posedge clk)
+  a_one_shot : assert property (@(posedge clk) disable iff (!rst_n)
     ~push | round_active | (&same_shot));
 
-  a_round_markers : assert property (@(posedge clk)
+  a_round_markers : assert property (@(posedge clk) disable iff (!rst_n)
     ~push | ~round_active | (is_marker[round_index] & is_marker[3] & same_shot[round_index]));
 
-  a_marker_in_round : assert property (@(posedge clk)
+  a_marker_in_round : assert property (@(posedge clk) disable iff (!rst_n)
     ~push | round_active | ~is_marker[index] | start_round);
 
 endmodule

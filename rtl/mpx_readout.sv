@@ -56,7 +56,7 @@ module mpx_readout (
   end
 
   // Check that no word is pushed into a full buffer
-  a_no_overflow : assert property (@(posedge clk)
+  a_no_overflow : assert property (@(posedge clk) disable iff (!rst_n)
     ~(push & spare_valid & ~output_free));
 
 endmodule

@@ -178,13 +178,13 @@ module mpx_sequencer (
   assign kcmd_wdata = {12'd0, k_value};
 
   // Check that the staggered reads return one sum per cycle and never meet a write
-  a_one_sum : assert property (@(posedge clk)
+  a_one_sum : assert property (@(posedge clk) disable iff (!rst_n)
     (read_ack & (read_ack - 4'd1)) == 4'd0);
 
-  a_commands_apart : assert property (@(posedge clk)
+  a_commands_apart : assert property (@(posedge clk) disable iff (!rst_n)
     ~(|read_request & |write_request));
 
-  a_ack_in_update : assert property (@(posedge clk)
+  a_ack_in_update : assert property (@(posedge clk) disable iff (!rst_n)
     ~|kcmd_ack | k_running);
 
 endmodule
