@@ -122,6 +122,19 @@ $(MACROPIXEL)/grt.odb: $(MACROPIXEL)/cts.odb
 $(MACROPIXEL)/route.odb: $(MACROPIXEL)/grt.odb
 $(MACROPIXEL)/final.odb: $(MACROPIXEL)/route.odb
 
+# Swap delay cells on the routed database, apart from the chain
+# Its incremental route does not yet end (DRT-1231, then DRT-0206).
+$(MACROPIXEL)/eco.odb: $(MACROPIXEL)/route.odb
+
+.PHONY: eco-macropixel
+eco-macropixel: $(MACROPIXEL)/eco.odb
+
+# Route in detail on 8 threads, which the other stages leave free
+# private keeps the count from the stages that these depend on.
+ROUTE_THREADS := 8
+$(MACROPIXEL)/route.odb $(MACROPIXEL)/eco.odb: private OPENROAD := $(subst -threads $(THREADS),-threads $(ROUTE_THREADS),$(OPENROAD))
+$(MACROPIXEL)/stage_route.sha256 $(MACROPIXEL)/stage_eco.sha256: THREADS := $(ROUTE_THREADS)
+
 # Stream with KLayout, from the DEF that the final stage writes beside the database
 $(MACROPIXEL)/final.gds: $(MACROPIXEL)/final.odb $(MACROPIXEL_FLOW)/stream.py
 	$(STAGE_ENV) $(PYTHON_EXE) $(MACROPIXEL_FLOW)/stream.py 2>&1 | tee $(MACROPIXEL)/logs/stream.log

@@ -14,7 +14,15 @@ check_supplies {VDD VSS}
 # They are written before extraction, which drops the router's patches.
 write_db $build/final.odb
 write_def $build/final.def
-write_verilog -remove_cells [find_physical_only_masters] $build/final.v
+set physical_only {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    if {[$master isFiller] || [$master getType] in {CORE_WELLTAP CORE_SPACER}} {
+      lappend physical_only [$master getName]
+    }
+  }
+}
+write_verilog -remove_cells $physical_only $build/final.v
 puts "final: wrote $build/final.odb, final.def and final.v"
 
 # Count the router's remaining faults and antennas

@@ -14,10 +14,13 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -
 set route_options [list -droute_end_iter 64 -verbose 1 \
   -output_drc $build/reports/route_drc.rpt -output_maze $build/reports/maze.log]
 detailed_route {*}$route_options
+write_db $build/route_drt.odb
+puts "route: wrote $build/route_drt.odb"
 
 # Repair antennas that the detailed wires left, then route again
-for {set round 1} {$round <= 3 && [check_antennas] > 0} {incr round} {
-  puts "route: antenna repair round $round"
+# One round only: the second detailed route is incremental and short.
+if {[check_antennas] > 0} {
+  puts "route: antenna repair"
   repair_antennas -ratio_margin 30
   detailed_route {*}$route_options
 }

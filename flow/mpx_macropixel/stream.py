@@ -37,6 +37,11 @@ technology = kdb.Technology()
 technology.load(technology_path)
 options = technology.load_layout_options
 
+# Read only the kit's LEF files
+# By default KLayout reads every LEF beside the DEF, which here includes
+# the partition's own abstracts.
+options.lefdef_config.read_lef_with_def = False
+
 # Read the DEF with the LEF views
 layout = kdb.Layout()
 layout.read(in_def, options)
