@@ -62,6 +62,10 @@ set trunk_net [buffer_after $trunk_net sky130_fd_sc_hd__clkbuf_16 [list $root_x 
 # Put the tree's root on the trunk. A plain buffer, since the tree builder skips a net that a clock buffer drives.
 set root_net [buffer_after $trunk_net sky130_fd_sc_hd__buf_16 [list $root_x [expr {$pin_y - 12.0}]] clk_core_root]
 set root [[lindex [lmap iterm [$root_net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0] getInst]
+
+# Take the trunk net from the root's input. Each insert_buffer leaves the loads on the net it was given, which
+# then belongs to the newest buffer's output.
+set trunk_net [[$root findITerm A] getNet]
 puts [format "cts: clk_core root at (%.1f, %.1f), %s driving %s" $root_x [expr {$pin_y - 12.0}] [$root getName] [$root_net getName]]
 
 # Take the partitions' clock pins off the root net for the tree builder, which skips a net that already has
@@ -89,7 +93,7 @@ clock_tree_synthesis -clk_nets [join $clock_nets " "] -root_buf sky130_fd_sc_hd_
 set buffer_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
 foreach iterm $partition_pins x $pin_xs {
   set name clk_core_[[$iterm getInst] getName]
-  set buffer [odb::dbInst_create $block $buffer_master $name]
+  set buffer [odb::dbInst_create $block $buffer_master ${name}_buf]
   set net [odb::dbNet_create $block $name]
   $net setSigType CLOCK
   [$buffer findITerm A] connect $trunk_net
@@ -148,6 +152,132 @@ foreach entry $sram_clocks {
 # Re-read the constraints on the built tree
 read_built_constraints
 estimate_parasitics -placement
+
+# Clock net helpers on the timer's side
+proc net_pins {net direction} {
+  return [get_pins -quiet -of_objects $net -filter "direction==$direction"]
+}
+
+proc is_clock_buffer {pin} {
+  return [string match sky130_fd_sc_hd__clkbuf_* [get_property [get_cells -of_objects $pin] ref_name]]
+}
+
+proc worst_slew {pins} {
+  set worst 0.0
+  foreach pin $pins {
+    set worst [expr {max($worst, [get_property $pin slew_max_rise])}]
+  }
+  return $worst
+}
+
+proc pin_center {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Move registers that the tree builder left on a branch net to the nearest leaf of the same tree, where the
+# branch's slew reaches them at up to 0.8 ns
+proc move_branch_sinks {} {
+  set moved 0
+  foreach net [get_nets -quiet clknet_*] {
+    set loads [net_pins $net input]
+    set buffers [lmap pin $loads {expr {[is_clock_buffer $pin] ? $pin : [continue]}}]
+    if {![llength $buffers] || [llength $buffers] == [llength $loads]} continue
+    if {![regexp {^clknet_[0-9_]+__leaf_(.*)$} [get_full_name $net] -> root]} continue
+    set leaves [lmap leaf [get_nets -quiet "clknet_leaf_*_$root"] {sta::sta_to_db_net $leaf}]
+    if {![llength $leaves]} continue
+    foreach pin $loads {
+      if {[is_clock_buffer $pin]} continue
+      set iterm [sta::sta_to_db_pin $pin]
+      lassign [pin_center $iterm] x y
+      set best NULL
+      set best_distance inf
+      foreach leaf $leaves {
+        set driver [net_driver $leaf]
+        lassign [pin_center $driver] dx dy
+        set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+        if {$distance < $best_distance} {
+          set best $leaf
+          set best_distance $distance
+        }
+      }
+      $iterm disconnect
+      $iterm connect $best
+      incr moved
+    }
+  }
+  puts "cts: $moved registers moved from branch nets to leaves"
+}
+
+# Split the loads of a clock buffer between it and a copy, each moved to the middle of its half
+proc clone_clock_driver {net} {
+  set block [ord::get_db_block]
+  set driver [net_driver $net]
+  set inst [$driver getInst]
+  set loads [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? [continue] : $iterm}}]
+  set xs [lmap iterm $loads {lindex [pin_center $iterm] 0}]
+  set ys [lmap iterm $loads {lindex [pin_center $iterm] 1}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set sorted [lsort -integer -index 0 [lmap iterm $loads {list [lindex [pin_center $iterm] $axis] $iterm}]]
+  set half [expr {[llength $sorted] / 2}]
+  set name [$inst getName]_split[incr ::split_count]
+  set clone [odb::dbInst_create $block [$inst getMaster] $name]
+  set clone_net [odb::dbNet_create $block [$net getName]_split$::split_count]
+  $clone_net setSigType CLOCK
+  [$clone findITerm A] connect [[$inst findITerm A] getNet]
+  [$clone findITerm X] connect $clone_net
+  foreach entry [lrange $sorted $half end] {
+    set iterm [lindex $entry 1]
+    $iterm disconnect
+    $iterm connect $clone_net
+  }
+  foreach {cell group} [list $inst [lrange $sorted 0 [expr {$half - 1}]] $clone [lrange $sorted $half end]] {
+    set sx 0
+    set sy 0
+    foreach entry $group {
+      lassign [pin_center [lindex $entry 1]] x y
+      incr sx $x
+      incr sy $y
+    }
+    $cell setLocation [expr {$sx / [llength $group]}] [expr {$sy / [llength $group]}]
+    $cell setPlacementStatus PLACED
+  }
+}
+
+# Split every clock buffer whose loads see more than the pass's slew at ss: 0.20 ns on a clock pin, which keeps
+# it near sign-off's 150 ps at typical, and 0.50 ns on a buffer, under the 0.75 ns limit once routed
+proc split_slow_clock_nets {round} {
+  set split 0
+  foreach net [get_nets -quiet clknet_*] {
+    set driver [net_pins $net output]
+    if {[llength $driver] != 1 || ![is_clock_buffer $driver]} continue
+    set loads [net_pins $net input]
+    if {[llength $loads] < 2} continue
+    set sinks [lmap pin $loads {expr {[is_clock_buffer $pin] ? [continue] : $pin}}]
+    set limit [expr {[llength $sinks] ? 0.20 : 0.50}]
+    set slew [worst_slew $loads]
+    if {$slew <= $limit} continue
+    puts [format "cts: round %d splits %s, %d loads at %.3f ns" $round [get_full_name $net] [llength $loads] $slew]
+    clone_clock_driver [sta::sta_to_db_net $net]
+    incr split
+  }
+  return $split
+}
+
+proc report_sink_slew {stage} {
+  set pins [sta::all_registers -clock_pins]
+  set over [lmap pin $pins {expr {[get_property $pin slew_max_rise] > 0.20 ? $pin : [continue]}}]
+  puts [format "%s: %d of %d clock pins over 0.20 ns at ss, worst %.3f ns" $stage [llength $over] [llength $pins] [worst_slew $pins]]
+}
+
+report_sink_slew "cts tree"
+move_branch_sinks
+estimate_parasitics -placement
+for {set round 1} {$round <= 3} {incr round} {
+  if {![split_slow_clock_nets $round]} break
+  estimate_parasitics -placement
+}
+report_sink_slew "cts split"
 report_clock_skew
 report_corners "cts before repair"
 

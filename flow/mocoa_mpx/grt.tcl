@@ -19,10 +19,12 @@ global_route -congestion_report_file $::env(OUT)/grt_congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_corners "grt before repair"
 
-# Repair timing on the routed estimate
+# Repair timing on the routed estimate, with a setup margin for the diodes and jumpers that antenna repair adds
+# after it: they cost the worst path 0.26 ns once, and global_route -start_incremental stops with EST-0104 when
+# antenna repair comes first
 global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 20
-repair_timing -setup -repair_tns 100
+repair_timing -setup -setup_margin 0.2 -repair_tns 100
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 40
 legalize
 global_route -end_incremental -congestion_report_file $::env(OUT)/grt_congestion_repair.rpt

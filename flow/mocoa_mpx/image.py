@@ -25,6 +25,7 @@ styles = {
     "blockages": (0xd02020, 8, True),
     "soft blockages": (0xe08080, 12, True),
     "pins": (0xd02020, 0, True),
+    "clock wires": (0xc020c0, 0, True),
 }
 for index, name in enumerate(styles):
     layers[name] = layout.layer(index + 1, 0)
@@ -53,6 +54,26 @@ for inst in block.getInsts():
         cells += 1
 for blockage in block.getBlockages():
     box("soft blockages" if blockage.isSoft() else "blockages", blockage.getBBox())
+
+# Draw the routed clock wires, once there are any
+clock_wires = 0
+grow = int(1.5 / scale)
+for net in block.getNets():
+    if net.getSigType() != "CLOCK" or net.getWire() is None:
+        continue
+    paths = odb.dbWirePathItr()
+    paths.begin(net.getWire())
+    path = odb.dbWirePath()
+    segment = odb.dbWirePathShape()
+    while paths.getNextPath(path):
+        while paths.getNextShape(segment):
+            if segment.shape.isVia():
+                continue
+            # Widen each wire to 3 um so that it shows at this scale
+            rect = segment.shape.getBox()
+            top.shapes(layers["clock wires"]).insert(
+                kdb.Box(rect.xMin() - grow, rect.yMin() - grow, rect.xMax() + grow, rect.yMax() + grow))
+            clock_wires += 1
 
 # Enlarge the pins so that they show at this scale
 for bterm in block.getBTerms():
@@ -86,4 +107,4 @@ width = 900
 die = block.getDieArea()
 height = int(width * die.dy() / die.dx())
 view.save_image(os.environ["IMAGE"], width, height)
-print(f"image: {os.environ['IMAGE']}, {width} x {height} px, {cells} logic cells drawn")
+print(f"image: {os.environ['IMAGE']}, {width} x {height} px, {cells} logic cells and {clock_wires} clock wire shapes drawn")

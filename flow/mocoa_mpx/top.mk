@@ -13,6 +13,13 @@ MPX_FAST_LIB ?= $(wildcard $(MPX_VIEWS)/mpx_macropixel_ff.lib)
 MPX_GDS ?= $(MPX_VIEWS)/final.gds
 MPX_PLACED_DB ?= $(MPX_VIEWS)/place.odb
 
+# Run-time copy of the partition LEF with a gate area on each input and clk_core as a clock, since the
+# abstract has neither and check_antennas would pass nets into it unprotected. It stays out of the DEF's folder,
+# where KLayout reads every LEF a second time and stops on the duplicate macro.
+TOP_MPX_LEF := $(TOP)/views/mpx_macropixel.lef
+$(TOP_MPX_LEF): $(TOP)/partition_views.sha256 $(TOP_FLOW)/partition_lef.py
+	python3 $(TOP_FLOW)/partition_lef.py $(MPX_LEF) $@
+
 # Hash the partition views rather than depend on them, so that the top reruns on new views and never starts
 # the partition's own rules
 $(TOP)/partition_views.sha256: FORCE
@@ -66,14 +73,14 @@ TOP_MAX_LAYER := $(shell sed -n 's/^export MAX_ROUTING_LAYER *= *//p' $(TOP_FLOW
 TOP_STAGE_ENV := env PLATFORM_DIR=$(FLOW_HOME)/platforms/$(PLATFORM) \
   TECH_LEF=$(TECH_LEF) SC_LEF=$(CELL_LEF) SLOW_LIB=$(SLOW_LIB) \
   SRAM_MASTER=$(TOP_SRAM) SRAM_LEF=$(TOP_SRAM_LEF) SRAM_LIB=$(TOP_SRAM_LIB) \
-  FAST_LIB=$(FAST_LIB) MPX_LEF=$(MPX_LEF) MPX_LIB="$(MPX_SLOW_LIB)" MPX_FAST_LIB="$(MPX_FAST_LIB)" \
+  FAST_LIB=$(FAST_LIB) MPX_LEF=$(TOP_MPX_LEF) MPX_LIB="$(MPX_SLOW_LIB)" MPX_FAST_LIB="$(MPX_FAST_LIB)" \
   NETLIST=$(TOP)/synth.v SDC=$(TOP_SDC) OUT=$(TOP) \
   TAP_CELL=sky130_fd_sc_hd__tapvpwrvgnd_1 PORT_BUFFER=sky130_fd_sc_hd__buf_2 \
   MIN_ROUTING_LAYER=$(TOP_MIN_LAYER) MAX_ROUTING_LAYER=$(TOP_MAX_LAYER)
 
 TOP_COMMON := $(TOP_FLOW)/common.tcl
 
-$(TOP)/floorplan.odb: $(TOP)/synth.v $(TOP_FLOW)/floorplan.tcl $(TOP_COMMON) $(TOP)/partition_views.sha256 $(TOP_SRAM_LEF) $(TOP_SDC)
+$(TOP)/floorplan.odb: $(TOP)/synth.v $(TOP_FLOW)/floorplan.tcl $(TOP_COMMON) $(TOP)/partition_views.sha256 $(TOP_MPX_LEF) $(TOP_SRAM_LEF) $(TOP_SDC)
 	$(TOP_STAGE_ENV) $(OPENROAD) $(TOP_FLOW)/floorplan.tcl 2>&1 | tee $(TOP)/floorplan.log
 
 $(TOP)/pdn.odb: $(TOP)/floorplan.odb $(TOP_FLOW)/pdn.tcl $(TOP_COMMON)
@@ -125,22 +132,28 @@ check-floorplan-bad: $(TOP)/place.odb
 
 TOP_LATENCY := $(TOP_FLOW)/latency.tcl
 
+# Six threads from the tree on, where placement keeps the shared count that its results repeat at
+TOP_OPENROAD := openroad -no_init -no_splash -threads 6 -exit
+
 $(TOP)/cts.odb: $(TOP)/place.odb $(TOP_FLOW)/cts.tcl $(TOP_LATENCY) $(TOP_COMMON) $(TOP)/partition_views.sha256
-	$(TOP_STAGE_ENV) $(OPENROAD) $(TOP_FLOW)/cts.tcl 2>&1 | tee $(TOP)/cts.log
+	$(TOP_STAGE_ENV) $(TOP_OPENROAD) $(TOP_FLOW)/cts.tcl 2>&1 | tee $(TOP)/cts.log
 
 $(TOP)/grt.odb: $(TOP)/cts.odb $(TOP_FLOW)/grt.tcl $(TOP_LATENCY) $(TOP_COMMON)
-	$(TOP_STAGE_ENV) $(OPENROAD) $(TOP_FLOW)/grt.tcl 2>&1 | tee $(TOP)/grt.log
+	$(TOP_STAGE_ENV) $(TOP_OPENROAD) $(TOP_FLOW)/grt.tcl 2>&1 | tee $(TOP)/grt.log
 
 $(TOP)/route.odb: $(TOP)/grt.odb $(TOP_FLOW)/route.tcl $(TOP_COMMON)
-	$(TOP_STAGE_ENV) $(OPENROAD) $(TOP_FLOW)/route.tcl 2>&1 | tee $(TOP)/route.log
+	$(TOP_STAGE_ENV) $(TOP_OPENROAD) $(TOP_FLOW)/route.tcl 2>&1 | tee $(TOP)/route.log
 
-$(TOP)/final.odb: $(TOP)/route.odb $(TOP_FLOW)/final.tcl $(TOP_COMMON)
-	$(TOP_STAGE_ENV) $(OPENROAD) $(TOP_FLOW)/final.tcl 2>&1 | tee $(TOP)/final.log
+$(TOP)/route_eco.odb: $(TOP)/route.odb $(TOP_FLOW)/route_eco.tcl $(TOP_COMMON)
+	$(TOP_STAGE_ENV) $(TOP_OPENROAD) $(TOP_FLOW)/route_eco.tcl 2>&1 | tee $(TOP)/route_eco.log
+
+$(TOP)/final.odb: $(TOP)/route_eco.odb $(TOP_FLOW)/final.tcl $(TOP_COMMON)
+	$(TOP_STAGE_ENV) $(TOP_OPENROAD) $(TOP_FLOW)/final.tcl 2>&1 | tee $(TOP)/final.log
 
 # Copy the platform's KLayout technology with absolute LEF paths, since a relative one counts from the DEF's
 # folder and a wrong one drops every signal via with only a warning
-TOP_LEFS = $(TECH_LEF) $(CELL_LEF) $(abspath $(TOP_SRAM_LEF)) $(abspath $(MPX_LEF))
-$(TOP)/klayout.lyt: $(FLOW_HOME)/platforms/$(PLATFORM)/$(PLATFORM).lyt $(TOP)/partition_views.sha256
+TOP_LEFS = $(TECH_LEF) $(CELL_LEF) $(abspath $(TOP_SRAM_LEF)) $(abspath $(TOP_MPX_LEF))
+$(TOP)/klayout.lyt: $(FLOW_HOME)/platforms/$(PLATFORM)/$(PLATFORM).lyt $(TOP_MPX_LEF)
 	perl -0pe 's|<lef-files>.*?</lef-files>|join("", map {"<lef-files>$$_</lef-files>"} qw($(TOP_LEFS)))|se' $< > $@
 	test $$(grep -o "<lef-files>/" $@ | wc -l) -eq $(words $(TOP_LEFS))
 
@@ -158,11 +171,12 @@ $(TOP)/final.gds: $(TOP)/final.odb $(TOP)/klayout.lyt $(TOP)/partition_gds.sha25
 	  -rd in_files="$(TOP_GDS_FILES)" -rd seal_file= -rd layer_map= \
 	  -rd tech_file=$(abspath $(TOP)/klayout.lyt) -rd out_file=$(abspath $@) \
 	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(TOP)/gds.log
+	$(PYTHON_EXE) $(TOP_FLOW)/gds_check.py $@ mpx_macropixel:4 $(TOP_SRAM):4 2>&1 | tee -a $(TOP)/gds.log
 
 .PHONY: cts-top grt-top route-top
 cts-top: $(TOP)/cts.odb
 grt-top: $(TOP)/grt.odb
-route-top: $(TOP)/final.odb $(TOP)/final.gds
+route-top: $(TOP)/final.odb $(TOP)/final.gds doc/images/mocoa_mpx_routed.png
 
 # Picture of the routed top
 doc/images/mocoa_mpx_routed.png: $(TOP)/final.odb $(TOP_FLOW)/image.py
@@ -175,7 +189,7 @@ doc/images/mocoa_mpx_routed.png: $(TOP)/final.odb $(TOP_FLOW)/image.py
 
 .PHONY: signoff-top signoff-top-timing
 signoff-top: $(TOP)/final.odb $(TOP)/final.gds
-	signoff run signoff/mocoa_mpx.toml --out $(TOP)/signoff
+	signoff run signoff/mocoa_mpx.toml -j 6 --out $(TOP)/signoff
 
 signoff-top-timing: $(TOP)/final.odb
-	signoff run signoff/mocoa_mpx.toml --only timing,layout --out $(TOP)/signoff_timing
+	signoff run signoff/mocoa_mpx.toml --only timing,layout -j 6 --out $(TOP)/signoff_timing

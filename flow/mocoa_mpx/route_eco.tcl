@@ -1,0 +1,22 @@
+# mocoa_mpx antenna ECO
+
+source [file join [file dirname [info script]] common.tcl]
+
+read_db $::env(OUT)/route.odb
+read_guides $::env(OUT)/grt.guide
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock met3-$::env(MAX_ROUTING_LAYER)
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+
+# Repair the antennas that the route's two rounds left, and route the touched nets again
+set violations [check_antennas -report_file $::env(OUT)/route_eco_before.rpt]
+puts "route_eco: $violations violating nets on the routed database"
+if {$violations} {
+  repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 10
+  check_placement -verbose
+  detailed_route -output_drc $::env(OUT)/route_eco_drc.rpt -droute_end_iter 64 -verbose 1
+}
+set violations [check_antennas -report_file $::env(OUT)/route_eco_antennas.rpt]
+puts "route_eco: $violations violating nets after the ECO"
+global_connect
+
+write_db $::env(OUT)/route_eco.odb
