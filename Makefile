@@ -225,3 +225,6 @@ fourstate:
 # Show that the four-state check fails on each bad input
 fourstate-cases:
 	scripts/fourstate.sh --cases
+
+# Flat timing and scan shift checks
+-include flow/checks.mk
