@@ -14,3 +14,5 @@ mpx-routed B,2026-12-20,a6f2a55,mpx_macropixel,grt,-0.098,-0.201,0.114,0,,184457
 mocoa-mpx-cts A,2026-12-20,06cf766,mocoa_mpx,cts (failed),-6.310,-1194.810,-6.797,,,,,,stock tree from the placed partition views: partition pins (4.99 pF) and 42 clock gates on one macro tree; registers 3.2 to 11.0 ns at ss; DPL-0033 on a grown port buffer; working copy before 06cf766
 mocoa-mpx-cts B,2026-12-20,06cf766,mocoa_mpx,cts,0.044,0.000,0.103,,,,,,partition pins straight from the clock port; offset +0.27/+0.14 ns ss/ff on scratch views of the partition's tree; clock port net 2.2 ns slew and 0.51 pF
 mocoa-mpx-cts C,2026-12-20,cd95592,mocoa_mpx,grt,-0.243,-0.430,0.071,0,,,,7.1,port buffered and repeated at the root; offset +0.41/+0.17 ns after the tree and +0.36 to +0.44 ns at ss after global route (scratch views); 494 diodes 409 jumpers; laser_fire to u_seq.shot_index[7] at ss
+mocoa-mpx-routed A,2026-12-20,e1bc088,mocoa_mpx,grt,0.030,0.000,0.070,0,,,,,scratch partition views; pin buffers on the trunk: offset -0.35 to -0.12 ns ss and -0.18 to -0.05 ns ff; 11 registers off branch nets and 22 clock buffers split: 0 of 1278 clock pins over 0.20 ns ss; setup margin 0.2 ns before 745 diodes and 402 jumpers; nor4_2 slew 0.75 ns
+mocoa-mpx-routed B,2026-12-20,e1bc088,mocoa_mpx,signoff (failed),0.088,0.000,0.083,,0,95309,10079,62.8,signoff --only timing and layout on the routed partition views: slack passes; antenna 1 net (2553 vs 400); slew 11 pins (u_fifo3 SRAM din0 0.93 ns and trunk 0.78 ns); port skew 0.75 ns; clock pin slew 324 ps at tt; partition LEF obstructions differ; offset -0.83 to -0.56 ns ss on the routed views
