@@ -14,5 +14,9 @@ mpx-routed B,2026-12-20,a6f2a55,mpx_macropixel,grt,-0.098,-0.201,0.114,0,,184457
 mocoa-mpx-cts A,2026-12-20,06cf766,mocoa_mpx,cts (failed),-6.310,-1194.810,-6.797,,,,,,stock tree from the placed partition views: partition pins (4.99 pF) and 42 clock gates on one macro tree; registers 3.2 to 11.0 ns at ss; DPL-0033 on a grown port buffer; working copy before 06cf766
 mocoa-mpx-cts B,2026-12-20,06cf766,mocoa_mpx,cts,0.044,0.000,0.103,,,,,,partition pins straight from the clock port; offset +0.27/+0.14 ns ss/ff on scratch views of the partition's tree; clock port net 2.2 ns slew and 0.51 pF
 mocoa-mpx-cts C,2026-12-20,cd95592,mocoa_mpx,grt,-0.243,-0.430,0.071,0,,,,7.1,port buffered and repeated at the root; offset +0.41/+0.17 ns after the tree and +0.36 to +0.44 ns at ss after global route (scratch views); 494 diodes 409 jumpers; laser_fire to u_seq.shot_index[7] at ss
+mpx-routed C,2026-12-20,7210ec5,mpx_macropixel,route,,,,,0,184504,16660,59.5,8 threads 1939 s; 8633 markers to 0 in 10 iterations; 3 antenna nets then 19 diodes and a second route (412 to 0 in 4); bin_in[128] met2 side ratio 416.75 against 400 left
+mpx-eco A,2026-12-20,7210ec5,mpx_macropixel,eco (failed),,,,,,,,,9 dlygate4sd3_1 to clkdlybuf4s50_1 (+0.44 to +0.56 ns setup estimated); DRT-1231 on an untouched RESET_B pin; 583 markers on a retry; DRT-0206 with that net cleared first
+mpx-final,2026-12-20,7210ec5,mpx_macropixel,final,-0.060,-0.060,0.106,,0,184504,16660,59.5,flow extraction (rcx patterns); one endpoint cfg_addr[7] to u_regs/address_q[7] at ss; 1 antenna net; GDS with 8 via cells; views ss tt ff and abstract with antenna areas
+mpx-signoff,2026-12-20,7210ec5,mpx_macropixel,signoff,-0.026,-0.026,0.078,,0,184504,16660,59.5,SIGNOFF OPEN with four pending checks: setup at ss; antenna bin_in[128]; slew 9 pins up to 0.962 ns at ss; gatesim stops at 6 ns from random start; drc lvs routing ir power 23.99 mW passed
 mocoa-mpx-routed A,2026-12-20,e1bc088,mocoa_mpx,grt,0.030,0.000,0.070,0,,,,,scratch partition views; pin buffers on the trunk: offset -0.35 to -0.12 ns ss and -0.18 to -0.05 ns ff; 11 registers off branch nets and 22 clock buffers split: 0 of 1278 clock pins over 0.20 ns ss; setup margin 0.2 ns before 745 diodes and 402 jumpers; nor4_2 slew 0.75 ns
 mocoa-mpx-routed B,2026-12-20,e1bc088,mocoa_mpx,signoff (failed),0.088,0.000,0.083,,0,95309,10079,62.8,signoff --only timing and layout on the routed partition views: slack passes; antenna 1 net (2553 vs 400); slew 11 pins (u_fifo3 SRAM din0 0.93 ns and trunk 0.78 ns); port skew 0.75 ns; clock pin slew 324 ps at tt; partition LEF obstructions differ; offset -0.83 to -0.56 ns ss on the routed views
