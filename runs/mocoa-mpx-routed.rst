@@ -212,6 +212,9 @@ Not done or not met
 
      final: ss u_mpx0/clk_core 1.864 ns + view insertion 1.639 to 1.834 ns, top registers' mean 4.321 ns, offset -0.819 to -0.624 ns
      final: ss u_mpx3/clk_core 1.925 ns + view insertion 1.639 to 1.834 ns, top registers' mean 4.321 ns, offset -0.757 to -0.563 ns
+     final: ff u_mpx1/clk_core 0.684 ns + view insertion 0.633 to 0.736 ns, top registers' mean 1.593 ns, offset -0.276 to -0.173 ns
+     final: ff u_mpx3/clk_core 0.715 ns + view insertion 0.633 to 0.736 ns, top registers' mean 1.593 ns, offset -0.245 to -0.142 ns
+     final: largest partition offset 0.828 ns against a limit of 0.300 ns (estimate from the view), missed
 
 - One antenna net (``net5823``, side-area ratio 2553 against 400 on met3) is
   left after the ECO's one round; each round of repair and routing moves the
