@@ -92,7 +92,7 @@ model = ["tb/sky130_sram_2kbyte_1rw1r_32x512_8.sv"]
 
 [[macro]]
 name = "mpx_macropixel"
-lef = "$partition_views/mpx_macropixel.lef"
+lef = "build/mocoa_mpx/views/mpx_macropixel.lef"
 gds = "$partition_views/final.gds"
 lib = { slow = "$partition_views/mpx_macropixel_ss.lib", typical = "$partition_views/mpx_macropixel_tt.lib", fast = "$partition_views/mpx_macropixel_ff.lib" }
 
