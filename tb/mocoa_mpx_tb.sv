@@ -125,6 +125,8 @@ module mocoa_mpx_tb;
   int unsigned seed = 1;
   real core_period = 12.0;
   bit clocks_on = 1'b0;
+  bit fabric_clock_on = 1'b0;
+  bit core_started = 1'b0;
   cluster_model model;
   random_source random;
   random_source bus_random;
@@ -164,6 +166,7 @@ module mocoa_mpx_tb;
   int stream_drops [MACROPIXELS] = '{default: 0};
   int stream_markers [MACROPIXELS] = '{default: 0};
   int core_falls = 0;
+  bit core_reset_acted = 1'b0;
   realtime core_fall_time = 0;
   realtime core_rise_time = 0;
 
@@ -212,7 +215,7 @@ module mocoa_mpx_tb;
   end
 
   initial begin
-    wait (clocks_on);
+    wait (fabric_clock_on);
     #(FABRIC_PHASE);
     forever #(FABRIC_PERIOD / 2.0) clk_fabric = ~clk_fabric;
   end
@@ -243,7 +246,7 @@ module mocoa_mpx_tb;
   endfunction
 
   // Core clock: check the readout port, run the model, drive the next cycle
-  always @(posedge clk_core) begin
+  always @(posedge clk_core) if (core_started) begin
     bit valid;
     bit [33:0] data;
     bit ready;
@@ -264,8 +267,11 @@ module mocoa_mpx_tb;
     running = core_edges >= 3;
 
     // Check the readout port
+    // Outputs are judged only after a clk_core edge in reset: a netlist from a random start whose
+    // reset synchronizer already reads "in reset" sees no falling reset, so its registers reset at that edge.
     if (core_edges <= 2) begin
-      if (core_falls > 0) model.check(!valid, "ro_valid high while the core domain is in reset");
+      if (core_reset_acted) model.check(!valid, "ro_valid high while the core domain is in reset");
+      if (!rst_core_n) core_reset_acted = 1'b1;
       held_valid = 1'b0;
     end else begin
       if (held_valid) begin
@@ -921,7 +927,20 @@ module mocoa_mpx_tb;
   endtask
 
   // Reset sequences
+  // A netlist from a random start may hold its core reset synchronizer in reset, so that rst_core_n makes no
+  // falling edge inside and registers behind stopped clock gates keep their values. A short pulse and two
+  // clk_core edges release the synchronizer first; the reset that follows then falls inside and acts at once.
   task automatic start_up();
+    #0.5;
+    rst_core_n = 1'b0;
+    #0.5;
+    rst_core_n = 1'b1;
+    repeat (2) @(posedge clk_core);
+    @(negedge clk_core);
+
+    // Bench and fabric clock start here
+    core_started = 1'b1;
+    fabric_clock_on = 1'b1;
     #0.5;
     rst_core_n = 1'b0;
     ahb_hresetn = 1'b0;
