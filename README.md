@@ -62,8 +62,8 @@ The RTL, testbench and constraints are complete for both levels, and every bench
 - Slew over 0.75 ns at ss on 9 partition pins and 11 top pins, nine of them SRAM data pins of `u_fifo3` far from their drivers.
 - The top's clock tree: port skew 0.75 ns on `u_fifo2`'s write register and 324 ps clock-pin slew at typical on six pins. In flat timing the partitions' registers arrive 0.49 to 0.56 ns before the top registers' mean at ss, against 300 ps.
 - The top was routed on the partition's placed abstract, so its `macros` check fails on the routed abstract's obstructions. It must be rebuilt from its floorplan on the routed partition views.
-- Gate-level simulation stops at the first core edge from random starts, because the bench judged outputs before the reset had acted on a netlist. The partition's pending row holds it until the corrected bench has passed `gatesim`.
-- The top has not had a whole sign-off run, so its gate-level simulation, equivalence, crossings, DRC, LVS and level checks have not run. Its IR drop (0.039%) was computed with every met5 strap as a feed, not with the west and east feed points, and is an estimate.
+- Gate-level simulation passes at both levels on the synthesized and routed netlists, from three random starts and all ones (sign-off `--only gatesim`), after the bench was corrected to give the netlist a real reset edge at start-up.
+- The top has not had a whole sign-off run, so its equivalence, crossings, DRC, LVS and level checks have not run. Its IR drop (0.039%) was computed with every met5 strap as a feed, not with the west and east feed points, and is an estimate.
 
 The RTL is not frozen yet, because the fixes above may still reach it.
 
