@@ -259,7 +259,7 @@ Four-state simulation
 Not yet run, or not yet judged
 ------------------------------
 
-- Gate-level simulation of the partition's synthesized netlist has run once, at commit 69aab0b, and each run stopped at 6 ns, the first core edge, on the FIFO's ``a_event_latency`` assertion, with register start values drawn at random or all set to one. The RTL bench stops in the same way with random start values (the bench of commit 69aab0b with ``+verilator+rand+reset+2`` stops at 6 ns on ``a_marker_apart``). The FIFO assertions are evaluated while the core reset is still held, so this stop says nothing about the netlist, and gate-level simulation has judged nothing yet.
-- The scan shift simulation of both levels, ``scripts/scan_shift.sh``, exists since commit 574af93 with a bad input that skips one flop. It has no recorded result on the design yet and is open.
-- Flat timing across both levels, ``scripts/flat_timing.sh``, exists since commit 51b723f with bad inputs of a slow event route and a missing SPEF. It has no recorded result yet, so the event route of Design review R5 and the clock offsets of R10 are open.
+- Gate-level simulation first stopped at 6 ns, the first core edge, from random register starts: the RTL assertions were evaluated while the core reset was held, and the bench judged ``ro_valid`` before the reset had acted on the netlist. The assertions are now disabled while their reset is low, and the bench gives ``rst_core_n`` a short pulse at start-up so that the reset has a real falling edge inside the netlist. Sign-off's ``gatesim`` then passed every run at both levels on the synthesized and routed netlists, from three random starts and from all ones. Coverage and mutants were not rerun after that bench change.
+- The scan shift simulation, ``make scan-shift``, passed on both routed levels: four partition chains of 546 and 547 flops and the top's 20 chains (three core chains of 394, the fabric chain of 84, and the partition chains through the top) shifted every pattern intact.
+- Flat timing across both levels, ``make flat-timing``, gave positive setup and hold slack in all four contexts at ss and ff, in both modes and with each partition's clock moved by -0.3, 0 and +0.3 ns. It fails on the clock arrival: the partitions' registers arrive 0.49 to 0.56 ns before the top registers' mean at ss, against 300 ps (runs record flat-timing).
 - The sign-off clock-domain crossing check has not run on the current design.
