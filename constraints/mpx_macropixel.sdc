@@ -68,12 +68,21 @@ if {$mode eq "shift"} {
     set front_end 10.0
     set event 10.0
     set config 10.0
+    set config_out 10.0
     set scan 10.0
 } else {
-    set front_end 5.9
-    set event 9.0
-    set config 8.0
-    set reset 6.0
+    # Rebudgeted once from the first flat timing run of both routed levels (scripts/flat_timing.tcl writes each
+    # group's worst figure over the four instances, at ss, in the partition's own terms; runs record
+    # mpx-rebudget). That run found the front end 6.58 ns late, 0.52 ns of it because the partitions' registers
+    # were clocked early, and the config inputs 4.41 ns, the reset 3.74 ns, the config outputs 1.77 ns and the
+    # event outputs 4.93 ns, the last two optimistic by that 0.52 ns. The front end keeps no margin beyond
+    # the offset, the others keep 1 to 1.5 ns for the rebuilt top. The first budgets were 5.9, 8.0, 6.0, 8.0
+    # and 9.0 ns.
+    set front_end 6.6
+    set event 7.0
+    set config 5.5
+    set config_out 4.0
+    set reset 5.0
     set scan [expr {0.25 * $core_period}]
 }
 
@@ -85,7 +94,7 @@ budget_outputs $core [get_ports {event_data[*] event_valid}] $event
 
 # Config bus and shot broadcast
 budget_inputs $core [get_ports {cfg_req cfg_write cfg_addr[*] cfg_wdata[*] shot_start shot_gate}] $config
-budget_outputs $core [get_ports {cfg_rdata[*] cfg_ack}] $config
+budget_outputs $core [get_ports {cfg_rdata[*] cfg_ack}] $config_out
 
 # Synchronized core reset
 if {$mode ne "shift"} {

@@ -466,6 +466,40 @@ Every minimum is -0.35 ns because a partition's registers may be clocked up to 3
 
 The budgets are set once more after the first flat timing run, from each port's worst of the four placed contexts, and the partition is closed again with its outline and pins unchanged. Both tables are kept.
 
+.. list-table:: Second partition budgets (in use)
+   :header-rows: 1
+
+   * - Port
+     - Maximum delay
+     - Worst of the four contexts at ss
+     - Left to the partition
+   * - ``bin_in``, ``fine_in``
+     - 6.6 ns in
+     - 6.58 ns
+     - 5.04 ns to P1
+   * - ``cfg_req``, ``cfg_write``, ``cfg_addr``, ``cfg_wdata``, ``shot_start``, ``shot_gate``
+     - 5.5 ns in
+     - 4.41 ns
+     - 6.14 ns
+   * - ``rst_core_n``
+     - 5.0 ns in
+     - 3.74 ns
+     - 6.64 ns
+   * - ``event_data``, ``event_valid``
+     - 7.0 ns out
+     - 4.93 ns
+     - 4.64 ns from P5
+   * - ``cfg_rdata``, ``cfg_ack``
+     - 4.0 ns out
+     - 1.77 ns
+     - 7.64 ns
+   * - scan ports in ``shift``
+     - 10.0 ns
+     - 11.80 ns in, 14.87 ns out
+     - 29.64 ns
+
+The worst figures come from the first flat timing run of both routed levels (``scripts/flat_timing.tcl`` writes each port group's worst over the four instances, in the partition's own terms: an input's latest arrival at its first cell less the mean clock arrival at that partition's registers, an output's period plus that mean less its earliest required time; runs record mpx-rebudget). In that run the partitions' registers were clocked 0.49 to 0.56 ns before the top registers' mean, which makes inputs look later and outputs earlier by that much. The front-end budget therefore keeps no margin beyond that offset, which is larger than the 300 ps plan; the config inputs, the reset and both output groups keep 1.0 to 1.5 ns for the rebuilt top. The minimums stay at -0.35 ns. The shift budgets stay at 25% of the tester's period, although the top's scan wiring adds 1.8 ns to the scan inputs and 4.9 ns to the outputs beyond them: the partition's worst shift setup slack at ss was 25.2 ns with the first budgets (run mpx-signoff), and flat timing times shift at the real delays. Raising them to 13 and 16 ns is left for the next partition run.
+
 Risks
 -----
 

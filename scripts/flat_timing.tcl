@@ -366,6 +366,79 @@ proc report_arrivals {} {
   }
 }
 
+# Port budgets that the top leaves each partition, in the partition's own terms: for an input, its latest
+# arrival at the first cell inside less the mean clock arrival at the partition's registers; for an output, the
+# period plus that mean less its earliest required time at the driver inside. The largest of the four instances
+# is the figure that the partition's constraints may budget. Written for reference, not judged.
+proc port_group {name} {
+  foreach {pattern group} {bin_in* front_end fine_in* front_end event_* event cfg_rdata* config_out cfg_ack config_out
+      cfg_* config_in shot_* config_in rst_core_n reset scan_in* scan scan_out* scan} {
+    if {[string match $pattern $name]} {
+      return $group
+    }
+  }
+  return other
+}
+
+proc report_budgets {file} {
+  update_arrivals
+  set period [get_property [get_clocks clk_core] period]
+  set worst [dict create]
+  for {set n 0} {$n < 4} {incr n} {
+    set own [lmap pin [registers_under u_mpx$n/ clk_core] {clock_arrival $pin}]
+    set own [lsearch -all -inline -not -exact $own ""]
+    if {![llength $own]} {
+      fail "budgets: u_mpx$n has no register reached by clk_core"
+    }
+    set reference [mean $own]
+    foreach direction {input output} {
+      foreach pin [partition_pins $n $direction] {
+        set port [lindex [split [pin_name $pin] /] end]
+        regsub {\[[0-9]+\]$} $port {} base
+        set group [port_group $base]
+        set inner [get_nets -quiet u_mpx$n/$port]
+        if {$inner eq ""} continue
+        set figure ""
+        foreach leaf [get_pins -quiet -of_objects $inner] {
+          if {[get_property $leaf is_hierarchical]} continue
+          set leaf_direction [get_property $leaf direction]
+          if {$direction eq "input" && $leaf_direction eq "input"} {
+            foreach edge {rise fall} {
+              set arrival [arrival_edge $leaf $edge max]
+              if {$arrival eq ""} continue
+              set value [expr {$arrival - $reference}]
+              if {$figure eq "" || $value > $figure} { set figure $value }
+            }
+          } elseif {$direction eq "output" && $leaf_direction eq "output"} {
+            set end [worst_end max [list -through $leaf]]
+            if {$end eq ""} continue
+            set slack [ns [$end slack]]
+            foreach edge {rise fall} {
+              set arrival [arrival_edge $leaf $edge max]
+              if {$arrival eq ""} continue
+              set value [expr {$period + $reference - ($arrival + $slack)}]
+              if {$figure eq "" || $value > $figure} { set figure $value }
+            }
+          }
+        }
+        if {$figure eq ""} continue
+        set key $group/$direction
+        if {![dict exists $worst $key] || $figure > [lindex [dict get $worst $key] 0]} {
+          dict set worst $key [list $figure u_mpx$n/$port]
+        }
+      }
+    }
+  }
+  set out [open $file w]
+  puts $out "# group\tdirection\tworst delay from the partition's mean clock arrival (ns)\tpin"
+  dict for {key item} $worst {
+    lassign [split $key /] group direction
+    puts $out [format "%s\t%s\t%.3f\t%s" $group $direction {*}$item]
+  }
+  close $out
+  puts "flat_timing: wrote $file"
+}
+
 # ----------------------------------------------------------------------
 # Time step
 
@@ -487,6 +560,7 @@ proc time_level {} {
 
     if {$shift == 0} {
       report_arrivals
+      report_budgets $out/${name}_budgets.tsv
       puts $report ""
     }
     for {set n 0} {$n < 4} {incr n} {

@@ -53,7 +53,10 @@ estimate_parasitics -placement
 # the config inputs keep only 2.7 ns at ss after their 8.0 ns budget,
 # so the hold margin stays at 0.05 ns and setup is repaired again once
 # the hold buffers are legalized.
-repair_design
+# Slew and load are repaired with a 20% margin: after routing and the
+# antenna diodes, three nets with no margin read up to 0.96 ns at ss
+# against the 0.75 ns limit.
+repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
 repair_timing -hold -hold_margin 0.05
 global_connect

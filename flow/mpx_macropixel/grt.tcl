@@ -21,9 +21,13 @@ estimate_parasitics -global_routing
 report_stage grt_initial
 
 # Repair on the routed estimate
-repair_design
-repair_timing -setup -setup_margin 0.05 -repair_tns 100
+# Setup is repaired again after the hold buffers, with a margin of 0.1 ns
+# for the detailed wires, which took 0.1 ns from the config inputs' setup
+# slack between global route and sign-off.
+repair_design -slew_margin 20 -cap_margin 20
+repair_timing -setup -setup_margin 0.1 -repair_tns 100
 repair_timing -hold -hold_margin 0.1
+repair_timing -setup -setup_margin 0.1 -repair_tns 100
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/congestion_repair.rpt

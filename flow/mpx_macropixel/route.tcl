@@ -18,9 +18,11 @@ write_db $build/route_drt.odb
 puts "route: wrote $build/route_drt.odb"
 
 # Repair antennas that the detailed wires left, then route again
-# One round only: the second detailed route is incremental and short.
-if {[check_antennas] > 0} {
-  puts "route: antenna repair"
+# Up to three rounds: each detailed route after the first is incremental
+# and short. One round left bin_in[128] at a side-area ratio of 416.75
+# against 400.
+for {set round 1} {$round <= 3 && [check_antennas] > 0} {incr round} {
+  puts "route: antenna repair, round $round"
   repair_antennas -ratio_margin 30
   detailed_route {*}$route_options
 }
