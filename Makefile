@@ -211,6 +211,26 @@ views:
 -include flow/mocoa_mpx/top.mk
 
 # ----------------------------------------------------------------------
+# Whole sign-off: both levels from the RTL to GDS, the sign-off command on each, then the project's own checks
+# and the hand-off views. The builds stop at their first failure; each check runs, and the target fails at the
+# end if any of them failed.
+
+SIGNOFF_CHECKS := flat-timing scan-shift ir-sum check-floorplan fourstate power-sources-check
+
+.PHONY: signoff
+signoff:
+	$(MAKE) route-macropixel abstract-macropixel image-macropixel
+	$(MAKE) signoff-macropixel
+	$(MAKE) power-sources-check route-top
+	$(MAKE) signoff-top
+	@failed=""; for check in $(SIGNOFF_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	$(MAKE) --no-print-directory handoff || failed="$$failed handoff"; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: both levels built and signed off; project checks passed; hand-off views in build/handoff"
+
+# ----------------------------------------------------------------------
 # Project test run, as continuous integration calls it
 
 .PHONY: test

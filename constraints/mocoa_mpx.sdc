@@ -50,7 +50,11 @@ if {$shift} {
 }
 
 # Drivers and loads
-set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]
+# Leave out the drivers when the flow writes the hand-off timing view, because write_timing_model would count the
+# clock port's driver into every arc.
+if {![info exists ::env(MPX_TIMING_VIEW)]} {
+    set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]
+}
 set_load 0.020 [all_outputs]
 
 # Keep every slew within 0.75 ns. The SRAM's own 0.04 ns pin limit is left out of its run-time Liberty, as no

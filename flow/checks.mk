@@ -1,4 +1,4 @@
-# Checks that sign-off does not make: flat timing and scan shift
+# Checks that sign-off does not make: flat timing, scan shift and the IR drop of both levels
 
 .PHONY: flat-timing flat-timing-bad scan-shift scan-shift-bad
 
@@ -17,3 +17,21 @@ scan-shift:
 # Show that the shift simulation fails on a chain with one flop skipped
 scan-shift-bad:
 	tests/cases/scan_shift_bad/run.sh
+
+# Add both levels' static IR drop from their whole sign-off runs and judge the sum against 3%
+.PHONY: ir-sum ir-sum-bad
+ir-sum: ir-sum-bad
+	python3 scripts/ir_sum.py build/signoff/mpx_macropixel/report.json build/mocoa_mpx/signoff/report.json
+
+# Show that the sum fails over 3%, and on a run without the figure or without a report
+ir-sum-bad:
+	tests/cases/ir_sum_bad/run.sh
+
+# The RTL is frozen: every file under rtl/ must match runs/rtl-freeze.sha256
+.PHONY: rtl-freeze rtl-freeze-bad
+rtl-freeze: rtl-freeze-bad
+	scripts/rtl_freeze.sh
+
+# Show that the freeze check fails on a changed file, a file outside the manifest and a missing manifest
+rtl-freeze-bad:
+	tests/cases/rtl_freeze_bad/run.sh

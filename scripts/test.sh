@@ -77,6 +77,13 @@ step top-place make place-top "${top_views[@]}"
 # Floorplan and scan targets of both levels
 step floorplan-check make check-floorplan "${top_views[@]}"
 
+# The top's feed points in its sign-off configuration are the grid stage's
+step power-sources make power-sources-check "${top_views[@]}"
+
+# Frozen RTL, and the IR drop sum's failing cases (the sum itself needs both whole sign-off runs)
+step rtl-freeze make rtl-freeze
+step ir-sum-cases make ir-sum-bad
+
 # Four-state reset simulation
 step fourstate make fourstate
 step fourstate-cases make fourstate-cases

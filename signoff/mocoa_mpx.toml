@@ -98,3 +98,8 @@ lib = { slow = "$partition_views/mpx_macropixel_ss.lib", typical = "$partition_v
 
 [power]
 workload = "test=workload"
+# The top is fed at the west and east ends of its met5 straps, as the floorplan plans.
+# power sources: begin, written by flow/mocoa_mpx/power_sources.py from the grid stage's list
+sources.VDD = [["met5", 1.00, 27.20], ["met5", 2253.00, 27.20], ["met5", 1.00, 54.40], ["met5", 2253.00, 54.40], ["met5", 1.00, 81.60], ["met5", 2253.00, 81.60], ["met5", 1.00, 108.80], ["met5", 2253.00, 108.80], ["met5", 1.00, 136.00], ["met5", 2253.00, 136.00], ["met5", 1.00, 163.20], ["met5", 2253.00, 163.20], ["met5", 1.00, 190.40], ["met5", 2253.00, 190.40], ["met5", 1.00, 217.60], ["met5", 2253.00, 217.60], ["met5", 1.00, 244.80], ["met5", 2253.00, 244.80], ["met5", 1.00, 272.00], ["met5", 2253.00, 272.00], ["met5", 1.00, 299.20], ["met5", 2253.00, 299.20], ["met5", 1.00, 326.40], ["met5", 2253.00, 326.40], ["met5", 1.00, 353.60], ["met5", 2253.00, 353.60], ["met5", 1.00, 380.80], ["met5", 2253.00, 380.80], ["met5", 1.00, 408.00], ["met5", 2253.00, 408.00], ["met5", 1.00, 435.20], ["met5", 2253.00, 435.20], ["met5", 1.00, 462.40], ["met5", 2253.00, 462.40], ["met5", 1.00, 489.60], ["met5", 2253.00, 489.60], ["met5", 1.00, 516.80], ["met5", 2253.00, 516.80], ["met5", 1.00, 544.00], ["met5", 2253.00, 544.00], ["met5", 1.00, 571.20], ["met5", 2253.00, 571.20], ["met5", 1.00, 598.40], ["met5", 2253.00, 598.40], ["met5", 1.00, 625.60], ["met5", 2253.00, 625.60], ["met5", 1.00, 652.80], ["met5", 2253.00, 652.80], ["met5", 1.00, 680.00], ["met5", 2253.00, 680.00], ["met5", 1.00, 707.20], ["met5", 2253.00, 707.20], ["met5", 1.00, 734.40], ["met5", 2253.00, 734.40], ["met5", 1.00, 761.60], ["met5", 2253.00, 761.60], ["met5", 1.00, 788.80], ["met5", 2253.00, 788.80], ["met5", 1.00, 816.00], ["met5", 2253.00, 816.00], ["met5", 1.00, 843.20], ["met5", 2253.00, 843.20], ["met5", 1.00, 870.40], ["met5", 2253.00, 870.40], ["met5", 1.00, 897.60], ["met5", 2253.00, 897.60], ["met5", 1.00, 924.80], ["met5", 2253.00, 924.80], ["met5", 1.00, 952.00], ["met5", 2253.00, 952.00], ["met5", 1.00, 979.20], ["met5", 2253.00, 979.20], ["met5", 1.00, 1006.40], ["met5", 2253.00, 1006.40], ["met5", 1.00, 1033.60], ["met5", 2253.00, 1033.60], ["met5", 1.00, 1060.80], ["met5", 2253.00, 1060.80], ["met5", 1.00, 1088.00], ["met5", 2253.00, 1088.00], ["met5", 1.00, 1115.20], ["met5", 2253.00, 1115.20], ["met5", 1.00, 1142.40], ["met5", 2253.00, 1142.40], ["met5", 1.00, 1169.60], ["met5", 2253.00, 1169.60], ["met5", 1.00, 1196.80], ["met5", 2253.00, 1196.80], ["met5", 1.00, 1224.00], ["met5", 2253.00, 1224.00], ["met5", 1.00, 1251.20], ["met5", 2253.00, 1251.20], ["met5", 1.00, 1278.40], ["met5", 2253.00, 1278.40], ["met5", 1.00, 1305.60], ["met5", 2253.00, 1305.60], ["met5", 1.00, 1332.80], ["met5", 2253.00, 1332.80], ["met5", 1.00, 1360.00], ["met5", 2253.00, 1360.00], ["met5", 1.00, 1387.20], ["met5", 2253.00, 1387.20], ["met5", 1.00, 1414.40], ["met5", 2253.00, 1414.40], ["met5", 1.00, 1441.60], ["met5", 2253.00, 1441.60], ["met5", 1.00, 1468.80], ["met5", 2253.00, 1468.80], ["met5", 1.00, 1496.00], ["met5", 2253.00, 1496.00], ["met5", 1.00, 1523.20], ["met5", 2253.00, 1523.20], ["met5", 1.00, 1550.40], ["met5", 2253.00, 1550.40], ["met5", 1.00, 1577.60], ["met5", 2253.00, 1577.60], ["met5", 1.00, 1604.80], ["met5", 2253.00, 1604.80], ["met5", 1.00, 1632.00], ["met5", 2253.00, 1632.00], ["met5", 1.00, 1659.20], ["met5", 2253.00, 1659.20], ["met5", 1.00, 1686.40], ["met5", 2253.00, 1686.40], ["met5", 1.00, 1713.60], ["met5", 2253.00, 1713.60], ["met5", 1.00, 1740.80], ["met5", 2253.00, 1740.80], ["met5", 1.00, 1768.00], ["met5", 2253.00, 1768.00], ["met5", 1.00, 1795.20], ["met5", 2253.00, 1795.20]]
+sources.VSS = [["met5", 1.00, 13.60], ["met5", 2253.00, 13.60], ["met5", 1.00, 40.80], ["met5", 2253.00, 40.80], ["met5", 1.00, 68.00], ["met5", 2253.00, 68.00], ["met5", 1.00, 95.20], ["met5", 2253.00, 95.20], ["met5", 1.00, 122.40], ["met5", 2253.00, 122.40], ["met5", 1.00, 149.60], ["met5", 2253.00, 149.60], ["met5", 1.00, 176.80], ["met5", 2253.00, 176.80], ["met5", 1.00, 204.00], ["met5", 2253.00, 204.00], ["met5", 1.00, 231.20], ["met5", 2253.00, 231.20], ["met5", 1.00, 258.40], ["met5", 2253.00, 258.40], ["met5", 1.00, 285.60], ["met5", 2253.00, 285.60], ["met5", 1.00, 312.80], ["met5", 2253.00, 312.80], ["met5", 1.00, 340.00], ["met5", 2253.00, 340.00], ["met5", 1.00, 367.20], ["met5", 2253.00, 367.20], ["met5", 1.00, 394.40], ["met5", 2253.00, 394.40], ["met5", 1.00, 421.60], ["met5", 2253.00, 421.60], ["met5", 1.00, 448.80], ["met5", 2253.00, 448.80], ["met5", 1.00, 476.00], ["met5", 2253.00, 476.00], ["met5", 1.00, 503.20], ["met5", 2253.00, 503.20], ["met5", 1.00, 530.40], ["met5", 2253.00, 530.40], ["met5", 1.00, 557.60], ["met5", 2253.00, 557.60], ["met5", 1.00, 584.80], ["met5", 2253.00, 584.80], ["met5", 1.00, 612.00], ["met5", 2253.00, 612.00], ["met5", 1.00, 639.20], ["met5", 2253.00, 639.20], ["met5", 1.00, 666.40], ["met5", 2253.00, 666.40], ["met5", 1.00, 693.60], ["met5", 2253.00, 693.60], ["met5", 1.00, 720.80], ["met5", 2253.00, 720.80], ["met5", 1.00, 748.00], ["met5", 2253.00, 748.00], ["met5", 1.00, 775.20], ["met5", 2253.00, 775.20], ["met5", 1.00, 802.40], ["met5", 2253.00, 802.40], ["met5", 1.00, 829.60], ["met5", 2253.00, 829.60], ["met5", 1.00, 856.80], ["met5", 2253.00, 856.80], ["met5", 1.00, 884.00], ["met5", 2253.00, 884.00], ["met5", 1.00, 911.20], ["met5", 2253.00, 911.20], ["met5", 1.00, 938.40], ["met5", 2253.00, 938.40], ["met5", 1.00, 965.60], ["met5", 2253.00, 965.60], ["met5", 1.00, 992.80], ["met5", 2253.00, 992.80], ["met5", 1.00, 1020.00], ["met5", 2253.00, 1020.00], ["met5", 1.00, 1047.20], ["met5", 2253.00, 1047.20], ["met5", 1.00, 1074.40], ["met5", 2253.00, 1074.40], ["met5", 1.00, 1101.60], ["met5", 2253.00, 1101.60], ["met5", 1.00, 1128.80], ["met5", 2253.00, 1128.80], ["met5", 1.00, 1156.00], ["met5", 2253.00, 1156.00], ["met5", 1.00, 1183.20], ["met5", 2253.00, 1183.20], ["met5", 1.00, 1210.40], ["met5", 2253.00, 1210.40], ["met5", 1.00, 1237.60], ["met5", 2253.00, 1237.60], ["met5", 1.00, 1264.80], ["met5", 2253.00, 1264.80], ["met5", 1.00, 1292.00], ["met5", 2253.00, 1292.00], ["met5", 1.00, 1319.20], ["met5", 2253.00, 1319.20], ["met5", 1.00, 1346.40], ["met5", 2253.00, 1346.40], ["met5", 1.00, 1373.60], ["met5", 2253.00, 1373.60], ["met5", 1.00, 1400.80], ["met5", 2253.00, 1400.80], ["met5", 1.00, 1428.00], ["met5", 2253.00, 1428.00], ["met5", 1.00, 1455.20], ["met5", 2253.00, 1455.20], ["met5", 1.00, 1482.40], ["met5", 2253.00, 1482.40], ["met5", 1.00, 1509.60], ["met5", 2253.00, 1509.60], ["met5", 1.00, 1536.80], ["met5", 2253.00, 1536.80], ["met5", 1.00, 1564.00], ["met5", 2253.00, 1564.00], ["met5", 1.00, 1591.20], ["met5", 2253.00, 1591.20], ["met5", 1.00, 1618.40], ["met5", 2253.00, 1618.40], ["met5", 1.00, 1645.60], ["met5", 2253.00, 1645.60], ["met5", 1.00, 1672.80], ["met5", 2253.00, 1672.80], ["met5", 1.00, 1700.00], ["met5", 2253.00, 1700.00], ["met5", 1.00, 1727.20], ["met5", 2253.00, 1727.20], ["met5", 1.00, 1754.40], ["met5", 2253.00, 1754.40], ["met5", 1.00, 1781.60], ["met5", 2253.00, 1781.60]]
+# power sources: end

@@ -1,0 +1,38 @@
+rtl-freeze: the frozen RTL and the outlines it gives
+====================================================
+
+The RTL is frozen at commit ba95b53, the last commit that changed a file under ``rtl/``. The first full pass of both levels (placement, scan chains, clock trees, routing, GDS, sign-off of the partition, timing and layout sign-off of the top, flat timing in four contexts) called for no further RTL change: its misses are in the constraints, the flow and the clock trees, and each is listed in ``signoff/pending``. The last RTL changes before the freeze, with their reasons, are in the commits that touched ``rtl/``:
+
+.. code-block:: text
+
+   ba95b53  assertions disabled while reset is asserted: from random register starts the FIFO, merge and
+            sequencer checks fired during reset in gate-level simulation
+   57082b6  the bridge's core half is armed after a core reset only once the fabric half has seen that reset
+            fall and rise (bench runs core_reset and bridge_cut)
+   0c39cfc  the FIFO's room and full flags are decoded from the level register (bench run backpressure)
+
+``runs/rtl-freeze.sha256`` (written by ``scripts/rtl_freeze.sh --write``) holds the checksum of each of the 24 files under ``rtl/``; ``make rtl-freeze`` fails on any change, on a file added or removed, and on its own three failing cases (``tests/cases/rtl_freeze_bad``). It runs in CI. From here the RTL changes only with a record in this file.
+
+Outlines
+--------
+
+From the floorplan stages (``build/mpx_macropixel/logs/floorplan.log`` and ``build/mocoa_mpx/floorplan.log``) at commit ba95b53, the same outlines that the partition's sign-off run (mpx-signoff) and the top's timing and layout run (mocoa-mpx-routed B) measured:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Die
+     - Die area
+     - Core
+     - How it follows
+   * - ``mpx_macropixel``
+     - 463.68 x 696.32 um (1:1.50)
+     - 322,870 um2
+     - 452.64 x 685.44 um, 310,258 um2
+     - 13,411 cells, 141,133 um2 synthesized, 154,919 um2 with scan flops, at 49.9% of the core; the height is the bin_in pin row's, 16 groups of 16 pins
+   * - ``mocoa_mpx``
+     - 2254.00 x 1803.36 um (1.25:1)
+     - 4,064,773 um2
+     - the die
+     - four partitions in a row 20 um apart under a 30 um north strip, the 2x2 SRAM block with 60 um between macros, a 100.96 um middle channel, a 60.76 um south strip and the 200 x 200 um keep-out
