@@ -1,6 +1,8 @@
 # mocoa_mpx clock tree
 
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] latency.tcl]
+source [file join [file dirname [info script]] balance.tcl]
 
 read_db $::env(OUT)/place.odb
 read_corner_views
@@ -57,6 +59,8 @@ proc sole_load {net} {
 set port_net [[ord::get_db_block] findNet clk_core]
 lassign [bterm_center [$block findBTerm clk_core]] port_x port_y
 set trunk_net [buffer_after $port_net sky130_fd_sc_hd__clkbuf_16 [list [expr {[um $port_x] + 6.0}] [um $port_y]] clk_core_port]
+# Repeat the port's wire halfway to the root: unrepeated, 1 mm of it gave the trunk buffer 0.78 ns of slew at ss
+set trunk_net [buffer_after $trunk_net sky130_fd_sc_hd__clkbuf_16 [list [expr {([um $port_x] + $root_x) / 2.0}] [um $port_y]] clk_core_repeat]
 set trunk_net [buffer_after $trunk_net sky130_fd_sc_hd__clkbuf_16 [list $root_x [expr {$pin_y - 16.0}]] clk_core_trunk]
 
 # Put the tree's root on the trunk. A plain buffer, since the tree builder skips a net that a clock buffer drives.
@@ -87,20 +91,32 @@ clock_tree_synthesis -clk_nets [join $clock_nets " "] -root_buf sky130_fd_sc_hd_
   -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 60 \
   -repair_clock_nets -dont_use_dummy_load
 
-# Drive each partition's clock pin from the trunk, beside the root, through one buffer at the pin. The
-# partitions are then the earliest sinks, and their own tree, which the view puts at 2.2 to 2.4 ns at ss,
-# comes on top.
+# Drive each partition's clock pin from the trunk, beside the root, through a buffer for each half of the row
+# and one at the pin. The partitions are then the earliest sinks, and their own tree, which the views put at
+# 1.6 to 1.8 ns at ss, comes on top. The halves keep the trunk's load to three buffers; the balance step below
+# adds the delay that brings the partitions' registers to the top registers' mean.
 set buffer_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
-foreach iterm $partition_pins x $pin_xs {
-  set name clk_core_[[$iterm getInst] getName]
-  set buffer [odb::dbInst_create $block $buffer_master ${name}_buf]
-  set net [odb::dbNet_create $block $name]
+proc place_clock_buffer {master name input x y} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block $master $name]
+  set net [odb::dbNet_create $block [string map {_buf ""} $name]]
   $net setSigType CLOCK
-  [$buffer findITerm A] connect $trunk_net
+  [$buffer findITerm A] connect $input
   [$buffer findITerm X] connect $net
-  $iterm connect $net
-  $buffer setLocation [dbu [expr {$x - [um [$buffer_master getWidth]] / 2.0}]] [dbu [expr {$pin_y - 8.0}]]
+  $buffer setLocation [dbu [expr {$x - [um [$master getWidth]] / 2.0}]] [dbu $y]
   $buffer setPlacementStatus PLACED
+  return $net
+}
+set half_nets {}
+foreach half {west east} first {0 2} {
+  set x [expr {([lindex $pin_xs $first] + [lindex $pin_xs [expr {$first + 1}]]) / 2.0}]
+  lappend half_nets [place_clock_buffer $buffer_master clk_core_${half}_buf $trunk_net $x [expr {$pin_y - 8.0}]]
+  lappend half_nets [lindex $half_nets end]
+}
+foreach iterm $partition_pins x $pin_xs half_net $half_nets {
+  set name clk_core_[[$iterm getInst] getName]
+  set net [place_clock_buffer $buffer_master ${name}_buf $half_net $x [expr {$pin_y - 8.0}]]
+  $iterm connect $net
 }
 
 # Hang each SRAM clock pin on the nearest leaf of its clock's register tree
@@ -117,14 +133,6 @@ proc leaf_nets {clock} {
   return $leaves
 }
 
-proc net_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return NULL
-}
 
 foreach entry $sram_clocks {
   lassign $entry iterm clock
@@ -278,6 +286,21 @@ for {set round 1} {$round <= 3} {incr round} {
   estimate_parasitics -placement
 }
 report_sink_slew "cts split"
+
+# Balance the gated branches against the rest of each tree, then the partitions' branches against the top's
+# registers
+report_register_spread clk_core "cts tree"
+report_register_spread clk_fabric "cts tree"
+foreach {clock net} [list clk_core [$root_net getName] clk_fabric clk_fabric] {
+  for {set round 1} {$round <= 3} {incr round} {
+    if {![balance_gates $clock $net ss $round]} break
+    estimate_parasitics -placement
+  }
+}
+report_register_spread clk_core "cts balanced"
+report_register_spread clk_fabric "cts balanced"
+tune_partition_delay {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8}
+report_sink_slew "cts balanced"
 report_clock_skew
 report_corners "cts before repair"
 
@@ -287,7 +310,7 @@ write_db $::env(OUT)/cts_tree.odb
 estimate_parasitics -placement
 
 # Repair setup, then hold with a margin, at both corners
-repair_design -slew_margin 20 -cap_margin 20
+repair_design -slew_margin 20 -cap_margin 20 -max_wire_length 800
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin 0.10 -max_buffer_percent 40
 
@@ -303,7 +326,6 @@ report_checks -path_delay min -corner ff -group_path_count 3 -format full_clock_
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 # Report the partitions' clock pins against the mean of the top's registers
-source [file join [file dirname [info script]] latency.tcl]
 report_partition_latency cts
 
 write_db $::env(OUT)/cts.odb

@@ -1,6 +1,8 @@
 # mocoa_mpx global route
 
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] latency.tcl]
+source [file join [file dirname [info script]] balance.tcl]
 
 read_db $::env(OUT)/cts.odb
 read_corner_views
@@ -22,8 +24,11 @@ report_corners "grt before repair"
 # Repair timing on the routed estimate, with a setup margin for the diodes and jumpers that antenna repair adds
 # after it: they cost the worst path 0.26 ns once, and global_route -start_incremental stops with EST-0104 when
 # antenna repair comes first
+# Slew keeps a 50% margin, since the diodes and longer detailed wires left nine SRAM data pins 1.1 mm from their
+# drivers at up to 0.93 ns against the 0.75 ns limit with 20%; wires over 800 um get repeaters, which also cut
+# their antenna area.
 global_route -start_incremental
-repair_design -slew_margin 20 -cap_margin 20
+repair_design -slew_margin 50 -cap_margin 20 -max_wire_length 800
 repair_timing -setup -setup_margin 0.2 -repair_tns 100
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 40
 legalize
@@ -44,5 +49,6 @@ report_corners grt
 report_checks -path_delay max -corner ss -group_path_count 3 -format full_clock_expanded -fields {slew cap fanout}
 report_checks -path_delay min -corner ff -group_path_count 3 -format full_clock_expanded -fields {slew cap fanout}
 report_check_types -max_slew -max_capacitance -max_fanout -violators
-source [file join [file dirname [info script]] latency.tcl]
+report_register_spread clk_core grt
+report_register_spread clk_fabric grt
 report_partition_latency grt

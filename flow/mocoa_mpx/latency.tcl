@@ -1,17 +1,38 @@
 # Partition clock latency
 
-# Shortest or longest rising clock tree path of the partition's clock pin in a timing view
+# Shortest or longest rising clock tree path of the partition's clock pin in a timing view, read line by line
+# (one regular expression over the whole view backtracks for minutes)
 proc view_insertion {lib_file kind} {
+  set key $lib_file/$kind
+  if {[info exists ::view_insertion_cache($key)]} {
+    return $::view_insertion_cache($key)
+  }
   set file [open $lib_file]
-  set text [read $file]
+  set in_pin 0
+  set in_arc 0
+  set in_rise 0
+  set value ""
+  while {[gets $file line] >= 0} {
+    if {[regexp {^\s*pin\("?([^")]+)"?\)} $line -> name]} {
+      set in_pin [expr {$name eq "clk_core"}]
+      set in_arc 0
+      set in_rise 0
+      continue
+    }
+    if {!$in_pin} continue
+    if {[regexp {timing_type\s*:\s*(\S+)\s*;} $line -> type]} {
+      set in_arc [expr {$type eq "${kind}_clock_tree_path"}]
+    } elseif {$in_arc && [regexp {^\s*cell_rise} $line]} {
+      set in_rise 1
+    } elseif {$in_arc && $in_rise && [regexp {values\("([-0-9.]+)"\)} $line -> value]} {
+      break
+    }
+  }
   close $file
-  if {![regexp {pin\("?clk_core"?\)\s*\{(.*?)\n    \}} $text -> pin_text]} {
-    return 0.0
+  if {$value eq ""} {
+    fail "no ${kind}_clock_tree_path on clk_core in $lib_file"
   }
-  set pattern [string map [list KIND $kind] {KIND_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([-0-9.]+)"\)}]
-  if {![regexp $pattern $pin_text -> value]} {
-    return 0.0
-  }
+  set ::view_insertion_cache($key) $value
   return $value
 }
 

@@ -130,7 +130,7 @@ check-floorplan-bad: $(TOP)/place.odb
 # ----------------------------------------------------------------------
 # Clock tree, routing, fill and GDS
 
-TOP_LATENCY := $(TOP_FLOW)/latency.tcl
+TOP_LATENCY := $(TOP_FLOW)/latency.tcl $(TOP_FLOW)/balance.tcl
 
 # Six threads from the tree on, where placement keeps the shared count that its results repeat at
 TOP_OPENROAD := openroad -no_init -no_splash -threads 6 -exit
@@ -147,7 +147,7 @@ $(TOP)/route.odb: $(TOP)/grt.odb $(TOP_FLOW)/route.tcl $(TOP_COMMON)
 $(TOP)/route_eco.odb: $(TOP)/route.odb $(TOP_FLOW)/route_eco.tcl $(TOP_COMMON)
 	$(TOP_STAGE_ENV) $(TOP_OPENROAD) $(TOP_FLOW)/route_eco.tcl 2>&1 | tee $(TOP)/route_eco.log
 
-$(TOP)/final.odb: $(TOP)/route_eco.odb $(TOP_FLOW)/final.tcl $(TOP_COMMON)
+$(TOP)/final.odb: $(TOP)/route_eco.odb $(TOP_FLOW)/final.tcl $(TOP_LATENCY) $(TOP_COMMON)
 	$(TOP_STAGE_ENV) $(TOP_OPENROAD) $(TOP_FLOW)/final.tcl 2>&1 | tee $(TOP)/final.log
 
 # Copy the platform's KLayout technology with absolute LEF paths, since a relative one counts from the DEF's
@@ -193,3 +193,39 @@ signoff-top: $(TOP)/final.odb $(TOP)/final.gds
 
 signoff-top-timing: $(TOP)/final.odb
 	signoff run signoff/mocoa_mpx.toml --only timing,layout -j 6 --out $(TOP)/signoff_timing
+
+# ----------------------------------------------------------------------
+# Feed points and hand-off views
+
+# The feed points that signoff/mocoa_mpx.toml gives must be the grid stage's: the check fails otherwise, and
+# 'make power-sources' writes them
+.PHONY: power-sources power-sources-check
+power-sources: $(TOP)/pdn.odb
+	python3 $(TOP_FLOW)/power_sources.py $(TOP)/power_sources.txt signoff/mocoa_mpx.toml
+
+power-sources-check: $(TOP)/pdn.odb
+	python3 $(TOP_FLOW)/power_sources.py --check $(TOP)/power_sources.txt signoff/mocoa_mpx.toml
+
+# The top's abstract and its timing view at each corner, each corner in a session of its own
+TOP_VIEWS := $(TOP)/views/handoff
+$(TOP_VIEWS)/mocoa_mpx.lef: $(TOP)/final.odb $(TOP_FLOW)/views.tcl
+	@mkdir -p $(@D)
+	$(TOP_STAGE_ENV) VIEW_KIND=lef VIEW_FILE=$@ $(TOP_OPENROAD) $(TOP_FLOW)/views.tcl 2>&1 | tee $(TOP_VIEWS)/lef.log
+
+$(TOP_VIEWS)/mocoa_mpx_ss.lib: VIEW_CELLS = $(SLOW_LIB) $(MPX_VIEWS)/mpx_macropixel_ss.lib
+$(TOP_VIEWS)/mocoa_mpx_tt.lib: VIEW_CELLS = $(TYPICAL_LIB) $(MPX_VIEWS)/mpx_macropixel_tt.lib
+$(TOP_VIEWS)/mocoa_mpx_ff.lib: VIEW_CELLS = $(FAST_LIB) $(MPX_VIEWS)/mpx_macropixel_ff.lib
+$(TOP_VIEWS)/mocoa_mpx_%.lib: $(TOP)/final.odb $(TOP_FLOW)/views.tcl $(TOP_SDC)
+	@mkdir -p $(@D)
+	$(TOP_STAGE_ENV) VIEW_KIND=lib VIEW_LIB=$(word 1,$(VIEW_CELLS)) VIEW_MPX_LIB=$(word 2,$(VIEW_CELLS)) VIEW_FILE=$@ \
+	  $(TOP_OPENROAD) $(TOP_FLOW)/views.tcl 2>&1 | tee $(TOP_VIEWS)/lib_$*.log
+	test -s $@
+
+.PHONY: views-top handoff
+views-top: $(addprefix $(TOP_VIEWS)/mocoa_mpx,.lef _ss.lib _tt.lib _ff.lib)
+
+# Collect both levels' hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) into build/handoff, after their
+# whole sign-off runs, whose extracted SPEF and netlist they take
+handoff: views-top
+	scripts/handoff.sh mpx_macropixel
+	scripts/handoff.sh mocoa_mpx
