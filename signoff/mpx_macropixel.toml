@@ -22,30 +22,31 @@ max_slew_ns = 0.75
 
 # Port budgets
 # Every minimum is -0.35 ns, because the partition's registers may be clocked up to 0.3 ns from the top's mean.
+# The maximums are the second budgets, set from the first flat timing run (runs record mpx-rebudget).
 [[timing.port]]
 name = ["bin_in*", "fine_in*"]
 modes = ["func"]
-input_ns = [-0.35, 5.9]
+input_ns = [-0.35, 6.6]
 
 [[timing.port]]
 name = ["event_data*", "event_valid"]
 modes = ["func"]
-output_ns = [-0.35, 9.0]
+output_ns = [-0.35, 7.0]
 
 [[timing.port]]
 name = ["cfg_req", "cfg_write", "cfg_addr*", "cfg_wdata*", "shot_start", "shot_gate"]
 modes = ["func"]
-input_ns = [-0.35, 8.0]
+input_ns = [-0.35, 5.5]
 
 [[timing.port]]
 name = ["cfg_rdata*", "cfg_ack"]
 modes = ["func"]
-output_ns = [-0.35, 8.0]
+output_ns = [-0.35, 4.0]
 
 [[timing.port]]
 name = "rst_core_n"
 modes = ["func"]
-input_ns = [-0.35, 6.0]
+input_ns = [-0.35, 5.0]
 
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
