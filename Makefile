@@ -122,18 +122,11 @@ $(MACROPIXEL)/grt.odb: $(MACROPIXEL)/cts.odb
 $(MACROPIXEL)/route.odb: $(MACROPIXEL)/grt.odb
 $(MACROPIXEL)/final.odb: $(MACROPIXEL)/route.odb
 
-# Swap delay cells on the routed database, apart from the chain
-# Its incremental route does not yet end (DRT-1231, then DRT-0206).
-$(MACROPIXEL)/eco.odb: $(MACROPIXEL)/route.odb
-
-.PHONY: eco-macropixel
-eco-macropixel: $(MACROPIXEL)/eco.odb
-
 # Route in detail on 8 threads, which the other stages leave free
 # private keeps the count from the stages that these depend on.
 ROUTE_THREADS := 8
-$(MACROPIXEL)/route.odb $(MACROPIXEL)/eco.odb: private OPENROAD := $(subst -threads $(THREADS),-threads $(ROUTE_THREADS),$(OPENROAD))
-$(MACROPIXEL)/stage_route.sha256 $(MACROPIXEL)/stage_eco.sha256: THREADS := $(ROUTE_THREADS)
+$(MACROPIXEL)/route.odb: private OPENROAD := $(subst -threads $(THREADS),-threads $(ROUTE_THREADS),$(OPENROAD))
+$(MACROPIXEL)/stage_route.sha256: THREADS := $(ROUTE_THREADS)
 
 # Stream with KLayout, from the DEF that the final stage writes beside the database
 $(MACROPIXEL)/final.gds: $(MACROPIXEL)/final.odb $(MACROPIXEL_FLOW)/stream.py
@@ -219,6 +212,7 @@ SIGNOFF_CHECKS := flat-timing scan-shift ir-sum check-floorplan fourstate power-
 
 .PHONY: signoff
 signoff:
+	$(MAKE) views
 	$(MAKE) route-macropixel abstract-macropixel image-macropixel
 	$(MAKE) signoff-macropixel
 	$(MAKE) power-sources-check route-top

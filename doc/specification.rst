@@ -367,27 +367,41 @@ The ``clk_core`` port, with ``rst_core_n`` beside it, is therefore on the west e
    * - port buffer
      - ``clkbuf_16``
      - at the ``clk_core`` port
-   * - trunk repeater
+   * - port repeater
+     - ``clkbuf_16``
+     - in the band, halfway from the port to the trunk
+   * - trunk
      - ``clkbuf_16``
      - in the band, at the middle of the four partition clock pins
+   * - half buffers
+     - one ``clkbuf_16`` for ``u_mpx0`` and ``u_mpx1``, one for ``u_mpx2`` and ``u_mpx3``, driven from the trunk
+     - in the band, between the two clock pins of each half
+   * - partition delay
+     - a chain of 0 to 3 ``clkbuf_4`` or ``clkbuf_8`` for each partition, chosen by the flow
+     - beside each partition's pin buffer
    * - partition pin buffers
-     - one ``clkbuf_16`` each, driven from the trunk
+     - one ``clkbuf_16`` each
      - at each partition's clock pin
    * - register tree root
      - ``buf_16``
-     - beside the repeater, on the trunk
+     - beside the trunk
+   * - gate balance buffers
+     - one ``clkbuf_8`` for each clock gate that the balance step moves
+     - beside the driver of the tree net that feeds the gate
    * - SRAM ``clk0`` and ``clk1``
      -
      - reconnected to the nearest register leaf
 
-The partition clock pins are taken off the net while the register tree is built, because the tree builder skips a net that a clock buffer drives, and are then hung on the trunk through their buffers. The register tree and the trees below each clock gate grow from the ``buf_16`` root. The SRAM clock pins are also taken off before the tree is built, so that they are not balanced with the partitions, and are reconnected to the nearest register leaf afterwards. ``clk_fabric`` gets its own tree in the same step.
+The partition clock pins are taken off the net while the register tree is built, because the tree builder skips a net that a clock buffer drives, and are then hung on the trunk through the half buffers and their own buffers. The register tree and the trees below each clock gate grow from the ``buf_16`` root. The SRAM clock pins are also taken off before the tree is built, so that they are not balanced with the partitions, and are reconnected to the nearest register leaf afterwards. ``clk_fabric`` gets its own tree in the same step.
 
-The offset is an open item. After the tree the partitions' registers are estimated +0.41 ns after the top registers' mean at ss and +0.17 ns at ff, and after global route +0.36 to +0.44 ns at ss, against the 300 ps limit (run mocoa-mpx-cts). These estimates rest on partition views written from the partition's clock-tree stage, which put its insertion delay at 2.16 to 2.37 ns at ss, and on placement or global-route parasitics. Only flat timing across both levels shows the offset at both corners, and it has not produced a result yet.
+The tree builder balances no branch below a clock gate against the rest of the tree: the first top tree clocked ``u_fifo2``'s write registers 0.75 ns after the mean of the top's registers at ss, against the 500 ps that registers on macro and port paths may differ from it. A balance step therefore follows the tree (``flow/mocoa_mpx/balance.tcl``). Each gate whose registers arrive more than 0.15 ns from the mean gets a ``clkbuf_8`` of its own that feeds it from another net of the same tree; the nets are tried in the order of their estimated error, on fresh parasitic estimates, and a move stays only where it lowers the registers' summed distance from the mean beyond 0.2 ns without moving any register at ff more than 0.3 ns from the mean. The same step then tries delay chains of 0 to 3 buffers on every partition branch and keeps the chain that brings each partition's registers, at the insertion delay of its routed timing views, nearest the top registers' mean at both ss and ff. Delay chains of ``clkbuf`` cells scale between the corners as the top's own tree does, which a single chain length serves at both corners.
+
+The offset is judged in flat timing at both corners; the flow reports its own estimate after the tree, after global route and on extracted wires in the final stage. The first top tree, balanced against partition views from the partition's clock-tree stage (insertion 2.16 to 2.37 ns at ss against 1.64 to 1.83 ns once routed), left the partitions' registers 0.49 to 0.56 ns early at ss in flat timing (run flat-timing).
 
 Resets
 ------
 
-``rst_core_n`` is asserted asynchronously and released through a two-stage reset synchronizer at the top, placed beside the clock root. The core domain leaves reset at the second ``clk_core`` edge after ``rst_core_n`` rises. The synchronized reset reaches the four partitions and the top's core registers as a timed signal (6.0 ns budget at the partition), and every core register leaves reset in the same cycle.
+``rst_core_n`` is asserted asynchronously and released through a two-stage reset synchronizer at the top, placed beside the clock root. The core domain leaves reset at the second ``clk_core`` edge after ``rst_core_n`` rises. The synchronized reset reaches the four partitions and the top's core registers as a timed signal (5.0 ns budget at the partition, 6.0 ns in the first budgets), and every core register leaves reset in the same cycle.
 
 ``ahb_hresetn`` is the AHB-Lite bus reset, released by the system in step with ``clk_fabric``. It drives the fabric registers and the AHB slave directly as a timed input under the 8.0 ns AHB budget, and the slave serves an access at the first edge after its release. It is synchronized only where the core domain uses it.
 
@@ -513,9 +527,9 @@ Risks
    * - The window tree sits behind 272 inputs.
      - P3 and P4 split the OR and the count.
    * - The event latency has no spare cycle, and two event routes are about 2 mm long.
-     - 9.0 ns ``event_data`` budget. The RTL assertions check the write edge in every bench run, and flat timing of the longest route at ss has not yet run.
+     - 9.0 ns ``event_data`` budget at first, 7.0 ns since the flat run. The RTL assertions check the write edge in every bench run, and flat timing gave the event path from each partition's registers to its FIFO write register 6.7 to 8.1 ns of setup slack at ss on the first routed levels (run flat-timing).
    * - Partitions are clocked late at the top.
-     - The clock port and root sit in the band beside the partition clock pins, which hang on the trunk through one buffer each. The estimate is +0.36 to +0.44 ns at ss after global route, over the 300 ps limit, and flat timing at both corners has not yet run.
+     - The clock port and root sit in the band beside the partition clock pins, which hang on the trunk through half buffers, a delay chain that the flow chooses from the routed partition views, and a buffer at each pin. Flat timing judges the offset at ss and ff.
    * - The SRAM views are typical only.
      - 10% derate, and figures that rest on them are marked as estimates.
    * - The SRAM view asks for 0.04 ns input slew on its pins.

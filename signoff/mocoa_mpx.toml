@@ -82,6 +82,33 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps every flip-flop for a scan flip-flop and stitches the top's chains to scan_in and scan_out 18:16 and 19, which the RTL leaves unread and tied low"
 
+# Structure: bus inputs that the slave leaves unread and read-data bits that are always 0, as the interface's
+# AHB-Lite slave and register sections describe
+[[allow]]
+what = "unread_input"
+names = ["ahb_haddr[0]", "ahb_haddr[1]"]
+reason = "only word transfers are served (any other ahb_hsize ends with ERROR), so the byte address bits are not used"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_haddr[14]", "ahb_haddr[15]", "ahb_haddr[16]", "ahb_haddr[17]", "ahb_haddr[18]", "ahb_haddr[19]", "ahb_haddr[20]", "ahb_haddr[21]", "ahb_haddr[22]", "ahb_haddr[23]", "ahb_haddr[24]", "ahb_haddr[25]", "ahb_haddr[26]", "ahb_haddr[27]", "ahb_haddr[28]", "ahb_haddr[29]", "ahb_haddr[30]", "ahb_haddr[31]"]
+reason = "the slave decodes ahb_haddr[13:0]; the system's decoder selects it with ahb_hsel"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_hburst", "ahb_hprot", "ahb_htrans[0]"]
+reason = "an AHB-Lite slave may serve every beat as a single transfer and ignore protection; a transfer starts when ahb_htrans[1] is high (NONSEQ or SEQ), and IDLE and BUSY, which differ only in ahb_htrans[0], are both ignored"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "no writable register field lies above bit 19"
+
+[[allow]]
+what = "constant_output"
+names = ["ahb_hrdata[21]", "ahb_hrdata[23]", "ahb_hrdata[25]", "ahb_hrdata[28]", "ahb_hrdata[29]", "ahb_hrdata[31]"]
+reason = "these bits read 0 in every register: no register field lies above bit 19, and ID (0x4D505834) has 0 in them"
+
 # Macros
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"

@@ -278,8 +278,39 @@ proc report_sink_slew {stage} {
   puts [format "%s: %d of %d clock pins over 0.20 ns at ss, worst %.3f ns" $stage [llength $over] [llength $pins] [worst_slew $pins]]
 }
 
+# Move each leaf buffer, whose loads are all sinks, to the middle of its sinks where it stands more than 60 um
+# from it: the tree builder left one leaf of u_fifo2's write gate 430 um from its five registers, which read
+# 345 ps of clock slew at typical in sign-off against 150 ps.
+proc centre_leaf_buffers {} {
+  set moved 0
+  foreach net [get_nets -quiet clknet_*] {
+    set driver [net_pins $net output]
+    if {[llength $driver] != 1 || ![is_clock_buffer $driver]} continue
+    set loads [net_pins $net input]
+    if {![llength $loads]} continue
+    if {[llength [lmap pin $loads {expr {[is_clock_buffer $pin] ? $pin : [continue]}}]]} continue
+    set sx 0
+    set sy 0
+    foreach pin $loads {
+      lassign [pin_center [sta::sta_to_db_pin $pin]] x y
+      incr sx $x
+      incr sy $y
+    }
+    set cx [expr {$sx / [llength $loads]}]
+    set cy [expr {$sy / [llength $loads]}]
+    set inst [[sta::sta_to_db_pin $driver] getInst]
+    lassign [pin_center [sta::sta_to_db_pin $driver]] dx dy
+    if {[um [expr {abs($dx - $cx) + abs($dy - $cy)}]] <= 60.0} continue
+    $inst setLocation $cx $cy
+    $inst setPlacementStatus PLACED
+    incr moved
+  }
+  puts "cts: $moved leaf buffers moved to the middle of their sinks"
+}
+
 report_sink_slew "cts tree"
 move_branch_sinks
+centre_leaf_buffers
 estimate_parasitics -placement
 for {set round 1} {$round <= 3} {incr round} {
   if {![split_slow_clock_nets $round]} break

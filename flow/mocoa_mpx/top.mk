@@ -157,20 +157,22 @@ $(TOP)/klayout.lyt: $(FLOW_HOME)/platforms/$(PLATFORM)/$(PLATFORM).lyt $(TOP_MPX
 	perl -0pe 's|<lef-files>.*?</lef-files>|join("", map {"<lef-files>$$_</lef-files>"} qw($(TOP_LEFS)))|se' $< > $@
 	test $$(grep -o "<lef-files>/" $@ | wc -l) -eq $(words $(TOP_LEFS))
 
-# Stream the cells', the SRAM's and the partition's GDS into the top. Without the partition's GDS the partition
-# cell is streamed empty, with a warning, and the top streams again once that GDS is written.
-TOP_GDS_FILES = $(wildcard $(FLOW_HOME)/platforms/$(PLATFORM)/gds/*.gds) $(TOP_SRAM_KIT)/gds/$(TOP_SRAM).gds \
-  $(wildcard $(MPX_GDS))
+# Stream the cells' and the SRAM's GDS into the top with the partition cell empty, then read the partition's GDS
+# into that cell (flow/mocoa_mpx/merge_partition.py). Streamed together, the partition's cells merged into the top's
+# cells of the same names and each held its shapes twice. Both levels take the cells' GDS from the kit, as the
+# partition's stream does: the platform's copy differs from it on one layer.
+TOP_CELL_GDS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
+TOP_GDS_FILES = $(TOP_CELL_GDS) $(TOP_SRAM_KIT)/gds/$(TOP_SRAM).gds
 $(TOP)/partition_gds.sha256: FORCE
-	@scripts/update_hash.sh $@ "partition gds" $(or $(wildcard $(MPX_GDS)),/dev/null)
+	@scripts/update_hash.sh $@ "partition gds" $(MPX_GDS)
 
-$(TOP)/final.gds: $(TOP)/final.odb $(TOP)/klayout.lyt $(TOP)/partition_gds.sha256
-	$(if $(wildcard $(MPX_GDS)),,@echo "WARNING: $(MPX_GDS) does not exist, the partition cell is streamed empty")
-	env $(if $(wildcard $(MPX_GDS)),,GDS_ALLOW_EMPTY=mpx_macropixel) \
+$(TOP)/final.gds: $(TOP)/final.odb $(TOP)/klayout.lyt $(TOP)/partition_gds.sha256 $(TOP_FLOW)/merge_partition.py
+	env GDS_ALLOW_EMPTY=mpx_macropixel \
 	  klayout -zz -rd design_name=mocoa_mpx -rd in_def=$(abspath $(TOP)/final.def) \
 	  -rd in_files="$(TOP_GDS_FILES)" -rd seal_file= -rd layer_map= \
-	  -rd tech_file=$(abspath $(TOP)/klayout.lyt) -rd out_file=$(abspath $@) \
+	  -rd tech_file=$(abspath $(TOP)/klayout.lyt) -rd out_file=$(abspath $(TOP)/final_empty.gds) \
 	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(TOP)/gds.log
+	$(PYTHON_EXE) $(TOP_FLOW)/merge_partition.py $(TOP)/final_empty.gds $(MPX_GDS) mpx_macropixel $@ 2>&1 | tee -a $(TOP)/gds.log
 	$(PYTHON_EXE) $(TOP_FLOW)/gds_check.py $@ mpx_macropixel:4 $(TOP_SRAM):4 2>&1 | tee -a $(TOP)/gds.log
 
 .PHONY: cts-top grt-top route-top
