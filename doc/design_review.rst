@@ -55,8 +55,8 @@ A row is closed only when every test or check named in it has passed. Directed t
      - The fabric reset rises 1 ns after a ``clk_fabric`` edge and NONSEQ follows at the next edge. Behind a synchronizer the slave is still in reset, and the write completes OKAY without effect.
      - high
      - ``ahb_hresetn`` is the bus reset, released in step with ``clk_fabric``, drives the fabric registers directly as a timed input and is synchronized only into the core domain. The first served edge is specified for each reset.
-     - ``test=fabric_reset``, an access at the first edge after ``ahb_hresetn`` rises, and ``test=core_reset`` and ``test=registers``, accesses at each of the first six fabric edges after ``rst_core_n`` rises, which pass. Sign-off timing of recovery and removal on ``ahb_hresetn`` has not yet run.
-     - closed in the bench, timing open
+     - ``test=fabric_reset``, an access at the first edge after ``ahb_hresetn`` rises, and ``test=core_reset`` and ``test=registers``, accesses at each of the first six fabric edges after ``rst_core_n`` rises, which pass. Recovery and removal on ``ahb_hresetn`` passed in the top's whole sign-off runs (runs mocoa-mpx-signoff A and B).
+     - closed
    * - R8
      - k = 0 makes an event with 0 in the window-count field in every gated cycle, which reads as a marker. A gate of 600 cycles wraps the 9-bit coarse count and breaks the merge order.
      - medium
@@ -67,8 +67,8 @@ A row is closed only when every test or check named in it has passed. Directed t
      - Ten write-port pins of each SRAM are on its west face, and the left column's face the die edge with no channel, so the FIFOs of ``u_mpx0`` and ``u_mpx2`` cannot be wired.
      - medium
      - A 40 um west channel. Write registers sit at the corner of the write-data and west faces, read heads at the middle-channel end nearest the east face.
-     - The floorplan check lists each SRAM signal pin's face and the free width in front of it, the smallest 40 um on the west face. The top's global route had no overflow (run mocoa-mpx-cts). Detailed route of the top has not yet run.
-     - closed at global route
+     - The floorplan check lists each SRAM signal pin's face and the free width in front of it, the smallest 40 um on the west face. The top routed with no overflow and no router marker, and its whole sign-off run found no DRC violation (run mocoa-mpx-signoff A).
+     - closed
    * - R10
      - With 0 ns minimum delays at both levels, a partition clocked 0.3 ns late fails hold on all 1,088 front-end inputs at ff, and one clocked 0.3 ns early puts ``bin_in`` past a 5.6 ns budget at ss.
      - medium

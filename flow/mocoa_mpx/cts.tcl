@@ -217,7 +217,7 @@ proc move_branch_sinks {} {
   puts "cts: $moved registers moved from branch nets to leaves"
 }
 
-# Split the loads of a clock buffer between it and a copy, each moved to the middle of its half
+# Split the loads of a clock buffer between it and a copy, each moved to the middle of its part
 proc clone_clock_driver {net} {
   set block [ord::get_db_block]
   set driver [net_driver $net]
@@ -227,7 +227,18 @@ proc clone_clock_driver {net} {
   set ys [lmap iterm $loads {lindex [pin_center $iterm] 1}]
   set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
   set sorted [lsort -integer -index 0 [lmap iterm $loads {list [lindex [pin_center $iterm] $axis] $iterm}]]
-  set half [expr {[llength $sorted] / 2}]
+  # Cut at the widest gap along the axis, so that two clusters of sinks (u_fifo2's write registers lie in two rows
+  # 450 um apart) each get a buffer of their own; a cut at the median left one part with sinks in both rows.
+  set count [llength $sorted]
+  set half [expr {$count / 2}]
+  set widest -1
+  for {set index 1} {$index < $count} {incr index} {
+    set gap [expr {[lindex $sorted $index 0] - [lindex $sorted [expr {$index - 1}] 0]}]
+    if {$gap > $widest} {
+      set widest $gap
+      set half $index
+    }
+  }
   set name [$inst getName]_split[incr ::split_count]
   set clone [odb::dbInst_create $block [$inst getMaster] $name]
   set clone_net [odb::dbNet_create $block [$net getName]_split$::split_count]

@@ -26,9 +26,9 @@ report_corners "grt before repair"
 # antenna repair comes first
 # Slew keeps a 50% margin, since the diodes and longer detailed wires left nine SRAM data pins 1.1 mm from their
 # drivers at up to 0.93 ns against the 0.75 ns limit with 20%; wires over 800 um get repeaters, which also cut
-# their antenna area.
+# their antenna area. Load keeps 40%: with 20% one SRAM output read 28.58 fF in sign-off against its 27.56 fF.
 global_route -start_incremental
-repair_design -slew_margin 50 -cap_margin 20 -max_wire_length 800
+repair_design -slew_margin 50 -cap_margin 40 -max_wire_length 800
 repair_timing -setup -setup_margin 0.2 -repair_tns 100
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 40
 legalize
