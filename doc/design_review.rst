@@ -73,8 +73,8 @@ A row is closed only when every test or check named in it has passed. Directed t
      - With 0 ns minimum delays at both levels, a partition clocked 0.3 ns late fails hold on all 1,088 front-end inputs at ff, and one clocked 0.3 ns early puts ``bin_in`` past a 5.6 ns budget at ss.
      - medium
      - Every minimum in the first partition budgets is -0.35 ns and ``bin_in`` and ``fine_in`` get 5.9 ns. The ``clk_core`` port and root sit in the band beside the partition clock pins, which are the earliest sinks.
-     - The flat timing script at ss and ff with each partition's clock pin latency at -0.3, 0 and +0.3 ns, in all four contexts, has not produced results yet.
-     - open
+     - The flat timing script at ss and ff with each partition's clock pin latency at -0.3, 0 and +0.3 ns, in all four contexts: every slack positive, the partitions' registers +0.08 to +0.18 ns from the top registers' mean at ss and +0.02 to +0.08 ns at ff (run flat-timing-b). The budgets were set a second time from the first flat run (run mpx-rebudget).
+     - closed
    * - R11
      - One buffer is needed at every top port, the front-end ports included. A 10 um north strip holds about 5,250 um of rows against 1,501 um of buffers plus 4,004 um of hold cells.
      - medium

@@ -396,7 +396,7 @@ The partition clock pins are taken off the net while the register tree is built,
 
 The tree builder balances no branch below a clock gate against the rest of the tree: the first top tree clocked ``u_fifo2``'s write registers 0.75 ns after the mean of the top's registers at ss, against the 500 ps that registers on macro and port paths may differ from it. A balance step therefore follows the tree (``flow/mocoa_mpx/balance.tcl``). Each gate whose registers arrive more than 0.15 ns from the mean gets a ``clkbuf_8`` of its own that feeds it from another net of the same tree; the nets are tried in the order of their estimated error, on fresh parasitic estimates, and a move stays only where it lowers the registers' summed distance from the mean beyond 0.2 ns without moving any register at ff more than 0.3 ns from the mean. The same step then tries delay chains of 0 to 3 buffers on every partition branch and keeps the chain that brings each partition's registers, at the insertion delay of its routed timing views, nearest the top registers' mean at both ss and ff. Delay chains of ``clkbuf`` cells scale between the corners as the top's own tree does, which a single chain length serves at both corners.
 
-The offset is judged in flat timing at both corners; the flow reports its own estimate after the tree, after global route and on extracted wires in the final stage. The first top tree, balanced against partition views from the partition's clock-tree stage (insertion 2.16 to 2.37 ns at ss against 1.64 to 1.83 ns once routed), left the partitions' registers 0.49 to 0.56 ns early at ss in flat timing (run flat-timing).
+The offset is judged in flat timing at both corners; the flow reports its own estimate after the tree, after global route and on extracted wires in the final stage. The first top tree, balanced against partition views from the partition's clock-tree stage (insertion 2.16 to 2.37 ns at ss against 1.64 to 1.83 ns once routed), left the partitions' registers 0.49 to 0.56 ns early at ss in flat timing (run flat-timing). The balanced tree on the routed views, with two ``clkbuf_4`` on each partition branch, puts them +0.08 to +0.18 ns after the top registers' mean at ss and +0.02 to +0.08 ns at ff (run flat-timing-b), and every top register on a port or macro path within 0.364 ns of the mean at ss (run mocoa-mpx-signoff C).
 
 Resets
 ------

@@ -24,3 +24,6 @@ flat-timing,2026-12-20,f598c4d,both,flat timing (failed),0.451,0.000,0.018,,,,,,
 mpx-signoff B,2026-12-20,abddc15,mpx_macropixel,signoff,0.922,0.000,0.029,0,0,185310,16627,61.4,SIGNOFF PASS; second budgets; grt setup +0.617 hold +0.095; 0 antenna; 0 markers; power 24.51 mW; IR 0.015%; lines 100% branches 97.8%
 mocoa-mpx-signoff A,2026-12-20,5cf1b2b,mocoa_mpx,signoff (failed),0.067,0.000,0.079,0,0,104970,,63.0,first whole top run; DRC 0; levels pass; IR 0.257% at west and east feeds; port skew 0.357; clock-pin slew 345 ps at tt on u_fifo2 write registers; LVS: partition cell in the top GDS merged with the top's cells; structure: AHB bits unread and constant
 mocoa-mpx-signoff B,2026-12-20,7248fc8,mocoa_mpx,signoff (failed),0.066,0.000,0.062,0,0,104622,10029,63.0,DRC 0; LVS clean; levels pass; IR 0.257%; port skew 0.371; failed: SRAM dout1 load 28.58 fF against 27.56; open: clock-pin slew 261.5 ps at tt on 6 u_fifo2 write registers
+flat-timing B,2026-12-20,1f8c85d,both,flat timing,1.571,0.000,0.126,,,,,,PASS; every slack positive in four contexts at ss and ff in func and shift with the clock moved by -0.3/0/+0.3 ns; partitions +0.08 to +0.18 ns at ss and +0.02 to +0.08 ns at ff from the top's mean
+mocoa-mpx-signoff C,2026-12-20,1f8c85d,mocoa_mpx,signoff (failed),0.393,0.000,0.085,0,0,105111,10086,63.0,failed only on a pending row that nothing failed under (clock-pin slew now 107 ps at tt); port skew 0.364; IR 0.257%; DRC 0; LVS clean; power 144.5 mW; figures recorded
+mocoa-mpx-signoff D,2026-12-20,1f8c85d,mocoa_mpx,signoff,0.393,0.000,0.085,0,0,105111,10086,63.0,SIGNOFF PASS with signoff/pending empty; same layout as run C
