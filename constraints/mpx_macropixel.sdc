@@ -64,32 +64,45 @@ proc budget_outputs {clock ports max} {
 }
 
 # Give every functional port a quarter of the tester's period while shifting
-# The scan ports' shift budgets are second budgets, set from the same first flat timing run in shift at ss
-# (runs record mpx-rebudget): it found the scan inputs 11.80 ns late and the scan outputs needing 14.87 ns.
-# Like the config inputs and the reset, each keeps at least 1 ns over the measured worst, rounded up to the
-# half nanosecond. The first budgets were 10 ns each.
+# The front end and the scan ports pass straight through the top, so their budgets here are the top port's budget
+# in the mode, plus the worst delay from the top pin to the partition pin over the four instances at ss, plus at
+# least 1 ns, rounded up to the half nanosecond. The delays come from flat timing of run clean-signoff at ss
+# (runs record passthrough-rebudget): 0.36 ns on the front end, 2.22 ns on scan_in and 2.73 ns on scan_out.
+# The first scan budgets in shift were 10 ns each, the second 13.0 and 16.0 ns from the first flat timing run
+# (runs record mpx-rebudget); scan_out keeps its 16.0 ns, which covers the rule's 14.0 ns.
 if {$mode eq "shift"} {
-    set front_end 10.0
+    set front_end 11.5
     set event 10.0
     set config 10.0
     set config_out 10.0
-    set scan_in 13.0
+    set scan_in 13.5
     set scan_out 16.0
 } else {
     # Rebudgeted once from the first flat timing run of both routed levels (scripts/flat_timing.tcl writes each
     # group's worst figure over the four instances, at ss, in the partition's own terms; runs record
-    # mpx-rebudget). That run found the front end 6.58 ns late, 0.52 ns of it because the partitions' registers
-    # were clocked early, and the config inputs 4.41 ns, the reset 3.74 ns, the config outputs 1.77 ns and the
-    # event outputs 4.93 ns, the last two optimistic by that 0.52 ns. The front end keeps no margin beyond
-    # the offset, the others keep 1 to 1.5 ns for the rebuilt top. The first budgets were 5.9, 8.0, 6.0, 8.0
-    # and 9.0 ns.
-    set front_end 6.6
+    # mpx-rebudget). That run found the config inputs 4.41 ns late, the reset 3.74 ns, the config outputs 1.77 ns
+    # and the event outputs 4.93 ns, the last two optimistic by the 0.52 ns that the partitions' registers were
+    # then clocked early. Each keeps 1 to 1.5 ns for the rebuilt top. The first budgets were 8.0, 6.0, 8.0 and
+    # 9.0 ns.
     set event 7.0
     set config 5.5
     set config_out 4.0
     set reset 5.0
-    set scan_in [expr {0.25 * $core_period}]
-    set scan_out $scan_in
+
+    # Pass-through ports, by the rule above: the top gives the front end 5.4 ns and the scan ports 3.0 ns. The
+    # front end had 5.9 ns in the first budgets and 6.6 ns in the second, the scan ports 3.0 ns.
+    set front_end 7.0
+    set scan_in 6.5
+    set scan_out 7.0
+
+    # The flow keeps the front-end and scan budgets that the signed-off layout was closed with, so that the
+    # partition is rebuilt unchanged. Sign-off holds the layout to the larger budgets above, which it meets with
+    # at least 0.67 ns of setup slack at ss (front end), and shift is timed at 40 ns.
+    if {$mode eq "flow"} {
+        set front_end 6.6
+        set scan_in [expr {0.25 * $core_period}]
+        set scan_out $scan_in
+    }
 }
 
 # Front end

@@ -480,6 +480,56 @@ Every minimum is -0.35 ns because a partition's registers may be clocked up to 3
 
 The budgets are set once more after the first flat timing run, from each port's worst of the four placed contexts, and the partition is closed again with its outline and pins unchanged. Both tables are kept.
 
+Ports that the top wires straight from its own pins to the partition's are budgeted by a rule of their own. These are the front end (``fe_*`` to ``bin_in`` and ``fine_in``) and scan chain bits 15:0 (``scan_in`` and ``scan_out``). The budget at the partition is the top port's budget in that mode, plus the worst delay between the top pin and the partition pin over the four instances at ss, plus at least 1 ns, rounded up to the half nanosecond. Flat timing gives that delay as the arrival at the first cell inside less the arrival at the top port on the same path for an input, and as the latest arrival at the top port less the latest arrival at the driver inside for an output. It therefore includes the partition's own wire to its first cell, which the partition also counts.
+
+.. list-table:: Pass-through budgets (run passthrough-rebudget, flat timing of run clean-signoff at ss)
+   :header-rows: 1
+
+   * - Port
+     - Mode
+     - Top budget
+     - Worst delay between the pins
+     - Rule
+     - Budget in use
+   * - ``bin_in``, ``fine_in``
+     - ``func``
+     - 5.4 ns
+     - 0.36 ns (``fe_bin0[120]`` to ``u_mpx0``)
+     - 7.0 ns
+     - 7.0 ns (6.6 ns before)
+   * - ``bin_in``, ``fine_in``
+     - ``shift``
+     - 10.0 ns
+     - 0.36 ns
+     - 11.5 ns
+     - 11.5 ns (10.0 ns before)
+   * - ``scan_in``
+     - ``func``
+     - 3.0 ns
+     - 2.22 ns (``scan_in[2]`` to ``u_mpx0``)
+     - 6.5 ns
+     - 6.5 ns (3.0 ns before)
+   * - ``scan_in``
+     - ``shift``
+     - 10.0 ns
+     - 2.22 ns
+     - 13.5 ns
+     - 13.5 ns (13.0 ns before)
+   * - ``scan_out``
+     - ``func``
+     - 3.0 ns
+     - 2.73 ns (``u_mpx2`` to ``scan_out[10]``)
+     - 7.0 ns
+     - 7.0 ns (3.0 ns before)
+   * - ``scan_out``
+     - ``shift``
+     - 10.0 ns
+     - 2.73 ns
+     - 14.0 ns
+     - 16.0 ns (unchanged)
+
+Two of the groups that were set from measurement did not meet the rule. The front end in ``func`` had 6.6 ns, which kept 0.84 ns over the top's 5.4 ns and the 0.36 ns between the pins, and the scan inputs in ``shift`` had 13.0 ns, which kept 0.78 ns. Both are raised to the rule. The scan outputs in ``shift`` keep 16.0 ns, which is 2.0 ns over the rule. The partition's own constraints in the flow's mode keep the front-end and scan budgets that the signed-off layout was closed with (6.6 ns and 3.0 ns), so the partition is rebuilt unchanged. Sign-off holds it to the budgets in use. Timed in OpenSTA on the routed netlist and sign-off parasitics of run clean-signoff at ss under those budgets, the front end keeps 0.67 ns of setup slack, the scan inputs 1.33 ns and the scan outputs 1.72 ns in ``func``.
+
 .. list-table:: Second partition budgets (in use)
    :header-rows: 1
 
@@ -488,9 +538,9 @@ The budgets are set once more after the first flat timing run, from each port's 
      - Worst of the four contexts at ss
      - Left to the partition
    * - ``bin_in``, ``fine_in``
-     - 6.6 ns in
+     - 7.0 ns in (pass-through)
      - 6.58 ns
-     - 5.04 ns to P1
+     - 4.64 ns to P1
    * - ``cfg_req``, ``cfg_write``, ``cfg_addr``, ``cfg_wdata``, ``shot_start``, ``shot_gate``
      - 5.5 ns in
      - 4.41 ns
@@ -507,10 +557,18 @@ The budgets are set once more after the first flat timing run, from each port's 
      - 4.0 ns out
      - 1.77 ns
      - 7.64 ns
+   * - ``scan_in``, ``scan_out`` in ``func``
+     - 6.5 ns in, 7.0 ns out (pass-through)
+     - 5.28 ns, 6.07 ns (run clean-signoff)
+     - 5.14 ns, 4.64 ns
+   * - ``bin_in``, ``fine_in`` in ``shift``
+     - 11.5 ns in (pass-through)
+     - 10.50 ns (run clean-signoff)
+     - 28.14 ns
    * - ``scan_in`` in ``shift``
-     - 13.0 ns in
+     - 13.5 ns in (pass-through)
      - 11.80 ns
-     - 26.64 ns
+     - 26.14 ns
    * - ``scan_out`` in ``shift``
      - 16.0 ns out
      - 14.87 ns
@@ -520,7 +578,7 @@ The budgets are set once more after the first flat timing run, from each port's 
      - not recorded
      - 29.64 ns
 
-The worst figures come from the first flat timing run of both routed levels (``scripts/flat_timing.tcl`` writes each port group's worst over the four instances, in the partition's own terms: an input's latest arrival at its first cell less the mean clock arrival at that partition's registers, an output's period plus that mean less its earliest required time; runs record mpx-rebudget). In that run the partitions' registers were clocked 0.49 to 0.56 ns before the top registers' mean, which makes inputs look later and outputs earlier by that much. The front-end budget therefore keeps no margin beyond that offset, which is larger than the 300 ps plan; the config inputs, the reset and both output groups keep 1.0 to 1.5 ns for the rebuilt top. The scan budgets in ``shift`` come from the same run, in which the top's scan wiring took the inputs to 11.80 ns and the outputs to 14.87 ns. Like the config inputs and the reset, each keeps at least 1 ns over its worst figure, rounded up to the half nanosecond, which gives 13.0 and 16.0 ns. The other ports keep 25% of the tester's period in ``shift``, and the minimums stay at -0.35 ns. The table above is the one in the partition's constraints and in its sign-off configuration, and the hand-off set carries both tables by mode, machine-readable, beside the flat timing figures of the signed-off run.
+The worst figures come from the first flat timing run of both routed levels unless another run is named (``scripts/flat_timing.tcl`` writes each port group's worst over the four instances, in the partition's own terms: an input's latest arrival at its first cell less the mean clock arrival at that partition's registers, an output's period plus that mean less its earliest required time; runs record mpx-rebudget). In that run the partitions' registers were clocked 0.49 to 0.56 ns before the top registers' mean, which makes inputs look later and outputs earlier by that much. The config inputs, the reset and both output groups keep 1.0 to 1.5 ns for the rebuilt top. The scan outputs in ``shift`` come from the same run, in which the top's scan wiring took them to 14.87 ns. Like the config inputs and the reset, they keep at least 1 ns over the worst figure, rounded up to the half nanosecond, which gives 16.0 ns. The other ports keep 25% of the tester's period in ``shift``, and the minimums stay at -0.35 ns. The table above is the one in the partition's constraints and in its sign-off configuration. The hand-off set carries both tables by mode, machine-readable, beside the flat timing figures of the signed-off run, and ``make handoff`` fails when a group in either mode does not cover its flat timing figure or a pass-through group is under its rule.
 
 Risks
 -----

@@ -40,3 +40,12 @@ rtl-freeze-bad:
 .PHONY: handoff-budgets-bad
 handoff-budgets-bad:
 	tests/cases/handoff_budgets_bad/run.sh
+
+# Summarize each level's worst setup path at ss and worst hold path at ff in mode func
+.PHONY: worst-paths worst-paths-bad
+worst-paths: worst-paths-bad
+	python3 scripts/worst_paths.py --mode func --output build/worst_paths.txt
+
+# Show that the summary fails on a report cut short and on a missing report
+worst-paths-bad:
+	tests/cases/worst_paths_bad/run.sh

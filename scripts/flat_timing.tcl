@@ -369,7 +369,10 @@ proc report_arrivals {} {
 # Port budgets that the top leaves each partition, in the partition's own terms: for an input, its latest
 # arrival at the first cell inside less the mean clock arrival at the partition's registers; for an output, the
 # period plus that mean less its earliest required time at the driver inside. The largest of the four instances
-# is the figure that the partition's constraints may budget. Written for reference, not judged.
+# is the figure that the partition's constraints may budget. Written for reference, not judged here.
+# Where a top port feeds the pin, or the pin feeds a top port, the delay between the two pins is written too:
+# for an input, the arrival at the first cell inside less the arrival at the top port on the same path; for an
+# output, the latest arrival at the top port less the latest arrival at the driver inside.
 proc port_group {name} {
   foreach {pattern group} {bin_in* front_end fine_in* front_end event_* event cfg_rdata* config_out cfg_ack config_out
       cfg_* config_in shot_* config_in rst_core_n reset scan_in* scan scan_out* scan} {
@@ -380,10 +383,20 @@ proc port_group {name} {
   return other
 }
 
+# Name of a top-level port, or the empty string for any other pin
+proc top_port {pin} {
+  set name [pin_name $pin]
+  if {[string first / $name] >= 0 || [get_ports -quiet $name] eq ""} {
+    return ""
+  }
+  return $name
+}
+
 proc report_budgets {file} {
   update_arrivals
   set period [get_property [get_clocks clk_core] period]
   set worst [dict create]
+  set passing [dict create]
   for {set n 0} {$n < 4} {incr n} {
     set own [lmap pin [registers_under u_mpx$n/ clk_core] {clock_arrival $pin}]
     set own [lsearch -all -inline -not -exact $own ""]
@@ -399,6 +412,7 @@ proc report_budgets {file} {
         set inner [get_nets -quiet u_mpx$n/$port]
         if {$inner eq ""} continue
         set figure ""
+        set through ""
         foreach leaf [get_pins -quiet -of_objects $inner] {
           if {[get_property $leaf is_hierarchical]} continue
           set leaf_direction [get_property $leaf direction]
@@ -408,16 +422,35 @@ proc report_budgets {file} {
               if {$arrival eq ""} continue
               set value [expr {$arrival - $reference}]
               if {$figure eq "" || $value > $figure} { set figure $value }
+              set path [sta::vertex_worst_arrival_path_rf [lindex [$leaf vertices] 0] $edge max]
+              if {$path eq "NULL"} continue
+              set start [$path start_path]
+              if {$start eq "NULL" || [$start pin] eq "NULL"} continue
+              set top_pin [top_port [$start pin]]
+              if {$top_pin eq ""} continue
+              set delay [expr {$arrival - [ns [$start arrival]]}]
+              if {$through eq "" || $delay > [lindex $through 0]} { set through [list $delay $top_pin] }
             }
           } elseif {$direction eq "output" && $leaf_direction eq "output"} {
             set end [worst_end max [list -through $leaf]]
             if {$end eq ""} continue
             set slack [ns [$end slack]]
+            set end_pin [$end pin]
+            set latest ""
             foreach edge {rise fall} {
               set arrival [arrival_edge $leaf $edge max]
               if {$arrival eq ""} continue
+              if {$latest eq "" || $arrival > $latest} { set latest $arrival }
               set value [expr {$period + $reference - ($arrival + $slack)}]
               if {$figure eq "" || $value > $figure} { set figure $value }
+            }
+            set top_pin [top_port $end_pin]
+            if {$top_pin eq "" || $latest eq ""} continue
+            foreach edge {rise fall} {
+              set arrival [arrival_edge $end_pin $edge max]
+              if {$arrival eq ""} continue
+              set delay [expr {$arrival - $latest}]
+              if {$through eq "" || $delay > [lindex $through 0]} { set through [list $delay $top_pin] }
             }
           }
         }
@@ -426,14 +459,23 @@ proc report_budgets {file} {
         if {![dict exists $worst $key] || $figure > [lindex [dict get $worst $key] 0]} {
           dict set worst $key [list $figure u_mpx$n/$port]
         }
+        if {$through ne "" && (![dict exists $passing $key] || [lindex $through 0] > [lindex [dict get $passing $key] 0])} {
+          dict set passing $key [list [lindex $through 0] [lindex $through 1] u_mpx$n/$port]
+        }
       }
     }
   }
   set out [open $file w]
-  puts $out "# group\tdirection\tworst delay from the partition's mean clock arrival (ns)\tpin"
+  puts $out "# group\tdirection\tworst delay from the partition's mean clock arrival (ns)\tpin\tworst delay between the top pin and the partition pin (ns)\ttop pin\tpartition pin"
   dict for {key item} $worst {
     lassign [split $key /] group direction
-    puts $out [format "%s\t%s\t%.3f\t%s" $group $direction {*}$item]
+    set line [format "%s\t%s\t%.3f\t%s" $group $direction {*}$item]
+    if {[dict exists $passing $key]} {
+      append line [format "\t%.3f\t%s\t%s" {*}[dict get $passing $key]]
+    } else {
+      append line "\t-\t-\t-"
+    }
+    puts $out $line
   }
   close $out
   puts "flat_timing: wrote $file"

@@ -138,11 +138,13 @@ for corner in ss ff; do
   done
 done
 
-# Budget tables by mode, against the clean run's flat timing at ss
+# Budget tables by mode, against the clean run's flat timing at ss: a group that does not cover its figure, or a
+# pass-through group under its rule, fails
 for mode in func shift; do
   file=budgets/mpx_macropixel_budgets_$mode.tsv
   python3 scripts/handoff_budgets.py $mode constraints/mpx_macropixel_budgets.tsv \
-    $out/mpx_macropixel/mpx_macropixel_$mode.sdc $flat/ss_${mode}_budgets.tsv $out/$file || fail "budget table $mode"
+    $out/mpx_macropixel/mpx_macropixel_$mode.sdc $out/mocoa_mpx/mocoa_mpx_$mode.sdc $flat/ss_${mode}_budgets.tsv \
+    $out/$file || fail "budget table $mode"
   add "$file" "constraints/mpx_macropixel_budgets.tsv $flat/ss_${mode}_budgets.tsv" $flat "$flat_verdict"
 done
 

@@ -1,17 +1,26 @@
 #!/usr/bin/env python3
 """Partition budget table of one mode
 
-    handoff_budgets.py MODE TABLE SDC FLAT_TSV OUT
+    handoff_budgets.py MODE TABLE SDC TOP_SDC FLAT_TSV OUT
 
-Joins the committed first and second budgets (TABLE) with the flat timing figures at ss (FLAT_TSV,
-written by scripts/flat_timing.tcl) and checks every second budget against the constraints that the hand-off
-set holds for the mode (SDC, written by scripts/handoff_sdc.tcl): each port of a group must carry the group's
-maximum delay and the -0.35 ns minimum. A missing group, port or figure fails.
+Joins the committed first and second budgets (TABLE) with the flat timing figures at ss (FLAT_TSV, written by
+scripts/flat_timing.tcl) and checks them:
+- each port of a group must carry the group's second budget and the -0.35 ns minimum in the partition's
+  constraints that the hand-off set holds for the mode (SDC, written by scripts/handoff_sdc.tcl);
+- every group must cover its flat timing figure;
+- a pass-through group must cover the top port's budget (TOP_SDC, the top's constraints for the mode) plus the
+  worst delay between the two pins plus at least 1 ns, rounded up to the half nanosecond, and only the groups that
+  flat timing finds wired to a top pin may be marked pass-through.
+A missing group, port, figure or file, and an unparsed line, fail.
 """
 
 import fnmatch
+import math
 import re
 import sys
+
+MARGIN = 1.0
+MINIMUM = -0.35
 
 
 def fail(message):
@@ -35,6 +44,13 @@ def read_rows(path, columns):
     return rows
 
 
+def number(text, where):
+    try:
+        return float(text)
+    except ValueError:
+        fail(f"{where}: not a number: {text!r}")
+
+
 def read_sdc_delays(path):
     """{(port, kind, side): delay} for set_input_delay and set_output_delay lines."""
     delays = {}
@@ -56,43 +72,88 @@ def read_sdc_delays(path):
     return delays
 
 
+def round_up_half(value):
+    return math.ceil(value * 2.0 - 1e-9) / 2.0
+
+
 def main(argv):
-    if len(argv) != 6:
+    if len(argv) != 7:
         print(__doc__)
         sys.exit(2)
-    mode, table, sdc, flat, out = argv[1:]
-    budgets = [row for row in read_rows(table, 8) if row[0] == mode]
+    mode, table, sdc, top_sdc, flat, out = argv[1:]
+    budgets = [row for row in read_rows(table, 10) if row[0] == mode]
     if not budgets:
         fail(f"{table} has no rows for mode {mode}")
     delays = read_sdc_delays(sdc)
+    top_delays = read_sdc_delays(top_sdc)
     ports = sorted({port for port, _, _ in delays})
-    measured = {(row[0], row[1]): row for row in read_rows(flat, 4)}
+    measured = {(row[0], row[1]): row for row in read_rows(flat, 7)}
 
-    lines = ["# mode\tgroup\tdirection\tports\tfirst budget (ns)\tsecond budget (ns)\tfirst run worst (ns)"
-             "\tfirst run pin\tflat timing worst (ns)\tflat timing pin\tmargin to second budget (ns)\n"]
-    for mode_name, group, direction, patterns, first, second, first_worst, first_pin in budgets:
+    lines = ["# mode\tgroup\tdirection\tports\tfirst budget (ns)\tsecond budget (ns)\tset by\tfirst run worst (ns)"
+             "\tfirst run pin\tflat timing worst (ns)\tflat timing pin\tmargin to second budget (ns)"
+             "\ttop pin\ttop budget (ns)\tdelay between the pins (ns)\tpass-through rule (ns)\n"]
+    problems = []
+    for mode_name, group, direction, patterns, first, second, passing, set_by, first_worst, first_pin in budgets:
+        where = f"{mode} {group} {direction}"
         kind = "input" if direction == "input" else "output"
+        budget = number(second, where)
+        if passing not in ("yes", "no"):
+            fail(f"{where}: pass-through column reads {passing!r}, not yes or no")
         matched = [port for port in ports if any(fnmatch.fnmatchcase(port, p.replace("*", "[*"))
                                                  or fnmatch.fnmatchcase(port, p) for p in patterns.split())]
         if not matched:
-            fail(f"{mode} {group} {direction}: no port of {patterns} in {sdc}")
+            fail(f"{where}: no port of {patterns} in {sdc}")
         for port in matched:
-            for side, want in (("max", float(second)), ("min", -0.35)):
+            for side, want in (("max", budget), ("min", MINIMUM)):
                 have = delays.get((port, kind, side))
                 if have is None:
                     fail(f"{mode} {group}: {port} has no {kind} {side} delay in {sdc}")
                 if abs(have - want) > 1e-6:
                     fail(f"{mode} {group}: {port} has {kind} {side} delay {have} in {sdc}, the table says {want}")
+
+        # Coverage of the flat timing figure
         figure = measured.get((group, direction))
         if figure is None:
             fail(f"{flat} has no figure for {group} {direction}")
-        worst = float(figure[2])
-        lines.append("\t".join([mode_name, group, direction, patterns, first, second, first_worst, first_pin,
-                                f"{worst:.3f}", figure[3], f"{float(second) - worst:.3f}"]) + "\n")
+        worst = number(figure[2], f"{flat} {group} {direction}")
+        margin = budget - worst
+        if margin < 0:
+            problems.append(f"{where}: flat timing {worst:.3f} ns at {figure[3]} exceeds the budget {budget} ns "
+                            f"by {-margin:.3f} ns")
+
+        # Pass-through rule
+        top_pin, top_budget, delay, rule = "-", "-", "-", "-"
+        wired = figure[4] != "-"
+        if passing == "yes" and not wired:
+            problems.append(f"{where}: marked pass-through, but flat timing found no top pin wired to it")
+        if passing == "no" and wired:
+            problems.append(f"{where}: flat timing found {figure[6]} wired to top pin {figure[5]}, "
+                            f"but the group is not marked pass-through")
+        if passing == "yes" and wired:
+            delay_value = number(figure[4], f"{flat} {group} {direction}")
+            top_pin = figure[5]
+            top_value = top_delays.get((top_pin, kind, "max"))
+            if top_value is None:
+                fail(f"{where}: top pin {top_pin} has no {kind} max delay in {top_sdc}")
+            rule_value = round_up_half(top_value + delay_value + MARGIN)
+            if budget < rule_value - 1e-9:
+                problems.append(f"{where}: budget {budget} ns is below the pass-through rule, {top_value:.3f} ns at "
+                                f"{top_pin} + {delay_value:.3f} ns + {MARGIN} ns rounded up = {rule_value} ns")
+            top_budget, delay, rule = f"{top_value:.3f}", f"{delay_value:.3f}", f"{rule_value:.1f}"
+
+        lines.append("\t".join([mode_name, group, direction, patterns, first, second, set_by, first_worst, first_pin,
+                                f"{worst:.3f}", figure[3], f"{margin:.3f}", top_pin, top_budget, delay, rule]) + "\n")
+        rule_text = f", pass-through rule {rule} ns from {top_pin}" if rule != "-" else ""
         print(f"handoff_budgets: {mode} {group} {direction}: second {second} ns, flat timing {worst:.3f} ns "
-              f"at {figure[3]}, {len(matched)} ports in {sdc}")
+              f"at {figure[3]}{rule_text}, {len(matched)} ports in {sdc}")
+
     open(out, "w").writelines(lines)
     print(f"handoff_budgets: wrote {out}")
+    if problems:
+        for problem in problems:
+            print(f"handoff_budgets: FAIL {problem}")
+        sys.exit(1)
+    print(f"handoff_budgets: {mode}: every group covers its flat timing figure and the pass-through rule")
 
 
 if __name__ == "__main__":

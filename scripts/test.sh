@@ -88,6 +88,7 @@ step power-sources make power-sources-check "${top_views[@]}"
 step rtl-freeze make rtl-freeze
 step ir-sum-cases make ir-sum-bad
 step handoff-budgets-cases make handoff-budgets-bad
+step worst-paths-cases make worst-paths-bad
 
 # Four-state reset simulation
 step fourstate make fourstate

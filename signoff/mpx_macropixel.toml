@@ -22,11 +22,13 @@ max_slew_ns = 0.75
 
 # Port budgets
 # Every minimum is -0.35 ns, because the partition's registers may be clocked up to 0.3 ns from the top's mean.
-# The maximums are the second budgets, set from the first flat timing run (runs record mpx-rebudget).
+# The maximums are the second budgets, set from the first flat timing run (runs record mpx-rebudget), except the
+# ports that pass straight through the top: the top port's budget plus the worst delay between the two pins at ss
+# plus at least 1 ns, rounded up to the half nanosecond (runs record passthrough-rebudget).
 [[timing.port]]
 name = ["bin_in*", "fine_in*"]
 modes = ["func"]
-input_ns = [-0.35, 6.6]
+input_ns = [-0.35, 7.0]
 
 [[timing.port]]
 name = ["event_data*", "event_valid"]
@@ -49,17 +51,26 @@ modes = ["func"]
 input_ns = [-0.35, 5.0]
 
 [[timing.port]]
-name = ["scan_in*", "scan_out*"]
+name = "scan_in*"
 modes = ["func"]
-input_ns = [-0.35, 3.0]
-output_ns = [-0.35, 3.0]
+input_ns = [-0.35, 6.5]
 
-# Second scan budgets in shift, from the same flat timing run (11.80 ns in, 14.87 ns out, at ss)
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [-0.35, 7.0]
+
+[[timing.port]]
+name = ["bin_in*", "fine_in*"]
+modes = ["shift"]
+input_ns = [-0.35, 11.5]
+
 [[timing.port]]
 name = "scan_in*"
 modes = ["shift"]
-input_ns = [-0.35, 13.0]
+input_ns = [-0.35, 13.5]
 
+# Scan outputs in shift keep the 16.0 ns that the first flat timing run set (14.87 ns at ss), over the 14.0 ns rule
 [[timing.port]]
 name = "scan_out*"
 modes = ["shift"]

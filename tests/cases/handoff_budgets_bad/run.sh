@@ -27,15 +27,22 @@ case_run() {
 }
 
 # Write the bad inputs
-sed 's/^set_input_delay 6.6000\(.*bin_in\[1\]\)/set_input_delay 6.5000\1/' good.sdc > "$work/changed.sdc"
+sed 's/^set_input_delay 7.0000\(.*bin_in\[1\]\)/set_input_delay 6.5000\1/' good.sdc > "$work/changed.sdc"
 grep -v 'event_valid' flat.tsv > "$work/no_event.tsv"
 sed 's/^set_output_delay 7.0000 -clock/set_output_delay 7.0000 -clock_fall -clock/; s/-max -add_delay/-max  -add_delay/' good.sdc | sed 's/\[get_ports {event_valid}\]$/[get_ports event_valid]/' > "$work/unparsed.sdc"
+sed 's/^\(event\toutput\t\)4.937/\17.125/' flat.tsv > "$work/uncovered.tsv"
+sed 's/^\(front_end\tinput\t5.895\tu_mpx3\/bin_in\[1\]\t\)0.363/\10.763/' flat.tsv > "$work/long_wire.tsv"
+sed 's/^\(event\toutput\t4.937\tu_mpx2\/event_valid\t\)-\t-\t-/\10.400\tevent_out\tu_mpx2\/event_valid/' flat.tsv > "$work/unmarked.tsv"
 
-case_run good pass "wrote" table.tsv good.sdc flat.tsv
-case_run changed_budget fail "bin_in\[1\] has input max delay 6.5" table.tsv "$work/changed.sdc" flat.tsv
-case_run missing_figure fail "no figure for event output" table.tsv good.sdc "$work/no_event.tsv"
-case_run unparsed_line fail "unparsed line" table.tsv "$work/unparsed.sdc" flat.tsv
-case_run missing_sdc fail "cannot read" table.tsv "$work/none.sdc" flat.tsv
+case_run good pass "every group covers" table.tsv good.sdc top.sdc flat.tsv
+case_run changed_budget fail "bin_in\[1\] has input max delay 6.5" table.tsv "$work/changed.sdc" top.sdc flat.tsv
+case_run missing_figure fail "no figure for event output" table.tsv good.sdc top.sdc "$work/no_event.tsv"
+case_run unparsed_line fail "unparsed line" table.tsv "$work/unparsed.sdc" top.sdc flat.tsv
+case_run missing_sdc fail "cannot read" table.tsv "$work/none.sdc" top.sdc flat.tsv
+case_run missing_top_sdc fail "cannot read" table.tsv good.sdc "$work/none.sdc" flat.tsv
+case_run uncovered fail "flat timing 7.125 ns at u_mpx2/event_valid exceeds the budget 7.0 ns" table.tsv good.sdc top.sdc "$work/uncovered.tsv"
+case_run pass_through_rule fail "below the pass-through rule" table.tsv good.sdc top.sdc "$work/long_wire.tsv"
+case_run unmarked_pass_through fail "not marked pass-through" table.tsv good.sdc top.sdc "$work/unmarked.tsv"
 
 if ((failed)); then
   echo "handoff_budgets cases: $failed failed"
