@@ -150,13 +150,22 @@ $(MACROPIXEL)/mpx_macropixel.lef: $(MACROPIXEL)/final.odb $(MACROPIXEL_FLOW)/abs
 $(MACROPIXEL)/mpx_macropixel_floorplan.lef: $(MACROPIXEL)/pdn.odb $(MACROPIXEL_FLOW)/abstract.tcl
 	$(STAGE_ENV) ABSTRACT_SOURCE=$< ABSTRACT_LEF=$@ $(OPENROAD) $(MACROPIXEL_FLOW)/abstract.tcl
 
-# Write each corner's timing view in a session of its own, on extracted wires
+# Write each corner's timing view in a session of its own, on the wires that the partition's whole sign-off run
+# extracted at that corner, so the views need that run first. A first session measures the input slews under the
+# constraints' drivers, which the view's session then sets without the drivers.
+MACROPIXEL_RUN := build/signoff/mpx_macropixel
 $(MACROPIXEL)/mpx_macropixel_ss.lib: VIEW_LIB = $(SLOW_LIB)
+$(MACROPIXEL)/mpx_macropixel_ss.lib: VIEW_SPEF = $(MACROPIXEL_RUN)/parasitics/ss_100C_1v60.spef
 $(MACROPIXEL)/mpx_macropixel_tt.lib: VIEW_LIB = $(TYPICAL_LIB)
+$(MACROPIXEL)/mpx_macropixel_tt.lib: VIEW_SPEF = $(MACROPIXEL_RUN)/parasitics/tt_025C_1v80.spef
 $(MACROPIXEL)/mpx_macropixel_ff.lib: VIEW_LIB = $(FAST_LIB)
+$(MACROPIXEL)/mpx_macropixel_ff.lib: VIEW_SPEF = $(MACROPIXEL_RUN)/parasitics/ff_n40C_1v95.spef
 $(MACROPIXEL)/mpx_macropixel_%.lib: $(MACROPIXEL)/final.odb $(MACROPIXEL_FLOW)/timing_view.tcl $(MACROPIXEL_SDC)
+	@test -s $(VIEW_SPEF) || { echo "missing $(VIEW_SPEF): run make signoff-macropixel first"; exit 1; }
 	$(STAGE_ENV) MPX_TIMING_VIEW=1 VIEW_ROUTED=1 VIEW_SOURCE=$< VIEW_LIB=$(VIEW_LIB) VIEW_FILE=$@ \
-	  $(OPENROAD) $(MACROPIXEL_FLOW)/timing_view.tcl
+	  VIEW_SPEF=$(VIEW_SPEF) VIEW_PROBE=$(@:.lib=_slews.tcl) $(OPENROAD) $(MACROPIXEL_FLOW)/timing_view.tcl
+	$(STAGE_ENV) MPX_TIMING_VIEW=1 VIEW_ROUTED=1 VIEW_SOURCE=$< VIEW_LIB=$(VIEW_LIB) VIEW_FILE=$@ \
+	  VIEW_SPEF=$(VIEW_SPEF) VIEW_SLEWS=$(@:.lib=_slews.tcl) $(OPENROAD) $(MACROPIXEL_FLOW)/timing_view.tcl
 
 .PHONY: abstract-macropixel abstract-floorplan
 abstract-macropixel: $(addprefix $(MACROPIXEL)/mpx_macropixel,.lef _ss.lib _tt.lib _ff.lib)
@@ -225,9 +234,9 @@ views:
 -include flow/mocoa_mpx/top.mk
 
 # ----------------------------------------------------------------------
-# Whole sign-off: both levels from the RTL to GDS, the sign-off command on each, then the project's own checks
-# and the hand-off views. The builds stop at their first failure; each check runs, and the target fails at the
-# end if any of them failed.
+# Whole sign-off: both levels from the RTL to GDS, the sign-off command on each, then the project's own checks,
+# the hand-off views and the check of those views against the routed netlists. The builds stop at their first
+# failure; each check runs, and the target fails at the end if any of them failed.
 
 SIGNOFF_CHECKS := flat-timing scan-shift ir-sum check-floorplan fourstate power-sources-check
 
@@ -235,17 +244,28 @@ SIGNOFF_CHECKS := flat-timing scan-shift ir-sum check-floorplan fourstate power-
 signoff:
 	@mkdir -p build && git rev-parse HEAD > build/signoff_commit.txt
 	$(MAKE) views
-	$(MAKE) route-macropixel abstract-macropixel image-macropixel
+	$(MAKE) route-macropixel $(MACROPIXEL)/mpx_macropixel.lef image-macropixel
 	$(MAKE) pin-check
 	$(MAKE) signoff-macropixel
+	$(MAKE) abstract-macropixel
 	$(MAKE) power-sources-check route-top
 	$(MAKE) signoff-top
 	@failed=""; for check in $(SIGNOFF_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	$(MAKE) --no-print-directory handoff || failed="$$failed handoff"; \
+	$(MAKE) --no-print-directory views-check || failed="$$failed views-check"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: both levels built and signed off; project checks passed; hand-off views in build/handoff"
+
+# Compare both levels' hand-off views at ss, tt and ff with their routed netlists on sign-off's SPEF
+.PHONY: views-check views-check-bad
+views-check:
+	scripts/views_check.sh
+
+# Show that the view check fails on a moved setup, a renamed port, an unparsed line and a missing view
+views-check-bad:
+	tests/cases/views_check_bad/run.sh
 
 # ----------------------------------------------------------------------
 # Project test run, as continuous integration calls it

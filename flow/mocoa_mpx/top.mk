@@ -208,19 +208,30 @@ power-sources: $(TOP)/pdn.odb
 power-sources-check: $(TOP)/pdn.odb
 	python3 $(TOP_FLOW)/power_sources.py --check $(TOP)/power_sources.txt signoff/mocoa_mpx.toml
 
-# The top's abstract and its timing view at each corner, each corner in a session of its own
+# The top's abstract and its timing view at each corner, each corner in a session of its own after a session
+# that measures the input slews under the constraints' drivers
 TOP_VIEWS := $(TOP)/views/handoff
 $(TOP_VIEWS)/mocoa_mpx.lef: $(TOP)/final.odb $(TOP_FLOW)/views.tcl
 	@mkdir -p $(@D)
 	$(TOP_STAGE_ENV) VIEW_KIND=lef VIEW_FILE=$@ $(TOP_OPENROAD) $(TOP_FLOW)/views.tcl 2>&1 | tee $(TOP_VIEWS)/lef.log
 
+# The views read the wires that the top's whole sign-off run extracted at each corner, so they need that run first.
 $(TOP_VIEWS)/mocoa_mpx_ss.lib: VIEW_CELLS = $(SLOW_LIB) $(MPX_VIEWS)/mpx_macropixel_ss.lib
+$(TOP_VIEWS)/mocoa_mpx_ss.lib: VIEW_SPEF = $(TOP)/signoff/parasitics/ss_100C_1v60.spef
 $(TOP_VIEWS)/mocoa_mpx_tt.lib: VIEW_CELLS = $(TYPICAL_LIB) $(MPX_VIEWS)/mpx_macropixel_tt.lib
+$(TOP_VIEWS)/mocoa_mpx_tt.lib: VIEW_SPEF = $(TOP)/signoff/parasitics/tt_025C_1v80.spef
 $(TOP_VIEWS)/mocoa_mpx_ff.lib: VIEW_CELLS = $(FAST_LIB) $(MPX_VIEWS)/mpx_macropixel_ff.lib
+$(TOP_VIEWS)/mocoa_mpx_ff.lib: VIEW_SPEF = $(TOP)/signoff/parasitics/ff_n40C_1v95.spef
 $(TOP_VIEWS)/mocoa_mpx_%.lib: $(TOP)/final.odb $(TOP_FLOW)/views.tcl $(TOP_SDC)
 	@mkdir -p $(@D)
+	@test -s $(VIEW_SPEF) || { echo "missing $(VIEW_SPEF): run make signoff-top first"; exit 1; }
 	$(TOP_STAGE_ENV) VIEW_KIND=lib VIEW_LIB=$(word 1,$(VIEW_CELLS)) VIEW_MPX_LIB=$(word 2,$(VIEW_CELLS)) VIEW_FILE=$@ \
-	  $(TOP_OPENROAD) $(TOP_FLOW)/views.tcl 2>&1 | tee $(TOP_VIEWS)/lib_$*.log
+	  VIEW_SPEF=$(VIEW_SPEF) VIEW_PROBE=$(@:.lib=_slews.tcl) $(TOP_OPENROAD) $(TOP_FLOW)/views.tcl 2>&1 \
+	  | tee $(TOP_VIEWS)/slews_$*.log
+	test -s $(@:.lib=_slews.tcl)
+	$(TOP_STAGE_ENV) VIEW_KIND=lib VIEW_LIB=$(word 1,$(VIEW_CELLS)) VIEW_MPX_LIB=$(word 2,$(VIEW_CELLS)) VIEW_FILE=$@ \
+	  VIEW_SPEF=$(VIEW_SPEF) VIEW_SLEWS=$(@:.lib=_slews.tcl) $(TOP_OPENROAD) $(TOP_FLOW)/views.tcl 2>&1 \
+	  | tee $(TOP_VIEWS)/lib_$*.log
 	test -s $@
 
 .PHONY: views-top handoff
