@@ -50,14 +50,14 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=back_to_back",
+      "+test=back_to_back+config_race",
       "+test=ready_random",
-      "+test=backpressure",
+      "+test=backpressure+test_mode",
       "+test=coincidence",
       "+test=limits",
       "+test=ambient",
-      "+test=core_reset",
-      "+test=fabric_reset",
+      "+test=core_reset+reset_release",
+      "+test=fabric_reset+bridge_reset",
       "+test=bridge_cut",
       "+test=registers",
       "+test=random"

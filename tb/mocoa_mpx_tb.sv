@@ -18,6 +18,10 @@ module mocoa_mpx_tb;
   localparam int READY_RANDOM = 2;
   localparam int READY_BURSTS = 3;
 
+  localparam int RACE_WRITES = 120;
+  localparam int RACE_FIRST = 2;
+  localparam int RACE_OFFSETS = 6;
+
   typedef enum int {
     EXPECT_ZERO_WAIT,
     EXPECT_BRIDGE,
@@ -205,6 +209,8 @@ module mocoa_mpx_tb;
   logic foreign_ready = 1'b1;
   bit [31:0] uncertain_value [int];
   int ahb_transfers = 0;
+  bit idle_wdata_hold = 1'b0;
+  bit [31:0] idle_wdata = '0;
 
   assign ahb_hready = foreign_phase ? foreign_ready : ahb_hreadyout;
 
@@ -531,7 +537,7 @@ module mocoa_mpx_tb;
     ahb_hburst <= 3'(bus_random.below(8));
     ahb_hprot <= 4'(bus_random.below(16));
     if (start_write) ahb_hwdata <= dp.data;
-    else if (!dp_valid) ahb_hwdata <= bus_random.next();
+    else if (!dp_valid) ahb_hwdata <= idle_wdata_hold ? idle_wdata : bus_random.next();
   endfunction
 
   function automatic ahb_result_t empty_result();
@@ -931,6 +937,7 @@ module mocoa_mpx_tb;
   // falling edge inside and registers behind stopped clock gates keep their values. A short pulse and two
   // clk_core edges release the synchronizer first; the reset that follows then falls inside and acts at once.
   task automatic start_up();
+    int base;
     #0.5;
     rst_core_n = 1'b0;
     #0.5;
@@ -938,15 +945,16 @@ module mocoa_mpx_tb;
     repeat (2) @(posedge clk_core);
     @(negedge clk_core);
 
-    // Bench and fabric clock start here
+    // Bench and fabric clock start here, or run on in a later test of the same run
     core_started = 1'b1;
     fabric_clock_on = 1'b1;
     #0.5;
     rst_core_n = 1'b0;
     ahb_hresetn = 1'b0;
-    fabric_reset_from = 0;
-    fabric_reset_until = 6;
-    while (fabric_edge < 8) @(negedge clk_fabric);
+    base = fabric_edge;
+    fabric_reset_from = base;
+    fabric_reset_until = base + 6;
+    while (fabric_edge < base + 8) @(negedge clk_fabric);
     #2.7;
     rst_core_n = 1'b1;
     wait_served();
@@ -970,6 +978,24 @@ module mocoa_mpx_tb;
     fabric_reset_from = fabric_edge + 1;
     fabric_reset_until = fabric_edge + 1 + edges;
     release_edge = fabric_reset_until;
+  endtask
+
+  // Bus reset asserted just after a clk_core edge that comes 4 ns or more after a clk_fabric edge, within the
+  // 8 ns input budget, and released at the next clk_fabric edge. The slave sees it at that edge only, and the
+  // core half of the bridge sees it as late as it can. Returns the edge at which it is released.
+  task automatic bus_reset_late(output int release_edge);
+    realtime edge_time;
+    forever begin
+      @(posedge clk_fabric);
+      edge_time = $realtime;
+      @(posedge clk_core);
+      if ($realtime - edge_time > 4.0 && $realtime - edge_time < 7.5) break;
+    end
+    #0.5;
+    release_edge = fabric_edge + 1;
+    fabric_reset_from = release_edge + 1;
+    fabric_reset_until = release_edge;
+    ahb_hresetn = 1'b0;
   endtask
 
   task automatic fabric_reset_wait(int edges);
@@ -2368,8 +2394,326 @@ module mocoa_mpx_tb;
     check_counters();
   endtask
 
-  task automatic run_test();
-    case (test_name)
+  // Reset values of the registers that a shot changes
+  task automatic check_reset_subset();
+    read_check(ADDRESS_CTRL);
+    read_check(ADDRESS_GATE);
+    read_check(ADDRESS_SEQ_STATUS);
+    read_check(ADDRESS_MISSED_SHOTS);
+    read_check(ADDRESS_SHOT_INDEX);
+    check_counters();
+    for (int m = 0; m < MACROPIXELS; m++) begin
+      read_check(partition_address(m, REGISTER_HOLDOFF));
+      read_check(partition_address(m, REGISTER_K_NEXT));
+      read_check(partition_address(m, REGISTER_K_ACTIVE));
+      read_check(partition_address(m, REGISTER_LAST_AMBIENT_SUM));
+      read_check(partition_address(m, REGISTER_LAST_EVENTS));
+      read_check(partition_address(m, REGISTER_LAST_LATER));
+      read_check(partition_address(m, REGISTER_SHOT_INDEX));
+      read_check(partition_address(m, 17 * m + 5));
+    end
+  endtask
+
+  // Core reset in mid-shot with busy inputs, released mid-frame
+  task automatic test_reset_release();
+    real widths [6];
+    real phases [6];
+    widths = '{1.5, 4.0, 9.5, 13.0, 29.0, 61.0};
+    phases = '{0.7, 2.9, 5.3, 8.1, 10.4, 11.5};
+    start_up();
+    for (int i = 0; i < 6; i++) begin
+      int id;
+      ahb_result_t result;
+      $display("reset_release: %0.1f ns core reset %0.1f ns after a falling edge, in mid-shot", widths[i], phases[i]);
+      early_frames = 1'b0;
+      ahb_write(ADDRESS_CTRL, 1);
+      ahb_write(ADDRESS_GATE, 150);
+      configure(i % 3, i % 2);
+      set_frames(i % 2 == 0 ? FRAME_BRIGHT : FRAME_RANDOM, 5);
+      ready_mode = (i % 2 == 0) ? READY_LOW : READY_RANDOM;
+      ready_percent = 40;
+      shot();
+      wait_cycle(model.last_start + 60 + 9 * i);
+
+      // Cut a partition read and the shot, with noise on every core input while the reset is low
+      ahb_issue(1'b0, partition_address(i % 4, REGISTER_HOLDOFF), 0, id);
+      fabric_wait(1 + i % 3);
+      @(negedge clk_core);
+      #(phases[i]);
+      reset_noise = 1'b1;
+      early_frames = 1'b1;
+      core_reset_pulse(widths[i]);
+      ahb_wait(id, result);
+      $display("reset_release: read cut by the reset answered %s; released at cycle %0d", result.error ? "ERROR" : "OKAY",
+               cycle);
+      reset_noise = 1'b0;
+      set_frames(FRAME_BRIGHT);
+      ready_mode = READY_HIGH;
+      wait_served();
+      check_reset_subset();
+
+      // The first shot after the release sees no bin from before it
+      ahb_write(ADDRESS_CTRL, 1);
+      ahb_write(ADDRESS_GATE, 5 + i);
+      set_frames(FRAME_RANDOM, 4);
+      shot();
+      settle();
+      drain();
+      check_shot_totals();
+    end
+    early_frames = 1'b0;
+    check_counters();
+  endtask
+
+  // One-cycle bus resets across the acknowledge of a bridge transfer
+  task automatic test_bridge_reset();
+    bit [31:0] old_address [4];
+    bit [31:0] new_address [4];
+    bit old_write [4];
+    bit new_write [4];
+    int since_reset;
+    int stale;
+    start_up();
+    $display("bridge_reset: bus resets of one fabric cycle swept over bridge transfers with tags 0 and 1");
+    ahb_write(ADDRESS_GATE, 300);
+    ahb_write(ADDRESS_K_TABLE + 12, 32'h6_1357);
+    partition_write(1, REGISTER_SPAD_ENABLE + 3, 16'h5AC3);
+    partition_write(2, REGISTER_HOLDOFF, 7);
+    old_address = '{ADDRESS_K_TABLE + 12, partition_address(1, REGISTER_SPAD_ENABLE + 3), ADDRESS_GATE,
+                    partition_address(2, REGISTER_HOLDOFF)};
+    new_address = '{ADDRESS_GATE, partition_address(2, REGISTER_HOLDOFF), partition_address(1, REGISTER_SPAD_ENABLE + 3),
+                    ADDRESS_K_TABLE + 12};
+    old_write = '{1'b0, 1'b0, 1'b1, 1'b1};
+    new_write = '{1'b0, 1'b1, 1'b0, 1'b1};
+    since_reset = 0;
+    stale = 0;
+    for (int i = 0; i < 96; i++) begin
+      int kind;
+      int parity;
+      int delay;
+      int base;
+      int id;
+      int release_edge;
+      bit [31:0] old_value;
+      bit [31:0] new_value;
+      bit [31:0] expected;
+      bit [31:0] care;
+      ahb_result_t result;
+      kind = i % 4;
+      parity = (i / 4) % 2;
+      delay = 1 + i / 8;
+      old_value = (kind == 2) ? 32'(200 + i) : 32'(10 + i % 50);
+      new_value = (kind == 1) ? 32'(1 + i % 60) : 32'h3_0000 + i;
+
+      // Set the tag: it starts at 0 after a bus reset and flips with every completed bridge transfer
+      if (since_reset % 2 != parity) begin
+        read_check(ADDRESS_GATE);
+        since_reset++;
+      end
+
+      // Cut the old transfer with a late bus reset and present the new transfer at the first edge after it
+      @(negedge clk_fabric);
+      base = fabric_edge;
+      ahb_issue(old_write[kind], old_address[kind], old_value, id, 3'd2, 2'b10, base);
+      while (fabric_edge < base + delay) @(negedge clk_fabric);
+      bus_reset_late(release_edge);
+      ahb_issue(new_write[kind], new_address[kind], new_value, id, 3'd2, 2'b10, release_edge);
+      ahb_wait(id, result);
+      since_reset = 1;
+      model.check(result.accept_edge == release_edge + 1 && !result.error,
+                  $sformatf("access at the first edge after a bus reset not served (%s)", result.error ? "ERROR" : "no start"));
+      if (!new_write[kind]) begin
+        expected = model_value(new_address[kind], care);
+        if (result.rdata != expected) stale++;
+        model.check(result.rdata == expected,
+                    $sformatf("read of %04h at the first edge after a bus reset %0d edges into a transfer with tag %0d gave %08h, expected %08h",
+                              new_address[kind][13:0], delay, parity, result.rdata, expected));
+      end else begin
+        read_check(new_address[kind]);
+        since_reset++;
+      end
+      read_check(old_address[kind]);
+      since_reset++;
+    end
+    $display("bridge_reset: 96 transfers cut, %0d stale reads", stale);
+  endtask
+
+  // Bridge writes against the sequencer's requests on one partition bus
+  task automatic test_config_race();
+    start_up();
+    $display("config_race: partition writes swept across the automatic k update");
+    set_frames(FRAME_DARK);
+    ready_mode = READY_HIGH;
+    program_k_table('{0, 0, 0, 0, 0, 0, 0, 0}, '{2, 3, 4, 5, 6, 7, 8, 9});
+    ahb_write(ADDRESS_GATE, 0);
+    ahb_write(ADDRESS_CTRL, 3);
+    for (int i = 0; i < RACE_WRITES; i++) begin
+      int m;
+      int register_index;
+      int offset;
+      bit [15:0] value;
+      m = i % 4;
+      register_index = ((i / 4) % 5 == 4) ? REGISTER_HOLDOFF : REGISTER_SPAD_ENABLE + (i / 4) % 5;
+      offset = RACE_FIRST + (i / 20) % RACE_OFFSETS;
+      value = 16'(random.next());
+      if (register_index == REGISTER_HOLDOFF) value = 16'(value[5:0]);
+      if (i == 0) shot();
+      else next_shot();
+      wait_cycle(model.last_gated + offset);
+      partition_write(m, register_index, value);
+      read_check(partition_address(m, register_index));
+    end
+
+    // Shots with pulses show the enables and hold-offs that were written
+    $display("config_race: random frames on the written settings");
+    set_frames(FRAME_RANDOM, 5);
+    ahb_write(ADDRESS_GATE, 60);
+    next_shot();
+    next_shot();
+    settle();
+    drain();
+    check_shot_totals();
+    check_counters();
+  endtask
+
+  // Test mode: open clock gates and the core reset without its synchronizer
+  task automatic test_test_mode();
+    bit [31:0] value;
+    bit [31:0] data;
+    int missed_before;
+    int open_edges;
+    int words_before;
+    start_up();
+    $display("test_mode: configuration, then a bright shot with ro_ready low");
+    ahb_write(ADDRESS_CTRL, 1);
+    ahb_write(ADDRESS_GATE, 15);
+    for (int m = 0; m < MACROPIXELS; m++) begin
+      partition_write(m, REGISTER_HOLDOFF, 1 + m);
+      partition_write(m, REGISTER_K_NEXT, 1);
+      for (int i = 0; i < 4; i++) partition_write(m, REGISTER_SPAD_ENABLE + i, 16'hFFFF ^ (16'h1 << (4 * m + i)));
+    end
+    set_frames(FRAME_BRIGHT);
+    ready_mode = READY_LOW;
+    shot();
+    wait_cycle(model.last_gated + 30);
+    inputs_quiet = 1'b1;
+    read_plain(ADDRESS_MISSED_SHOTS, data);
+    missed_before = int'(data[15:0]);
+
+    // Hold the bus write data and open every clock gate for a number of core edges
+    value = 32'h0005_A5A6;
+    idle_wdata = value;
+    idle_wdata_hold = 1'b1;
+    fabric_wait(4);
+    open_edges = 16;
+    $display("test_mode: test_mode high for %0d core edges with ahb_hwdata at %08h", open_edges, value);
+    @(negedge clk_core);
+    #1.0;
+    test_mode = 1'b1;
+    repeat (open_edges) @(posedge clk_core);
+    @(negedge clk_core);
+    #1.0;
+    test_mode = 1'b0;
+
+    // Every gated register took the write data at each edge, and each counter counted each edge
+    read_plain(ADDRESS_CTRL, data);
+    model.check(data == {30'd0, value[1:0]}, $sformatf("CTRL read %08h after test mode, expected %08h", data, value[1:0]));
+    read_plain(ADDRESS_GATE, data);
+    model.check(data == {23'd0, value[8:0]}, $sformatf("GATE read %08h after test mode, expected %08h", data, value[8:0]));
+    for (int j = 0; j < 8; j++) begin
+      read_plain(ADDRESS_K_TABLE + 4 * j, data);
+      model.check(data == {12'd0, value[19:0]}, $sformatf("K_TABLE[%0d] read %08h after test mode", j, data));
+    end
+    read_plain(ADDRESS_MISSED_SHOTS, data);
+    model.check(int'(data) == missed_before + open_edges,
+                $sformatf("MISSED_SHOTS read %0d after %0d edges in test mode from %0d", data, open_edges, missed_before));
+    for (int m = 0; m < MACROPIXELS; m++) begin
+      read_plain(ADDRESS_DROPS + 4 * m, data);
+      model.check(int'(data) == model.drops_known[m] + open_edges,
+                  $sformatf("DROPS[%0d] read %0d after %0d edges in test mode", m, data, open_edges));
+      for (int i = 0; i < 4; i++) begin
+        read_plain(partition_address(m, REGISTER_SPAD_ENABLE + i), data);
+        model.check(data == {16'd0, value[15:0]},
+                    $sformatf("SPAD_ENABLE[%0d] of partition %0d read %04h after test mode, expected %04h", i, m, data,
+                              value[15:0]));
+      end
+      read_plain(partition_address(m, REGISTER_HOLDOFF), data);
+      model.check(data == {26'd0, value[5:0]}, $sformatf("HOLDOFF of partition %0d read %0d after test mode", m, data));
+      read_plain(partition_address(m, REGISTER_K_NEXT), data);
+      model.check(data == {28'd0, value[3:0]}, $sformatf("K_NEXT of partition %0d read %0d after test mode", m, data));
+      read_plain(partition_address(m, REGISTER_K_ACTIVE), data);
+      model.check(data == {28'd0, value[3:0]}, $sformatf("K_ACTIVE of partition %0d read %0d after test mode", m, data));
+    end
+
+    // A core reset pulse between two clock edges acts at once in test mode
+    $display("test_mode: %0.1f ns core reset between two clock edges, words waiting", 2.0);
+    model.check(ro_valid, "no word waiting before the reset in test mode");
+    words_before = words;
+    @(negedge clk_core);
+    #1.0;
+    test_mode = 1'b1;
+    #1.0;
+    core_reset_pulse(2.0);
+    model.check(!ro_valid, "ro_valid high right after a core reset in test mode");
+    repeat (6) begin
+      @(posedge clk_core);
+      #0.5;
+      model.check(!ro_valid, "ro_valid high after a core reset in test mode");
+    end
+    @(negedge clk_core);
+    #1.0;
+    test_mode = 1'b0;
+    ready_mode = READY_HIGH;
+    core_wait(30);
+    model.check(words == words_before, $sformatf("%0d words left the readout after a core reset in test mode",
+                                                 words - words_before));
+
+    // Back to functional mode through a normal core reset
+    $display("test_mode: core reset with test_mode low, reset values and a shot");
+    idle_wdata_hold = 1'b0;
+    inputs_quiet = 1'b0;
+    @(negedge clk_core);
+    core_reset_pulse(30.0);
+    wait_served();
+    check_reset_values(4'b0001);
+    ahb_write(ADDRESS_CTRL, 1);
+    ahb_write(ADDRESS_GATE, 31);
+    set_frames(FRAME_RANDOM, 4);
+    shot();
+    settle();
+    drain();
+    check_shot_totals();
+    check_counters();
+  endtask
+
+  // Bench settings that a test may change, back to their start values
+  task automatic bench_defaults();
+    inputs_quiet = 1'b0;
+    reset_noise = 1'b0;
+    early_frames = 1'b0;
+    foreach (frame_mode[m]) begin
+      frame_mode[m] = FRAME_DARK;
+      frame_level[m] = 3;
+      frame_mask[m] = '1;
+      stream_events[m] = 0;
+      stream_drops[m] = 0;
+      stream_markers[m] = 0;
+    end
+    script = new;
+    laser_arm = 1'b0;
+    ready_mode = READY_HIGH;
+    ready_percent = 50;
+    ahb_pipeline = 1'b1;
+    ahb_random_upper = 1'b1;
+    idle_wdata_hold = 1'b0;
+    background_on = 1'b0;
+    record_words = 1'b0;
+    uncertain_value.delete();
+    core_wait(40);
+  endtask
+
+  task automatic run_one(string name);
+    case (name)
       "workload": test_workload();
       "back_to_back": test_back_to_back();
       "ready_random": test_ready_random();
@@ -2382,8 +2726,31 @@ module mocoa_mpx_tb;
       "bridge_cut": test_bridge_cut();
       "registers": test_registers();
       "random": test_random();
-      default: model.fail($sformatf("unknown test %s", test_name));
+      "reset_release": test_reset_release();
+      "bridge_reset": test_bridge_reset();
+      "config_race": test_config_race();
+      "test_mode": test_test_mode();
+      default: model.fail($sformatf("unknown test %s", name));
     endcase
+  endtask
+
+  // Run the tests named in +test=, joined by '+', each from its own start-up
+  task automatic run_test();
+    string name;
+    int from;
+    int count;
+    from = 0;
+    count = 0;
+    for (int i = 0; i <= test_name.len(); i++) begin
+      if (i == test_name.len() || test_name[i] == "+") begin
+        name = test_name.substr(from, i - 1);
+        from = i + 1;
+        if (count > 0) bench_defaults();
+        $display("test %s: start at cycle %0d", name, cycle);
+        run_one(name);
+        count++;
+      end
+    end
   endtask
 
   // Run one test
