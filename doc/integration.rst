@@ -390,7 +390,7 @@ Timing views
    * - ``mocoa_mpx/mocoa_mpx_clocks_ss.tsv``, ``_ff.tsv``
      - earliest, mean and latest arrival and spread of each clock at the top's registers, the SRAMs, each partition and all of them, timed flat on both levels' netlists and sign-off SPEF in ``func``
    * - ``budgets/mpx_macropixel_budgets_func.tsv``, ``_shift.tsv``
-     - the partition's first and second budgets by port group, with the worst figure of the first flat run, that of the flat timing in run clean-signoff and the margin to the second budget
+     - the partition's first and second budgets by port group, with the run that set each, the worst figure of the first flat run, that of the signed-off run's flat timing and the margin to the second budget, and for each pass-through group the top pin, its budget, the delay between the pins and the figure that the pass-through rule gives
    * - ``flat_timing/``
      - the reports, tables and summary of the final flat timing run
 
@@ -420,7 +420,7 @@ The SRAM has a typical view only (TT, 1.8 V, 25 °C). It is used at every corner
 Constraints
 -----------
 
-Use ``LEVEL_func.sdc`` for functional timing and ``LEVEL_shift.sdc`` for scan shift. ``scripts/handoff_sdc.tcl`` writes them from the level's constraint file, ``constraints/mocoa_mpx.sdc`` or ``constraints/mpx_macropixel.sdc``, read in the mode on the routed database at ss with the built tree. Each port budget in them names, with ``-reference_pin``, the register clock pin that was nearest the clock's mean arrival. The constraint files themselves take the mode from ``SIGNOFF_MODE`` and source the sign-off command's ``/opt/signoff/sdc.tcl`` to find that register. Without ``SIGNOFF_MODE`` they are in the flow mode, which the build and the Liberty views use and which holds no test input. ``make handoff`` fails when a partition port in the written constraints lacks its group's second budget or the -0.35 ns minimum. The written constraints are meant for timing the block on its own netlist and SPEF. At the chip level, use the Liberty views and take the budgets below.
+Use ``LEVEL_func.sdc`` for functional timing and ``LEVEL_shift.sdc`` for scan shift. ``scripts/handoff_sdc.tcl`` writes them from the level's constraint file, ``constraints/mocoa_mpx.sdc`` or ``constraints/mpx_macropixel.sdc``, read in the mode on the routed database at ss with the built tree. Each port budget in them names, with ``-reference_pin``, the register clock pin that was nearest the clock's mean arrival. The constraint files themselves take the mode from ``SIGNOFF_MODE`` and source the sign-off command's ``/opt/signoff/sdc.tcl`` to find that register. Without ``SIGNOFF_MODE`` they are in the flow mode, which the build and the Liberty views use and which holds no test input. ``make handoff`` fails when a partition port in the written constraints lacks its group's second budget or the -0.35 ns minimum, when a group's flat timing figure exceeds its budget in either mode, and when a pass-through group is under its rule. The written constraints are meant for timing the block on its own netlist and SPEF. At the chip level, use the Liberty views and take the budgets below.
 
 .. list-table::
    :header-rows: 1
@@ -444,7 +444,7 @@ Use ``LEVEL_func.sdc`` for functional timing and ``LEVEL_shift.sdc`` for scan sh
    * - ``shift``, partition
      - ``clk_core`` 40 ns
      - ``scan_en`` = 1, ``test_mode`` = 1, ``rst_core_n`` = 1
-     - functional ports 10 ns, ``scan_in`` 13 ns, ``scan_out`` 16 ns
+     - ``bin_in`` and ``fine_in`` 11.5 ns, ``scan_in`` 13.5 ns, ``scan_out`` 16 ns, other functional ports 10 ns
 
 In every mode the constraints derate cells and wires by 5% early and late (the SRAM by 10%), drive each input with a ``sky130_fd_sc_hd__buf_4``, load each output with 20 fF and limit every transition to 0.75 ns. Timing is closed at ss with hold also at ff. Paths between the clocks all pass the bridge's synchronizers or its held registers. They are bounded to one functional period of the receiving clock (12.0 ns into ``clk_core``, 20.0 ns into ``clk_fabric``) with latency ignored and carry no hold check, in both modes.
 
@@ -492,7 +492,7 @@ A budget is the delay outside the block. An input may arrive at most the maximum
 
 In ``shift`` every top port that is not held by case analysis has 10 ns, a quarter of the tester's period, with the same minimum of 0.0 ns.
 
-The partition keeps one constraint set for all four instances. Its budgets count from the partition's own mean clock arrival, and every minimum is -0.35 ns, because a partition may be clocked up to 300 ps from the top's mean and 50 ps is kept as margin. The first budgets were set from the plan. The second, in use, were set from the first flat timing run of both routed levels and closed again with the outline and pins unchanged.
+The partition keeps one constraint set for all four instances. Its budgets count from the partition's own mean clock arrival, and every minimum is -0.35 ns, because a partition may be clocked up to 300 ps from the top's mean and 50 ps is kept as margin. The first budgets were set from the plan. The second, in use, were set from the first flat timing run of both routed levels and closed again with the outline and pins unchanged, except for the ports that the top wires straight from its own pins (pass-through). Those take the top port's budget in the mode, plus the worst delay between the top pin and the partition pin over the four instances at ss, plus at least 1 ns, rounded up to the half nanosecond (runs record passthrough-rebudget). The delays between the pins are 0.36 ns on the front end, 2.22 ns on ``scan_in`` and 2.73 ns on ``scan_out``.
 
 .. list-table:: Partition budgets
    :header-rows: 1
@@ -500,9 +500,9 @@ The partition keeps one constraint set for all four instances. Its budgets count
    * - Ports
      - First budgets
      - Second budgets (in use)
-   * - ``bin_in``, ``fine_in``
+   * - ``bin_in``, ``fine_in`` (pass-through)
      - 5.9 ns in
-     - 6.6 ns in
+     - 7.0 ns in
    * - ``cfg_req``, ``cfg_write``, ``cfg_addr``, ``cfg_wdata``, ``shot_start``, ``shot_gate``
      - 8.0 ns in
      - 5.5 ns in
@@ -515,12 +515,18 @@ The partition keeps one constraint set for all four instances. Its budgets count
    * - ``cfg_rdata``, ``cfg_ack``
      - 8.0 ns out
      - 4.0 ns out
-   * - scan ports in ``func``
+   * - ``scan_in`` in ``func`` (pass-through)
      - 3.0 ns
+     - 6.5 ns
+   * - ``scan_out`` in ``func`` (pass-through)
      - 3.0 ns
-   * - ``scan_in`` in ``shift``
+     - 7.0 ns
+   * - ``bin_in``, ``fine_in`` in ``shift`` (pass-through)
      - 10.0 ns
-     - 13.0 ns
+     - 11.5 ns
+   * - ``scan_in`` in ``shift`` (pass-through)
+     - 10.0 ns
+     - 13.5 ns
    * - ``scan_out`` in ``shift``
      - 10.0 ns
      - 16.0 ns
@@ -528,7 +534,7 @@ The partition keeps one constraint set for all four instances. Its budgets count
      - 10.0 ns
      - 10.0 ns
 
-The second scan budgets in ``shift`` come from the first flat run's 11.80 ns in and 14.87 ns out, each with at least 1 ns of margin, rounded up to the half nanosecond. Two budgets do not cover what the top delivers in run clean-signoff: the front-end inputs arrive 10.50 ns after the partition's mean clock in ``shift``, against 10.0 ns, and the scan ports see 5.28 ns in and 6.07 ns out in ``func``, against 3.0 ns. Flat timing times these paths with the real delays and passes, and the budget tables of the hand-off set show each margin.
+The scan outputs in ``shift`` keep the 16.0 ns that the first flat run's 14.87 ns gave, which is 2.0 ns over the pass-through rule. The partition's flow mode keeps the front-end and scan budgets that its layout was closed with (6.6 ns and 3.0 ns), so the layout did not change. Sign-off holds it to the budgets in use. Every group of both modes covers what the top delivers, and the budget tables of the hand-off set show each margin.
 
 What was not run or checked
 ---------------------------

@@ -1,7 +1,7 @@
 Verification
 ============
 
-``mocoa_mpx`` is tested at its ports by one testbench, ``tb/mocoa_mpx_tb.sv``, with a cycle-level reference model of the whole cluster, ``tb/mocoa_mpx_model.sv``, and a behavioural model of the SRAM macro. The bench drives and reads only the ports of ``mocoa_mpx``. It does not reach inside the design, and the partition is tested through it as ``u_mpx0`` to ``u_mpx3``. The RTL carries assertions, which are checked in each bench run and stop it on a failure. The figures below come from sign-off runs of ``signoff/mocoa_mpx.toml`` on the RTL and bench of commit 69aab0b, which are unchanged up to commit 574af93, unless a paragraph names another run.
+``mocoa_mpx`` is tested at its ports by one testbench, ``tb/mocoa_mpx_tb.sv``, with a cycle-level reference model of the whole cluster, ``tb/mocoa_mpx_model.sv``, and a behavioural model of the SRAM macro. The bench drives and reads only the ports of ``mocoa_mpx``. It does not reach inside the design, and the partition is tested through it as ``u_mpx0`` to ``u_mpx3``. The RTL carries assertions, which are checked in each bench run and stop it on a failure. Each figure below names the sign-off run that made it.
 
 Testbench
 ---------
@@ -11,6 +11,8 @@ The bench runs ``clk_core`` at 12.0 ns and ``clk_fabric`` at 20.0 ns, the fabric
 In each core cycle the bench drives a frame on each macropixel's ``fe_*`` pins. A frame is dark, bright (all SPADs in all bins), random with each bit set at a chosen probability, or a script of single pulses placed on given SPADs, bins and cycles. Fine codes are random. ``laser_fire`` is raised for one or more cycles to request a shot, and ``ro_ready`` is held high, held low, drawn at random with a chosen percentage, or toggled in runs of one to six cycles.
 
 An AHB-Lite manager on ``clk_fabric`` issues pipelined or single transfers, with random address bits 31 to 14, random ``ahb_hburst`` and ``ahb_hprot``, and random address and data while no transfer is presented. It can present IDLE and BUSY transfers, transfers of other sizes than a word, and transfers to another slave with wait states, during which ``ahb_hready`` comes from that slave.
+
+The bus reset normally changes just after a ``clk_fabric`` edge. ``test=bridge_reset`` also asserts it 0.5 ns after a ``clk_core`` edge that comes 4 to 7.5 ns after a ``clk_fabric`` edge, inside the 8.0 ns AHB input budget, and releases it at the next ``clk_fabric`` edge. The slave then sees the reset at one edge only, and the core half of the bridge sees it as late as it can. ``scan_en`` is held at 0, and ``test_mode`` is held at 0 except in ``test=test_mode``.
 
 The bench checks these rules at the ports in all runs.
 
@@ -100,7 +102,7 @@ RTL assertions
 Runs
 ----
 
-The bench has twelve runs, selected with ``+test=``\ *name*. All use seed 1. The table comes from ``signoff run signoff/mocoa_mpx.toml --only design,bench``, which passed 16 of 16 bench items. CPU time is the simulator's figure for each run, without building the bench.
+The bench has twelve runs, the most that sign-off takes. A run is selected with ``+test=``\ *name*, and a name can join two tests with ``+`` (``+test=core_reset+reset_release``). The tests then run one after the other in the same run, each from its own start-up with both resets. All runs use seed 1. The table comes from the bench items of ``signoff run signoff/mocoa_mpx.toml --only bench,coverage,mutants --seed 4`` at HEAD 4390ef6 with the bench changes of this release, which passed 16 of 16 bench items. CPU time is the simulator's figure for each run, without building the bench, taken while three other sign-off runs shared the machine.
 
 .. list-table::
    :header-rows: 1
@@ -113,53 +115,53 @@ The bench has twelve runs, selected with ``+test=``\ *name*. All use seed 1. The
    * - ``workload``
      - Eight back-to-back bright 512-frame shots on all four macropixels with automatic k and ``ro_ready`` high, then the totals, counters and both workload figures
      - 86 us
-     - 0.45 s
-   * - ``back_to_back``
-     - Three random 64-frame shots started at the earliest idle edge, bright 16-frame shots at k = 16, and two and three shots in a row with automatic k
-     - 37 us
-     - 0.19 s
+     - 0.44 s
+   * - ``back_to_back+config_race``
+     - ``back_to_back``: three random 64-frame shots started at the earliest idle edge, bright 16-frame shots at k = 16, and two and three shots in a row with automatic k. ``config_race``: 120 bridge writes to ``SPAD_ENABLE`` and ``HOLDOFF`` of every partition, started 2 to 7 cycles after the last gated frame of one-frame shots with automatic k, so that they meet the sequencer's reads and ``K_NEXT`` writes on the same partition bus, each read back, then two 61-frame shots with random frames on the written settings
+     - 140 us
+     - 0.76 s
    * - ``ready_random``
      - Ten shots of 16 to 125 frames with random k and macropixels, ``ro_ready`` in runs of one to six cycles and then at random
      - 66 us
-     - 0.34 s
-   * - ``backpressure``
-     - Six shot requests inside and after 512-frame gates with ``ro_ready`` low, the pending marker in ``SEQ_STATUS``, ``MISSED_SHOTS`` and the FIFO levels, then the drain with one marker per shot and the markers' drop counts
-     - 75 us
-     - 0.36 s
+     - 0.45 s
+   * - ``backpressure+test_mode``
+     - ``backpressure``: six shot requests inside and after 512-frame gates with ``ro_ready`` low, the pending marker in ``SEQ_STATUS``, ``MISSED_SHOTS`` and the FIFO levels, then the drain with one marker per shot and the markers' drop counts. ``test_mode``: ``test_mode`` high for 16 core edges with the bus idle and ``ahb_hwdata`` held at 0x0005A5A6, after which ``CTRL``, ``GATE``, every ``K_TABLE`` entry and every partition's ``SPAD_ENABLE``, ``HOLDOFF``, ``K_NEXT`` and ``K_ACTIVE`` must hold that value's fields and ``MISSED_SHOTS`` and every ``DROPS`` must have counted 16 more, because every clock gate is open; then a 2 ns core reset between two ``clk_core`` edges with ``test_mode`` high and words waiting behind a low ``ro_ready``, after which ``ro_valid`` must stay low and no word may leave; then a core reset with ``test_mode`` low, every reset value and a shot
+     - 137 us
+     - 0.60 s
    * - ``coincidence``
      - Single coincidences, windows of exactly ``WINDOW_BINS`` and one bin more, two SPADs of one group, a SPAD against its hold-off, the last gated frame and the frame after it, a window across the gate's start, a distinct ambient count per SPAD with SPADs disabled, every hold-off from 0 to 63, and hold-off 0 and 63 at k = 16
      - 426 us
-     - 1.95 s
+     - 1.91 s
    * - ``limits``
      - k and gate lengths written inside and outside their fields and read back, shots at the extremes, every register away from its reset value before a core reset, bright frames from the first edge after a core reset, the first shots after a core reset, and 1,030 one-frame shots over the shot index's wrap
      - 382 us
-     - 1.14 s
+     - 2.09 s
    * - ``ambient``
      - Sum saturation at hold-off 1 and 0 with automatic k, ``K_NEXT`` written during a shot, ``SEQ_STATUS`` swept across the k update, hold-off 63, all SPADs disabled, sums placed on each side of every k-table threshold bit, and thresholds between the sums
      - 444 us
-     - 2.00 s
-   * - ``core_reset``
-     - Reset values, a core reset in mid-shot with background reads, accesses at each of the first six fabric edges after the release, a reset with words waiting behind a low ``ro_ready``, writes at the first four fabric edges after short core pulses, and core resets during partition writes
-     - 89 us
-     - 0.41 s
-   * - ``fabric_reset``
-     - Bus resets during shots and readout, accesses at the first edge after the release, bus resets during bridge writes and across each edge of bridge reads, and a bus reset while a bridge write waits behind a k update
-     - 106 us
-     - 0.50 s
+     - 1.94 s
+   * - ``core_reset+reset_release``
+     - ``core_reset``: reset values, a core reset in mid-shot with background reads, accesses at each of the first six fabric edges after the release, a reset with words waiting behind a low ``ro_ready``, writes at the first four fabric edges after short core pulses, and core resets during partition writes. ``reset_release``: six core resets of 1.5 to 61 ns, asserted at six points of a ``clk_core`` cycle in mid-shot with a partition read cut, words waiting or ``ro_ready`` at random, and random frames and ``laser_fire`` while the reset is low; after the release, bright frames from the first edge, the reset values of the registers that a shot changes, and a first shot of 6 to 11 frames
+     - 218 us
+     - 1.00 s
+   * - ``fabric_reset+bridge_reset``
+     - ``fabric_reset``: bus resets during shots and readout, accesses at the first edge after the release, bus resets during bridge writes and across each edge of bridge reads, and a bus reset while a bridge write waits behind a k update. ``bridge_reset``: 96 bridge reads and writes of core and partition registers, cut 1 to 12 fabric edges after their address phase by the late bus reset described above, with the cut transfer's tag 0 or 1, and each followed at the first edge after the release by a transfer to another register, which must be served with that register's value; both registers are read back
+     - 169 us
+     - 0.76 s
    * - ``bridge_cut``
      - Core reset pulses of 5, 20 and 50 ns swept over bridge writes and reads, each write read back to show it was performed once or not at all, and each cut read answered ERROR or with the value from before the reset
      - 102 us
-     - 0.37 s
+     - 0.41 s
    * - ``registers``
      - Every read-write field, writes to read-only registers, every offset of the core window and of each partition window, unmapped addresses and sizes, IDLE, BUSY and another slave's transfers, pipelined and single transfers, reads at the first edges after a core reset, requests with ``SHOT_ENABLE`` low, refused requests and ``SEQ_STATUS`` in a shot
      - 646 us
-     - 2.57 s
+     - 2.60 s
    * - ``random``
      - Eight batches of one to three shots with random gates, hold-offs, k, SPAD enables, frames, k tables and ``ro_ready`` modes, and refused requests inside gates
      - 165 us
-     - 0.71 s
+     - 0.86 s
 
-All twelve runs pass, 10.98 s of CPU time in all. The same runs have passed at commits 57082b6 and 3417c94.
+All twelve runs pass, 13.81 s of CPU time in all, against the 40 s that sign-off allows. ``signoff run signoff/mocoa_mpx.toml --only design,bench`` at HEAD 249d0bc, with comments changed in the bench since, passed 14 of 14 design items and 16 of 16 bench items in 13.15 s of CPU time, and the same run of ``signoff/mpx_macropixel.toml`` passed 15 of 15 bench items in 13.75 s. Of the simulated time of the joined runs, ``config_race`` takes 102 us, ``test_mode`` 61 us, ``reset_release`` 128 us and ``bridge_reset`` 62 us. Before these four tests were added, the twelve runs passed at commits 57082b6 and 3417c94 and at d453db6.
 
 Figures
 -------
@@ -182,7 +184,59 @@ Each partition wrote or dropped one event in each gated frame of the eight satur
 Coverage and mutants
 --------------------
 
-``signoff run signoff/mocoa_mpx.toml --only coverage,mutants`` at commit 69aab0b covered 545 of 545 lines (100%) and 268 of 271 branches (98.9%) at the default draw. The three branches left are the test-mode bypass of the core reset synchronizer, because the bench holds ``test_mode`` at 0, and the saturation of the event count and the later-bin count, which no run reaches.
+The figures in this section come from ``signoff run signoff/mocoa_mpx.toml --only bench,coverage,mutants`` and ``signoff run signoff/mpx_macropixel.toml --only bench,coverage,mutants``, each at the default draw and with ``--seed 1`` and ``--seed 4``. The runs before the bench changes of this release were made on a clean checkout of commit d453db6. The runs after them were made at HEAD 4390ef6 with the bench changes of this release, a bench that commit 249d0bc holds unchanged. The RTL is the same in all three commits, and the bench is the same at d453db6 and 4390ef6, so the draws are the same and the two columns differ only by the four new tests.
+
+At the top, the runs after the changes covered 545 of 545 lines (100%) and 269 of 271 branches (99.3%) in every draw. The two branches left are the saturation of the event count and the later-bin count, which no run reaches. ``test=test_mode`` now takes the test-mode bypass of the core reset synchronizer, the third branch that the runs at d453db6 left (268 of 271, 98.9%). The partition covered 176 of 176 lines and 88 of 90 branches (97.8%) before and after, the two left being the same saturation branches.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Draw
+     - All mutants, d453db6
+     - All mutants, 4390ef6 and new tests
+     - Control logic, d453db6
+     - Control logic, 4390ef6 and new tests
+   * - top
+     - default
+     - 28 of 30, 93.3%
+     - 28 of 30, 93.3%
+     - 20 of 20, 100%
+     - 20 of 20, 100%
+   * - top
+     - seed 1
+     - 27 of 30, 90%
+     - 27 of 30, 90%
+     - 19 of 20, 95%
+     - 19 of 20, 95%
+   * - top
+     - seed 4
+     - 27 of 30, 90%
+     - 28 of 30, 93.3%
+     - 19 of 20, 95%
+     - 20 of 20, 100%
+   * - partition
+     - default
+     - 30 of 30, 100%
+     - 30 of 30, 100%
+     - 19 of 20, 95%
+     - 19 of 20, 95%
+   * - partition
+     - seed 1
+     - 28 of 30, 93.3%
+     - 28 of 30, 93.3%
+     - 20 of 20, 100%
+     - 20 of 20, 100%
+   * - partition
+     - seed 4
+     - 28 of 30, 93.3%
+     - 29 of 30, 96.7%
+     - 20 of 20, 100%
+     - 20 of 20, 100%
+
+Mutants that a proof showed to change no output are replaced by others and are not counted. At the top, the default draw replaced 3 that way, seed 1 replaced 2 and seed 4 replaced 6, three of them in control logic; in the partition, seed 4 replaced 2.
+
+Earlier draws at the top gave these figures. The default draw at commit 69aab0b came from ``signoff run signoff/mocoa_mpx.toml --only coverage,mutants``.
 
 .. list-table::
    :header-rows: 1
@@ -216,23 +270,83 @@ Coverage and mutants
      - 86.7%
      - 95%
 
-The partition's run, ``signoff run signoff/mpx_macropixel.toml`` with the bench, coverage and mutants at commit 69aab0b, tests it through the same bench. It covered 176 of 176 lines and 88 of 90 branches (97.8%), the two left being the same saturation branches, and caught 30 of 30 mutants and 19 of 20 in control logic.
+The partition's run with the bench, coverage and mutants at commit 69aab0b covered 176 of 176 lines and 88 of 90 branches and caught 30 of 30 mutants and 19 of 20 in control logic at the default draw.
 
 Known weaknesses
 ~~~~~~~~~~~~~~~~
 
-These mutants survived and are open. Each needs a better test, and the design is not changed to remove them.
+Before the bench changes of this release, these mutants were listed as open.
 
-- Forms of the bridge request tag survive, inverted, stuck at 0, never reset, or inverted while the core is down. The core half's clear and its wait for the request low already block stale acknowledges, so the tag looks redundant at the ports.
-- The fabric half's ready flag stuck at 1 survives (seed 4), probably for the same reason.
-- Config master 3's ``bridge_issued`` toggling survives (seed 4). It can issue one bridge request twice, which repeats a write of the same value or a read, without visible effect.
-- A clock inversion on one enable-register clock gate (``u_mpx3``, ``SPAD_ENABLE[2]``, default draw) and on one SRAM write clock (``u_fifo0`` ``clk0``, seed 1) survives. Each moves a write by half a cycle, at a time the specification leaves open.
-- Lost resets on ``bin_q``, the dead-time ``pass``, the frame control's ``last``, the readout's ``spare_valid``, the partition's ``cfg_ack`` and the FIFO's ``drop`` survive. The reset period hides them, because each register takes its reset value from its inputs while the reset is held.
-- ``test_mode`` stuck at 0 in the partition's clock-gate enable survives (seed 4), because the bench holds ``test_mode`` at 0.
-- A changed constant in the hold-off compare survives (seed 1). It is probably equivalent, but that has not been proved.
-- In the partition's run, the capture's ``found`` stuck at 1 as the load condition of ``event_data`` survives. ``event_data`` then changes while ``event_valid`` is low, which the bench cannot see, since a FIFO takes ``event_data`` only with ``event_valid``.
+- Forms of the bridge request tag: inverted, stuck at 0, never reset, or inverted while the core is down.
+- The fabric half's ready flag stuck at 1 (seed 4).
+- Config master 3's ``bridge_issued`` toggling (seed 4).
+- A clock inversion on one enable-register clock gate (``u_mpx3``, ``SPAD_ENABLE[2]``, default draw) and on one SRAM write clock (``u_fifo0`` ``clk0``, seed 1).
+- Lost resets on ``bin_q``, the dead-time ``pass``, the frame control's ``last``, the readout's ``spare_valid``, the partition's ``cfg_ack`` and the FIFO's ``drop``.
+- ``test_mode`` stuck at 0 in the partition's clock-gate enable (seed 4).
+- A changed constant in the hold-off compare (seed 1).
+- In the partition's run, the capture's ``found`` stuck at 1 as the load condition of ``event_data``.
 
-Seed 1 at commit 837e99e also left the frame-0 restart of the ambient counters stuck at 0. ``test=coincidence`` has read every ambient counter after short bright shots since commit 69aab0b to catch it, but seed 1 has not been drawn again. Survivors of earlier draws that later bench changes were written for are not listed.
+Their state after the changes follows, together with the survivors of the partition's draws at seeds 1 and 4, which the earlier draws did not have. Where a survivor of the draws above was not drawn again, it was put into a copy of the RTL outside the repository, with the RTL assertions off as in the mutant runs, and the new tests were run on it. Such a copy is called a probe below. Proofs were run with Yosys and SymbiYosys on the frozen RTL in a scratch folder outside the repository and are not part of the sign-off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 15 55
+
+   * - Mutant
+     - State
+     - Evidence
+   * - Ready flag of the fabric half stuck at 1 (seed 4, number 95)
+     - caught
+     - ``test=bridge_reset`` fails on it: a read at the first edge after a late bus reset returned the value of the register that the cut transfer read. With the ready flag stuck, the fabric half launches before the core half has cleared, and an acknowledge still in flight from before the reset carries tag 0 like the new request.
+   * - ``test_mode`` stuck at 0 in ``u_mpx0``'s clock-gate enable (seed 4, number 17)
+     - caught
+     - ``test=test_mode`` fails on it: the partition registers keep their values with ``test_mode`` high.
+   * - Lost reset of the readout's ``spare_valid``
+     - caught by a probe
+     - ``test=test_mode`` fails on the probe: after a core reset between two clock edges with ``test_mode`` high, the parked word leaves the readout.
+   * - Request tag inverted in its toggle (default, number 19), stuck at 0 (seed 1, number 7), never reset, set while the core is down, and the core half's acknowledge tag never reset
+     - equivalent, proved
+     - A SymbiYosys proof (``abc pdr``, both clocks free, clock gates open so that gated registers may load at any edge) of the AHB slave, the bridge and the core reset synchronizer shows that whenever the fabric half sees an acknowledge with its request high, busy and the core up, the acknowledge carries the current tag. The tag compare therefore never decides the end of a transfer. The proof holds on the frozen RTL and on a copy with each of the last three forms; the first two make the compare always true. Each form thus behaves as the design without the tag. The same proof fails with the ready flag stuck at 1, and a cover shows a transfer with tag 1 completing, so it is not vacuous. Synchronizers are modelled as two flip-flops without metastability, and ``test_mode`` is 0.
+   * - Constant in the hold-off compare, bit 0 inverted in ``wdata_q[5:0] > 6'(d)`` (seed 1, number 3)
+     - equivalent, proved for d = 1 and 3
+     - A Yosys SAT proof over all 64 hold-off values shows the same decode for d = 1 and d = 3. For d = 0 and d = 2 the decode differs at hold-off 1 and 3. The mutant's text does not name d, and which one was drawn was not found out.
+   * - Ungated arm of the ambient counter's restart, a constant bit inverted (partition, seed 1, number 28)
+     - equivalent in the cluster, proved
+     - A SymbiYosys k-induction proof of the sequencer and the frame control shows that frame 0 is always gated at P2, so the arm is never taken at the cluster's ports. At the partition's ports ``shot_start`` may come without ``shot_gate``, so the partition's run cannot replace it. The top's run proved two mutants of the same constant equivalent (seed 4).
+   * - Config master 3's ``bridge_issued`` toggling (seed 4, number 32)
+     - surviving
+     - The mutant issues a waiting bridge request again every second cycle until its acknowledge, which repeats a write of the same value or a read. Apart from a cycle more of wait states now and then, the only difference at the ports is a bridge ``K_NEXT`` write repeated after the sequencer's ``K_NEXT`` write to the same partition, so that the bridge's value stands where the sequencer's should. The ports do not show whether the bridge's request reached the bus before the sequencer's, because the bridge's synchronizers leave its issue cycle open by a cycle or more. ``test=config_race`` sweeps bridge writes across the sequencer's requests and does not see it, and a probe with the toggling in all four config masters passed every test of the twelve runs. The RTL assertion ``a_bridge_ack_issued`` fails on that probe with assertions on, but mutant runs leave assertions out.
+   * - Clock inversion at the ``CLK`` pin of ``u_mpx3``'s ``SPAD_ENABLE[2]`` gate (default, number 20)
+     - surviving
+     - With its clock inverted, the gate lets the register load the same write data half a cycle before the write edge. Only the dead-time unit, sampling the enable at the write edge itself, sees the new value one frame early. A bridge write reaches the partition at an edge that the ports do not fix to the cycle, so a port test cannot place a write at that edge. ``test=config_race`` did not catch it.
+   * - Clock inversion at ``clk0`` of ``u_fifo0``'s SRAM (seed 1, number 22)
+     - surviving, argued equivalent
+     - The SRAM then samples each write half a cycle earlier with the same address and data. Only a read of that address at the write edge could see the difference, and the two ports never select one address at one edge, which ``a_ports_apart`` checks in every bench run. No proof was run.
+   * - Lost reset of ``u_mpx1``'s ``cfg_ack`` (seed 1, number 96)
+     - surviving, argued equivalent
+     - The core reset lasts at least two ``clk_core`` edges behind its synchronizer, and ``cfg_ack``'s input is reset, so ``cfg_ack`` is 0 at the release. With ``test_mode`` high a pulse between two edges leaves it high, and the sequencer then writes ``K_NEXT`` of that partition once, but every open gate reloads ``K_NEXT`` from the bus at each edge while ``test_mode`` is high. A probe with the lost reset in every partition passed the new tests. No proof was run.
+   * - Lost reset of ``u_mpx3``'s frame control ``last`` (seed 4, number 18)
+     - surviving, argued equivalent
+     - A ``last`` flag left over from before the reset copies the running totals, which the same reset cleared, into ``LAST_AMBIENT_SUM``, ``LAST_EVENTS`` and ``LAST_LATER``, so they keep their reset value 0. No shot can start within the three cycles that the flag takes to leave. A probe in every partition passed the new tests. No proof was run.
+   * - Lost reset of ``bin_q``
+     - caught by a probe
+     - ``test=reset_release`` fails on a probe with the lost reset in one group of ``u_mpx2`` and on one with it in every group, and ``test=limits`` fails on the first. The frame on the pins in the last cycle of the reset then passes dead-time at the first edge after the release, and the bright frames that follow keep the hold-off counters one step out of phase until the first shot, whose window counts differ.
+   * - Lost resets of the dead-time ``pass`` and the FIFO's ``drop``
+     - surviving in probes, argued equivalent
+     - Probes with each in every instance passed the new tests. Both take 0 from their reset inputs at the first ``clk_core`` edge in reset, and the core reset lasts at least two edges behind its synchronizer. With ``test_mode`` high a pulse between two edges can leave them set for one edge, but the first frame of the earliest shot reaches the window at least three frames later, and ``DROPS`` counts at every edge anyway while its gate is open. No proof was run.
+   * - The capture's ``found`` stuck at 1 as the load condition of ``event_data`` (partition, default number 104 and seed 1 number 26)
+     - surviving, argued equivalent in the cluster
+     - ``event_data`` then changes while ``event_valid`` is low. A FIFO writes into its SRAM only markers and words that it took with ``event_valid``, so no port of ``mocoa_mpx`` shows it, and the bench does not reach inside the design. No proof was run.
+   * - ``~write_q`` stuck at 1 in the partition's read decode (partition, seed 4, number 18)
+     - surviving, argued equivalent in the cluster
+     - A write then returns the addressed register's value on ``cfg_rdata`` instead of 0. The sequencer ignores the data of its writes, and the AHB slave loads ``ahb_hrdata`` only on reads, so no port of ``mocoa_mpx`` shows it. No proof was run.
+   * - ``SCE`` of the partition's ``HOLDOFF`` gate stuck at 0 (partition, seed 4, number 0)
+     - caught
+     - ``test=test_mode`` fails on it: ``HOLDOFF`` keeps its value with ``test_mode`` high.
+
+The surviving mutants stay open, and the design is not changed to remove them.
+
+Seed 1 at commit 837e99e also left the frame-0 restart of the ambient counters stuck at 0. ``test=coincidence`` has read every ambient counter after short bright shots since commit 69aab0b to catch it. Seed 1 at d453db6 did not draw it. Survivors of earlier draws that later bench changes were written for are not listed.
 
 What the bench does not check
 -----------------------------
@@ -241,8 +355,9 @@ What the bench does not check
 - FIFO acceptance beyond the 8-word bound of the model. An event within that margin of a full FIFO is accepted or dropped as the readout later shows.
 - Saturation of ``MISSED_SHOTS``, ``DROPS``, ``LAST_EVENTS`` and ``LAST_LATER``.
 - Shot requests 1 to 9 cycles after the gate with automatic k off.
-- Which write wins when the sequencer and the bridge write ``K_NEXT`` of one partition in the same cycle.
-- ``scan_out``, ``test_mode`` and ``scan_en``, which the bench holds at 0.
+- Which write wins when the sequencer and the bridge write ``K_NEXT`` of one partition within a few cycles of each other.
+- The edge at which a bridge write reaches a partition. A write that acts on the frame reaching dead-time at its own write edge cannot be told from one that acts from the next frame.
+- ``scan_out`` and ``scan_en``, which the bench holds at 0, and ``test_mode`` beyond ``test=test_mode``, which checks only the open clock gates and the core reset without its synchronizer.
 - Fabric register offsets other than ``ID`` and ``STATUS``.
 - ``ahb_hrdata`` during writes, and ``ro_data`` while ``ro_valid`` is low.
 

@@ -32,3 +32,4 @@ clean-signoff,2026-12-21,c2c168e,mocoa_mpx,signoff,0.393,0.000,0.085,0,0,105111,
 clean-signoff,2026-12-21,c2c168e,both,flat timing,1.571,0.000,0.126,,,,,,same run; PASS in four contexts at ss and ff in func and shift with the clock moved by -0.3/0/+0.3 ns; partitions +0.08 to +0.18 ns at ss and +0.02 to +0.08 ns at ff from the top's mean
 release-1.0,2026-12-21,c2c168e,mpx_macropixel,signoff --release,0.922,0.000,0.029,0,0,185310,16627,61.4,release bars on the databases of run clean-signoff; SIGNOFF PASS (29 checks)
 release-1.0,2026-12-21,c2c168e,mocoa_mpx,signoff --release,0.393,0.000,0.085,0,0,105111,10086,63.0,release bars on the databases of run clean-signoff; SIGNOFF PASS (31 checks); hand-off set of 47 files written by make handoff at 3cdae9c
+passthrough-rebudget,2026-12-21,4390ef6,mpx_macropixel,signoff --only timing,0.674,0.000,0.029,,,,,,pass-through budgets from the top budgets plus the worst delay between the pins (flat timing of run clean-signoff at ss) plus at least 1 ns: front end 7.0/11.5 ns; scan 6.5 in and 7.0 out in func; scan in 13.5 in shift; databases of run clean-signoff
