@@ -160,7 +160,8 @@ $(MACROPIXEL)/mpx_macropixel_tt.lib: VIEW_LIB = $(TYPICAL_LIB)
 $(MACROPIXEL)/mpx_macropixel_tt.lib: VIEW_SPEF = $(MACROPIXEL_RUN)/parasitics/tt_025C_1v80.spef
 $(MACROPIXEL)/mpx_macropixel_ff.lib: VIEW_LIB = $(FAST_LIB)
 $(MACROPIXEL)/mpx_macropixel_ff.lib: VIEW_SPEF = $(MACROPIXEL_RUN)/parasitics/ff_n40C_1v95.spef
-$(MACROPIXEL)/mpx_macropixel_%.lib: $(MACROPIXEL)/final.odb $(MACROPIXEL_FLOW)/timing_view.tcl $(MACROPIXEL_SDC)
+$(MACROPIXEL)/mpx_macropixel_%.lib: $(MACROPIXEL)/final.odb $(MACROPIXEL_FLOW)/timing_view.tcl flow/view_checks.tcl \
+    $(MACROPIXEL_SDC)
 	@test -s $(VIEW_SPEF) || { echo "missing $(VIEW_SPEF): run make signoff-macropixel first"; exit 1; }
 	$(STAGE_ENV) MPX_TIMING_VIEW=1 VIEW_ROUTED=1 VIEW_SOURCE=$< VIEW_LIB=$(VIEW_LIB) VIEW_FILE=$@ \
 	  VIEW_SPEF=$(VIEW_SPEF) VIEW_PROBE=$(@:.lib=_slews.tcl) $(OPENROAD) $(MACROPIXEL_FLOW)/timing_view.tcl
@@ -180,7 +181,8 @@ $(PLACED_VIEWS)/mpx_macropixel.lef: $(MACROPIXEL)/place.odb $(MACROPIXEL_FLOW)/a
 
 $(PLACED_VIEWS)/mpx_macropixel_ss.lib: VIEW_LIB = $(SLOW_LIB)
 $(PLACED_VIEWS)/mpx_macropixel_ff.lib: VIEW_LIB = $(FAST_LIB)
-$(PLACED_VIEWS)/mpx_macropixel_%.lib: $(MACROPIXEL)/place.odb $(MACROPIXEL_FLOW)/timing_view.tcl $(MACROPIXEL_SDC)
+$(PLACED_VIEWS)/mpx_macropixel_%.lib: $(MACROPIXEL)/place.odb $(MACROPIXEL_FLOW)/timing_view.tcl flow/view_checks.tcl \
+    $(MACROPIXEL_SDC)
 	@mkdir -p $(@D)
 	$(STAGE_ENV) MPX_TIMING_VIEW=1 VIEW_SOURCE=$< VIEW_LIB=$(VIEW_LIB) VIEW_FILE=$@ \
 	  $(OPENROAD) $(MACROPIXEL_FLOW)/timing_view.tcl
@@ -247,13 +249,13 @@ signoff:
 	$(MAKE) route-macropixel $(MACROPIXEL)/mpx_macropixel.lef image-macropixel
 	$(MAKE) pin-check
 	$(MAKE) signoff-macropixel
-	$(MAKE) abstract-macropixel
+	$(MAKE) -j3 abstract-macropixel
 	$(MAKE) power-sources-check route-top
 	$(MAKE) signoff-top
 	@failed=""; for check in $(SIGNOFF_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
-	$(MAKE) --no-print-directory handoff || failed="$$failed handoff"; \
+	{ $(MAKE) --no-print-directory -j2 views-top && $(MAKE) --no-print-directory handoff; } || failed="$$failed handoff"; \
 	$(MAKE) --no-print-directory views-check || failed="$$failed views-check"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: both levels built and signed off; project checks passed; hand-off views in build/handoff"

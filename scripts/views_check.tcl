@@ -198,28 +198,38 @@ proc capture_latency {path_end side} {
 }
 
 # Measure setup and hold of every input against each clock it reaches
+# Search once for each capture clock, because the max-delay ends of every clock share one path group, of which
+# a search keeps only the worst. Each search frees the path ends of the one before.
 set inputs 0
 foreach port [get_ports -quiet * -filter "direction==input"] {
   set name [get_full_name $port]
   if {[dict exists $clock_ports $name]} continue
   incr inputs
   foreach rf {rise fall} {
-    set ends [find_timing_paths -${rf}_from $port -path_delay min_max -group_path_count 1 -endpoint_path_count 1]
-    foreach path_end $ends {
-      if {[$path_end is_unconstrained]} continue
-      set clock [target_clock_name $path_end]
-      if {$clock eq ""} continue
-      set max [expr {[$path_end min_max] eq "max"}]
-      set side [expr {$max ? "min" : "max"}]
-      set data [expr {[ns [$path_end data_arrival_time]] - [port_arrival $path_end] - [port_drive $path_end]}]
-      set latency [capture_latency $path_end $side]
-      set margin [ns [$path_end margin]]
-      if {[$path_end is_output_delay]} {
-        emit [expr {$max ? "comb_max" : "comb_min"}] $name $clock $rf $data
-      } elseif {$max} {
-        emit setup $name $clock $rf [expr {$data - $latency + $margin}]
-      } else {
-        emit hold $name $clock $rf [expr {$latency - $data + $margin}]
+    foreach capture [all_clocks] {
+      set ends [find_timing_paths -${rf}_from $port -to $capture -path_delay min_max -group_path_count 1 \
+        -endpoint_path_count 1]
+      # List every register under a max delay, whose worst slack ignores the capture latency
+      if {1 in [lmap path_end $ends {$path_end is_path_delay}]} {
+        set ends [find_timing_paths -${rf}_from $port -to $capture -path_delay min_max -group_path_count 100000 \
+          -endpoint_path_count 1]
+      }
+      foreach path_end $ends {
+        if {[$path_end is_unconstrained]} continue
+        set clock [target_clock_name $path_end]
+        if {$clock eq ""} continue
+        set max [expr {[$path_end min_max] eq "max"}]
+        set side [expr {$max ? "min" : "max"}]
+        set data [expr {[ns [$path_end data_arrival_time]] - [port_arrival $path_end] - [port_drive $path_end]}]
+        set latency [capture_latency $path_end $side]
+        set margin [ns [$path_end margin]]
+        if {[$path_end is_output_delay]} {
+          emit [expr {$max ? "comb_max" : "comb_min"}] $name $clock $rf $data
+        } elseif {$max} {
+          emit setup $name $clock $rf [expr {$data - $latency + $margin}]
+        } else {
+          emit hold $name $clock $rf [expr {$latency - $data + $margin}]
+        }
       }
     }
   }

@@ -222,7 +222,7 @@ $(TOP_VIEWS)/mocoa_mpx_tt.lib: VIEW_CELLS = $(TYPICAL_LIB) $(MPX_VIEWS)/mpx_macr
 $(TOP_VIEWS)/mocoa_mpx_tt.lib: VIEW_SPEF = $(TOP)/signoff/parasitics/tt_025C_1v80.spef
 $(TOP_VIEWS)/mocoa_mpx_ff.lib: VIEW_CELLS = $(FAST_LIB) $(MPX_VIEWS)/mpx_macropixel_ff.lib
 $(TOP_VIEWS)/mocoa_mpx_ff.lib: VIEW_SPEF = $(TOP)/signoff/parasitics/ff_n40C_1v95.spef
-$(TOP_VIEWS)/mocoa_mpx_%.lib: $(TOP)/final.odb $(TOP_FLOW)/views.tcl $(TOP_SDC)
+$(TOP_VIEWS)/mocoa_mpx_%.lib: $(TOP)/final.odb $(TOP_FLOW)/views.tcl flow/view_checks.tcl $(TOP_SDC)
 	@mkdir -p $(@D)
 	@test -s $(VIEW_SPEF) || { echo "missing $(VIEW_SPEF): run make signoff-top first"; exit 1; }
 	$(TOP_STAGE_ENV) VIEW_KIND=lib VIEW_LIB=$(word 1,$(VIEW_CELLS)) VIEW_MPX_LIB=$(word 2,$(VIEW_CELLS)) VIEW_FILE=$@ \

@@ -86,6 +86,42 @@ switch -- $::env(VIEW_KIND) {
     set library [file rootname [file tail $::env(VIEW_FILE)]]
     write_timing_model -library_name $library -cell_name mocoa_mpx $::env(VIEW_FILE)
     write_supply_pins $::env(VIEW_FILE)
+    source [file join [file dirname [info script]] .. view_checks.tcl]
+
+    # Measure each input's checks under the constraints
+    set derated [input_checks]
+
+    # Drop the checks that the constraints declare false
+    # write_timing_model times each input from an unclocked arrival, to which no exception between clk_core and
+    # clk_fabric applies, so it keeps the hold checks across the clocks. A parent must bound those paths with the
+    # constraints' max delays instead.
+    lassign [edit_view_checks $::env(VIEW_FILE) $derated {}] dropped
+    foreach key $dropped {
+      lassign $key port edge clock kind
+      puts "views: dropped the $kind of $port ($edge) to $clock, false in the constraints"
+    }
+
+    # Add the derates' share to every check
+    # write_timing_model sets the derates aside, and a parent derates the view's delay arcs but never its checks,
+    # so each check moves by the difference between its figures with the constraints' derates and with none.
+    clear_derates
+    set shares [derate_shares $derated [input_checks]]
+    lassign [edit_view_checks $::env(VIEW_FILE) all $shares] -> shifted unchanged
+    report_shares $shares
+    puts "views: moved $shifted checks by their derates' share, [llength $unchanged] without a timed path kept"
+
+    # Write the clock insertion over every sink
+    # write_timing_model picks the earliest and the latest sink with a partition's own clock tree path added, but
+    # writes only the arrival at that sink's pin, so the latest can fall below the earliest. Each clock pin takes
+    # instead the earliest and the latest arrival, without derates, at any register, SRAM or partition clock pin,
+    # the partition's own path included.
+    clear_derates
+    set trees [dict merge [liberty_clock_trees $::env(SRAM_LIB)] [liberty_clock_trees $::env(VIEW_MPX_LIB)]]
+    foreach clock [all_clocks] {
+      foreach source [get_property $clock sources] {
+        write_clock_insertion $::env(VIEW_FILE) [get_full_name $source] [clock_insertion [get_name $clock] $trees]
+      }
+    }
     puts "views: wrote $::env(VIEW_FILE) at $::env(VIEW_LIB)"
   }
   default {

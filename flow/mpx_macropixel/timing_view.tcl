@@ -91,4 +91,15 @@ if {[info exists ::env(VIEW_SLEWS)]} {
 set library [file rootname [file tail $::env(VIEW_FILE)]]
 write_timing_model -library_name $library -cell_name mpx_macropixel $::env(VIEW_FILE)
 write_supply_pins $::env(VIEW_FILE)
+
+# Add the derates' share to every check
+# write_timing_model sets the derates aside, and a parent derates the view's delay arcs but never its checks, so
+# each check moves by the difference between its figures with the constraints' derates and with none.
+source flow/view_checks.tcl
+set derated [input_checks]
+clear_derates
+set shares [derate_shares $derated [input_checks]]
+lassign [edit_view_checks $::env(VIEW_FILE) all $shares] dropped shifted unchanged
+report_shares $shares
+puts "timing_view: moved $shifted checks by their derates' share, [llength $unchanged] without a timed path kept"
 puts "timing_view: wrote $::env(VIEW_FILE) from $::env(VIEW_SOURCE) at $::env(VIEW_LIB)"
