@@ -238,7 +238,8 @@ views:
 # ----------------------------------------------------------------------
 # Whole sign-off: both levels from the RTL to GDS, the sign-off command on each, then the project's own checks,
 # the hand-off views and the check of those views against the routed netlists. The builds stop at their first
-# failure; each check runs, and the target fails at the end if any of them failed.
+# failure. A failing sign-off run does not stop them, since the top needs only the partition's extracted wires and
+# views; every check runs, and the target fails at the end if any of them failed.
 
 SIGNOFF_CHECKS := flat-timing scan-shift ir-sum check-floorplan fourstate power-sources-check
 
@@ -248,11 +249,12 @@ signoff:
 	$(MAKE) views
 	$(MAKE) route-macropixel $(MACROPIXEL)/mpx_macropixel.lef image-macropixel
 	$(MAKE) pin-check
-	$(MAKE) signoff-macropixel
-	$(MAKE) -j3 abstract-macropixel
-	$(MAKE) power-sources-check route-top
-	$(MAKE) signoff-top
-	@failed=""; for check in $(SIGNOFF_CHECKS); do \
+	@failed=""; \
+	$(MAKE) --no-print-directory signoff-macropixel || failed="$$failed signoff-macropixel"; \
+	$(MAKE) --no-print-directory -j3 abstract-macropixel || exit 1; \
+	$(MAKE) --no-print-directory power-sources-check route-top || exit 1; \
+	$(MAKE) --no-print-directory signoff-top || failed="$$failed signoff-top"; \
+	for check in $(SIGNOFF_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	{ $(MAKE) --no-print-directory -j2 views-top && $(MAKE) --no-print-directory handoff; } || failed="$$failed handoff"; \
