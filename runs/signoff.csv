@@ -4,15 +4,15 @@ mocoa_mpx,bench_event_permille,1000
 mocoa_mpx,cell_area_um2,105111
 mocoa_mpx,core_area_um2,4.06477e+06
 mocoa_mpx,die_area_um2,4.06477e+06
-mocoa_mpx,excepted_endpoints,1406
+mocoa_mpx,excepted_endpoints,1410
 mocoa_mpx,exceptions,12
-mocoa_mpx,hold_slack_ns,0.085404
+mocoa_mpx,hold_slack_ns,0.097702
 mocoa_mpx,max_delays_ns,32
 mocoa_mpx,period_ns,12
 mocoa_mpx,power_mw,144.509
-mocoa_mpx,setup_slack_ns,0.393017
+mocoa_mpx,setup_slack_ns,0.35795
 mocoa_mpx,synth_cells,5983
-mocoa_mpx,timed_endpoints,8885
+mocoa_mpx,timed_endpoints,8887
 mocoa_mpx,wire_length_um,831848
 mpx_macropixel,bench_drain_permille,1000
 mpx_macropixel,bench_event_permille,1000
