@@ -138,13 +138,16 @@ for corner in ss ff; do
   done
 done
 
-# Budget tables by mode, against the clean run's flat timing at ss: a group that does not cover its figure, or a
-# pass-through group under its rule, fails
+# Budget tables by mode, against the clean run's flat timing at ss
+# A group that does not cover its figure, or a pass-through group under its rule, fails the hand-off once the rest
+# of the set is written, so that the tables show every group.
+budget_failures=""
 for mode in func shift; do
   file=budgets/mpx_macropixel_budgets_$mode.tsv
   python3 scripts/handoff_budgets.py $mode constraints/mpx_macropixel_budgets.tsv \
     $out/mpx_macropixel/mpx_macropixel_$mode.sdc $out/mocoa_mpx/mocoa_mpx_$mode.sdc $flat/ss_${mode}_budgets.tsv \
-    $out/$file || fail "budget table $mode"
+    $out/$file || budget_failures="$budget_failures $mode"
+  [ -s "$out/$file" ] || fail "budget table $mode was not written"
   add "$file" "constraints/mpx_macropixel_budgets.tsv $flat/ss_${mode}_budgets.tsv" $flat "$flat_verdict"
 done
 
@@ -164,3 +167,4 @@ done
 
 rows=$(grep -vc '^#' $manifest)
 say "$rows files in $out, listed in $manifest"
+[ -z "$budget_failures" ] || fail "budget table of mode$budget_failures: a group is not covered or is under its rule"
