@@ -3,7 +3,7 @@ Integration
 
 ``mocoa_mpx`` is the photon coincidence and timestamp cluster of the dToF SPAD sensor, hardened in sky130 with sky130hd cells. It takes the bins and fine codes of four macropixels of 64 SPADs on its north edge, writes each macropixel's events into its own SRAM FIFO and sends them in timestamp order on a 34-bit readout stream. It runs on ``clk_core`` at 83.3 MHz and is configured over an AHB-Lite slave on the 50 MHz ``clk_fabric``. You place it as one hard macro. It holds four instances of the partition ``mpx_macropixel`` and four ``sky130_sram_2kbyte_1rw1r_32x512_8`` macros. The partition is described here for reference, because its views are part of the hand-off set and its figures enter those of the top.
 
-Ports, registers and cycle timing are given in the Interface document, and the floorplan, clocking and budgets are derived in the specification. Figures in this guide come from one ``make signoff`` from a clean checkout of commit c2c168e (run clean-signoff), in which both levels' whole sign-off runs end SIGNOFF PASS and flat timing of both levels passes.
+Ports, registers and cycle timing are given in the Interface document, and the floorplan, clocking and budgets are derived in the specification. Figures in this guide come from run clean-1.1 of release 1.1, whose databases pass sign-off at the release bars at both levels and whose flat timing of both levels passes.
 
 The block
 ---------
@@ -238,7 +238,7 @@ The specification limits static IR drop to 3% of the supply per rail and shares 
      - 1.5%
      - the 264 strap ends
      - 0.257% (estimate)
-     - 144.5 mW (estimate)
+     - 144.6 mW (estimate)
    * - ``mpx_macropixel``
      - 1.5%
      - its own met4 pins
@@ -289,22 +289,22 @@ Every port budget of the top counts from the clock's mean arrival at the top's o
      - Insertion at ff (ns)
      - Spread at ff (ns)
    * - ``clk_core``
-     - 4.48
-     - 0.70
-     - 1.67
-     - 0.28
+     - 4.57
+     - 0.97
+     - 1.70
+     - 0.38
    * - ``clk_fabric``
-     - 1.73
-     - 0.21
-     - 0.64
-     - 0.07
+     - 1.80
+     - 0.19
+     - 0.67
+     - 0.09
    * - partition ``clk_core``, from its pin
-     - 1.65 to 1.86
+     - 1.83 to 2.08
      -
-     - 0.64 to 0.75
+     - 0.67 to 0.76
      -
 
-The partitions' registers must be clocked within 300 ps of the top registers' mean. Flat timing measured them +0.08 to +0.18 ns from it at ss and +0.02 to +0.08 ns at ff.
+The partitions' registers must be clocked within 300 ps of the top registers' mean. Flat timing measured their means +0.019 to +0.035 ns from it at ss and +0.017 to +0.026 ns at ff. The top's Liberty view gives the earliest and latest arrival over every sink as the clock pin's insertion: for ``clk_core`` 3.80 to 5.21 ns at ss and 1.40 to 1.95 ns at ff on the rising edge, with the 5% derates applied as your timing applies them.
 
 Resets
 ------
@@ -394,28 +394,49 @@ Timing views
    * - ``flat_timing/``
      - the reports, tables and summary of the final flat timing run
 
-The Liberty views were written in the same way at both levels, by ``flow/mpx_macropixel/timing_view.tcl`` and ``flow/mocoa_mpx/views.tcl``. Each corner is written in a session of its own, with that corner's cell library loaded alone, because with several corners loaded every view gets the slow corner's clock-to-output. Each session reads the routed database with its built clock tree, extracts the routed wires with OpenRCX and then runs ``write_timing_model``. The top's sessions read the partition's view of the same corner and the SRAM's typical view. The SDC is read without its driving cells (``MPX_TIMING_VIEW`` set), because ``write_timing_model`` would count the clock port's driver into every arc. It is also read without ``SIGNOFF_MODE``, which leaves it in its flow mode, at the functional periods and with ``scan_en`` and ``test_mode`` not held. The views thus hold the functional and the scan paths, timed at the functional periods. The views' own extraction is separate from the sign-off extraction that gave the hand-off SPEF.
+The Liberty views are written in the same way at both levels, by ``flow/mpx_macropixel/timing_view.tcl`` and ``flow/mocoa_mpx/views.tcl``, after the level's whole sign-off run. Each corner is written in a session of its own, with that corner's cell library loaded alone, because with several corners loaded every view gets the slow corner's clock-to-output. Each session reads the routed database with its built clock tree and the SPEF that sign-off extracted at that corner, and then runs ``write_timing_model``. The top's sessions read the partition's view of the same corner and the SRAM's typical view. The SDC is read without its driving cells (``MPX_TIMING_VIEW`` set), because ``write_timing_model`` would count the clock port's driver into every arc. A first session with the drivers in place measures each input's slew, and the view's session sets those slews, so that the clock tree's first stage sees the slew of a ``buf_4``. The SDC is also read without ``SIGNOFF_MODE``, which leaves it in its flow mode, at the functional periods and with ``scan_en`` and ``test_mode`` not held. The views thus hold the functional and the scan paths, timed at the functional periods. The supply ports are written as ``pg_pin`` groups.
+
+Three corrections follow ``write_timing_model`` in the same session, because the model alone does not time the block as its constraints do.
+
+- Every setup and hold check is moved by the share of the constraints' 5% derates. ``write_timing_model`` sets every derate aside, and a parent derates the view's delay arcs but not its checks. The share is the difference between each input's check with the derates and without them, measured at the drivers' slews. At ss it is up to 0.37 ns of setup and 0.24 ns of hold at the partition. The checks are therefore right only while your timing applies the same 5% derates to the block's instance.
+- At the top, checks that the constraints declare false are dropped: the holds between ``clk_core`` and ``clk_fabric`` on ``ahb_hresetn``, ``scan_en`` and ``test_mode``. Bound those paths as the top's constraints do, with ``set_max_delay -ignore_clock_latency`` of one period of the receiving clock and no hold check. The setup checks that remain on ``ahb_hresetn``, ``rst_core_n``, ``scan_en`` and ``test_mode`` into the other clock include the capture clock's latency inside the block, so under a bound that ignores latency they are optimistic by that latency. Meet the port budgets of the Constraints section for these ports instead.
+- At the top, each clock pin's ``min_clock_tree_path`` and ``max_clock_tree_path`` are the earliest and latest arrival of that clock at any sink, measured without derates: the top's flip-flops, the SRAMs' clock pins and the partitions' ``clk_core`` pins with each partition's own insertion added. ``write_timing_model`` alone had written the arrival at a partition's pin without the partition's own tree for the latest, 2.6 ns against 4.6 ns at ss.
+
+``make views-check`` compares each hand-off view at ss, tt and ff with timing the level's routed netlist on sign-off's SPEF under the same constraints (Views check, below).
 
 The SRAM has a typical view only (TT, 1.8 V, 25 °C). It is used at every corner with a 10% derate, and its run-time copy drops the view's 0.04 ns slew limit on the address and mask pins, which no cell meets at ss, so the constraints' 0.75 ns applies there. The top's slacks, power and IR drop, and every arc of the top's views that passes through an SRAM, are therefore estimates. The top's sign-off also times each partition through its Liberty view. Flat timing links both levels' netlists and SPEF instead and times each partition in all four places, at ss and ff, in ``func`` and ``shift``, with each partition's clock moved by -0.3, 0 and +0.3 ns. Its reports are in ``flat_timing/`` of the hand-off set. To time the block flat yourself, link both netlists and read the partition's SPEF once for each instance (``read_spef -path u_mpx``\ *m*).
 
-.. list-table:: Figures of run clean-signoff
+.. list-table:: Figures of run clean-1.1
    :header-rows: 1
 
    * - Figure
      - ``mpx_macropixel``
      - ``mocoa_mpx``
    * - setup slack at ss, ``func``
-     - +0.922 ns
-     - +0.393 ns (estimate)
+     - +0.674 ns
+     - +0.358 ns (estimate)
    * - hold slack at ff, ``func``
      - +0.029 ns
-     - +0.085 ns (estimate)
+     - +0.098 ns (estimate)
    * - registers on port and macro paths from the mean, at most 500 ps
      - 0.149 ns
-     - 0.364 ns
+     - 0.387 ns
    * - flat timing, worst setup and hold over all contexts
-     - +1.571 ns and +0.126 ns
+     - +1.503 ns and +0.126 ns
      -
+
+Views check
+~~~~~~~~~~~
+
+``make views-check`` (``scripts/views_check.sh``) reads each level's hand-off LEF, Liberty views and netlist, and times the netlist in OpenSTA on sign-off's SPEF of each corner. The constraints are the level's constraint file in its flow mode, in which the views are written, read as before the clock tree so that each port budget counts from its clock, since a Liberty view has no register clock pin. Every compared figure is a difference of arrivals, so the budgets drop out. Each input is driven by a ``buf_4`` whose own delay is taken off and whose slew is kept, and each output is loaded with 20 fF. The check compares the ports of the LEF, the Liberty and the netlist by name, direction and width, and then, against the netlist's figures:
+
+- each input's setup and hold against each clock edge, with the constraints' derates and without clock uncertainty, which your timing adds;
+- each output's maximum and minimum clock-to-output at 20 fF, and each combinational arc (there are none);
+- the clock insertion on each clock pin, the earliest and latest arrival over every sink.
+
+The view's delay arcs and insertion are scaled by the 5% derates that a parent applies to them. An arc agrees within 20 ps plus 2% of the netlist's figure, because a view's arcs are tables over slew and load that are read by interpolation and its clock tree is reduced to one insertion per edge. Every port or arc on one side only is a disagreement. ``make views-check-bad`` shows the check failing on a setup moved by 0.3 ns, a renamed port, an unparsed line and a missing view.
+
+In run clean-1.1 the check passed at both levels and all three corners: 614 setup and 614 hold checks, 216 clock-to-output arcs and the insertion at the partition, 2,311 setup and 2,303 hold checks, 332 clock-to-output arcs and the insertion at the top. The largest difference was 41 ps, on the partition's ``cfg_rdata[11]`` clock-to-output at ss, and every check agreed within 5 ps.
 
 Constraints
 -----------
@@ -540,12 +561,14 @@ What was not run or checked
 ---------------------------
 
 - The top's timing, power and IR drop rest on the SRAM's typical-only view and on the partition's timing views, and are estimates (Timing views, above). Flat timing links both levels' netlists instead.
-- Apart from the budget tables, which ``make handoff`` checks against the written constraints, nothing in the project reads the hand-off views back, and nothing compares the top's Liberty views with its netlist and SPEF.
+- ``make views-check`` compares the Liberty views with the netlists in the flow mode, in which the views are written, and only at the constraints' boundary slews and loads. It reads the LEF's pins but not its shapes, and the GDS is not compared with anything but the layout that sign-off checked.
+- The views' checks carry the 5% derates that the constraints set, so a timing with other derates on the block's instance must correct them.
 - The top's abstract carries no antenna areas on its pins. The partition's abstract has them, added by ``flow/mpx_macropixel/abstract.tcl``, and ``flow/mocoa_mpx/views.tcl`` adds none.
 - The abstract blocks the keep-out like the rest of the outline, as described under Keep-out and routing layers.
 - The floorplan check, which finds nothing below met5 in the keep-out, reads the placed top. The routed top is kept out of the corner by the met1 to met4 obstructions, and its routed shapes there were not checked.
 - Neither flow inserts metal fill. The rows are filled with filler cells only.
 - Sign-off's IR check does not judge current density, so the current at each strap end was not checked against the kit's limits.
 - ``make scan-shift`` shifts a known stream through every chain of both routed levels with the kit's functional cell models. It applies no capture cycle, and no test patterns are part of the hand-off. The testbench holds ``scan_en`` and ``test_mode`` at 0, so the test-mode bypass of the core reset synchronizer is not covered by it.
-- The top's own registers spread 0.70 ns at ss. This figure is reported but not judged. Only the registers on port and macro paths are held within 500 ps of the mean.
+- ``make handoff`` fails on one pass-through rule: the rebuilt top takes 3.05 ns from a partition's ``scan_out`` to the top pin, so the rule asks 7.5 ns of the ``scan_out`` budget in ``func`` against the 7.0 ns in use. The budget covers the 6.31 ns that the top delivers.
+- The top's own registers spread 0.97 ns at ss. This figure is reported but not judged. Only the registers on port and macro paths are held within 500 ps of the mean.
 - Continuous integration runs the function checks, the partition's flow through global placement, the top's placement and the fast own checks. It does not run the routed stages or the whole sign-off runs.

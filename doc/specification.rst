@@ -528,6 +528,8 @@ Ports that the top wires straight from its own pins to the partition's are budge
      - 14.0 ns
      - 16.0 ns (unchanged)
 
+The rebuilt top of run clean-1.1 takes 3.05 ns from a partition's ``scan_out`` to the top pin and 2.27 ns on ``scan_in``. For ``scan_out`` in ``func`` the rule then gives 7.5 ns against the 7.0 ns in use, which still covers the 6.31 ns that the top delivers. The budget has not been raised yet, and ``make handoff`` fails on it.
+
 Two of the groups that were set from measurement did not meet the rule. The front end in ``func`` had 6.6 ns, which kept 0.84 ns over the top's 5.4 ns and the 0.36 ns between the pins, and the scan inputs in ``shift`` had 13.0 ns, which kept 0.78 ns. Both are raised to the rule. The scan outputs in ``shift`` keep 16.0 ns, which is 2.0 ns over the rule. The partition's own constraints in the flow's mode keep the front-end and scan budgets that the signed-off layout was closed with (6.6 ns and 3.0 ns), so the partition is rebuilt unchanged. Sign-off holds it to the budgets in use. Timed in OpenSTA on the routed netlist and sign-off parasitics of run clean-signoff at ss under those budgets, the front end keeps 0.67 ns of setup slack, the scan inputs 1.33 ns and the scan outputs 1.72 ns in ``func``.
 
 .. list-table:: Second partition budgets (in use)

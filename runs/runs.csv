@@ -33,3 +33,8 @@ clean-signoff,2026-12-21,c2c168e,both,flat timing,1.571,0.000,0.126,,,,,,same ru
 release-1.0,2026-12-21,c2c168e,mpx_macropixel,signoff --release,0.922,0.000,0.029,0,0,185310,16627,61.4,release bars on the databases of run clean-signoff; SIGNOFF PASS (29 checks)
 release-1.0,2026-12-21,c2c168e,mocoa_mpx,signoff --release,0.393,0.000,0.085,0,0,105111,10086,63.0,release bars on the databases of run clean-signoff; SIGNOFF PASS (31 checks); hand-off set of 47 files written by make handoff at 3cdae9c
 passthrough-rebudget,2026-12-21,4390ef6,mpx_macropixel,signoff --only timing,0.674,0.000,0.029,,,,,,pass-through budgets from the top budgets plus the worst delay between the pins (flat timing of run clean-signoff at ss) plus at least 1 ns: front end 7.0/11.5 ns; scan 6.5 in and 7.0 out in func; scan in 13.5 in shift; databases of run clean-signoff
+clean-1.1,2026-12-21,c2874c0+7db6b81,mpx_macropixel,signoff,0.674,0.000,0.029,0,0,185310,16627,61.4,make signoff in a fresh clone; first pass stopped on the record check (setup moved by the pass-through budgets); continued at 7db6b81 after recording; SIGNOFF PASS (29 checks); layout identical to release 1.0 (DEF; strmcmp)
+clean-1.1,2026-12-21,7db6b81,mocoa_mpx,signoff,0.358,0.000,0.098,0,0,104413,9941,63.0,same run; top rebuilt on the new partition views; SIGNOFF FAIL on the record check alone (30 passed) before its figures were recorded; port skew 0.387; clock-pin slew 110.7 ps; IR 0.257%; 144.62 mW (estimates)
+clean-1.1,2026-12-21,7db6b81,both,flat timing,1.503,0.000,0.126,,,,,,same run; PASS in four contexts; partitions' means +0.019 to +0.035 ns at ss from the top's mean; views check PASS at both levels and three corners; make handoff fails on the scan_out pass-through rule (7.0 against 7.5 ns)
+release-1.1,2026-12-21,7db6b81,mpx_macropixel,signoff --release,0.674,0.000,0.029,0,0,185310,16627,61.4,release bars on the databases of run clean-1.1; SIGNOFF PASS (29 checks)
+release-1.1,2026-12-21,cda5cb3,mocoa_mpx,signoff --release,0.358,0.000,0.098,0,0,104413,9941,63.0,release bars on the databases of run clean-1.1 after the top's figures were recorded; SIGNOFF PASS (31 checks)
