@@ -36,7 +36,7 @@ Every figure is from run clean-1.1 (commits c2874c0 and 7db6b81), read from sign
 | Mutants 85% and 70% | 100% and 95% | 93.3% and 100% | clean-1.1 |
 | Partition budgets cover the top's delays in both modes | every group, least margin 0.69 ns (`scan_out` in `func`) | | clean-1.1 (`make handoff`) |
 | Timing views agree with their layouts at ss, tt and ff | every port and arc within tolerance at ss, tt and ff; worst 41 ps (clock-to-output), checks within 5 ps | every port and arc within tolerance at ss, tt and ff; worst 16 ps, checks within 4 ps; `clk_core` insertion 3.80 to 5.21 ns at ss | clean-1.1 (`make views-check`) |
-| Sign-off verdict in the run | SIGNOFF PASS (29 checks; the first pass failed only the record check, before the new setup figure was recorded) | SIGNOFF FAIL on the record check alone (30 passed), before the rebuilt top's figures were recorded | clean-1.1 |
+| Sign-off verdict in the run | SIGNOFF PASS (29 checks; the first pass failed only the record check, before the new setup figure was recorded) | SIGNOFF FAIL on the record check alone (30 passed), before the rebuilt top's figures were recorded; SIGNOFF PASS (31 checks) when run again on the same databases after recording | clean-1.1 |
 | Release bars (`signoff run --release`) | SIGNOFF PASS (29 checks) | SIGNOFF PASS (31 checks) | clean-1.1 |
 
 ## Using the repository
