@@ -68,6 +68,8 @@ proc budget_outputs {clock ports max} {
 # in the mode, plus the worst delay from the top pin to the partition pin over the four instances at ss, plus at
 # least 1 ns, rounded up to the half nanosecond. The delays come from flat timing of run clean-signoff at ss
 # (runs record passthrough-rebudget): 0.36 ns on the front end, 2.22 ns on scan_in and 2.73 ns on scan_out.
+# The top rebuilt in run clean-1.1 takes 3.05 ns on scan_out (runs record release-1.1), so scan_out in func
+# takes 7.5 ns, where 7.0 ns no longer met the rule.
 # The first scan budgets in shift were 10 ns each, the second 13.0 and 16.0 ns from the first flat timing run
 # (runs record mpx-rebudget); scan_out keeps its 16.0 ns, which covers the rule's 14.0 ns.
 if {$mode eq "shift"} {
@@ -93,7 +95,7 @@ if {$mode eq "shift"} {
     # front end had 5.9 ns in the first budgets and 6.6 ns in the second, the scan ports 3.0 ns.
     set front_end 7.0
     set scan_in 6.5
-    set scan_out 7.0
+    set scan_out 7.5
 
     # The flow keeps the front-end and scan budgets that the signed-off layout was closed with, so that the
     # partition is rebuilt unchanged. Sign-off holds the layout to the larger budgets above, which it meets with

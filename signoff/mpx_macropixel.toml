@@ -24,7 +24,8 @@ max_slew_ns = 0.75
 # Every minimum is -0.35 ns, because the partition's registers may be clocked up to 0.3 ns from the top's mean.
 # The maximums are the second budgets, set from the first flat timing run (runs record mpx-rebudget), except the
 # ports that pass straight through the top: the top port's budget plus the worst delay between the two pins at ss
-# plus at least 1 ns, rounded up to the half nanosecond (runs record passthrough-rebudget).
+# plus at least 1 ns, rounded up to the half nanosecond (runs record passthrough-rebudget; scan_out in func from
+# the top of run clean-1.1, runs record release-1.1).
 [[timing.port]]
 name = ["bin_in*", "fine_in*"]
 modes = ["func"]
@@ -58,7 +59,7 @@ input_ns = [-0.35, 6.5]
 [[timing.port]]
 name = "scan_out*"
 modes = ["func"]
-output_ns = [-0.35, 7.0]
+output_ns = [-0.35, 7.5]
 
 [[timing.port]]
 name = ["bin_in*", "fine_in*"]
