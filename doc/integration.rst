@@ -3,7 +3,7 @@ Integration
 
 ``mocoa_mpx`` is the photon coincidence and timestamp cluster of the dToF SPAD sensor, hardened in sky130 with sky130hd cells. It takes the bins and fine codes of four macropixels of 64 SPADs on its north edge, writes each macropixel's events into its own SRAM FIFO and sends them in timestamp order on a 34-bit readout stream. It runs on ``clk_core`` at 83.3 MHz and is configured over an AHB-Lite slave on the 50 MHz ``clk_fabric``. You place it as one hard macro. It holds four instances of the partition ``mpx_macropixel`` and four ``sky130_sram_2kbyte_1rw1r_32x512_8`` macros. The partition is described here for reference, because its views are part of the hand-off set and its figures enter those of the top.
 
-Ports, registers and cycle timing are given in the Interface document, and the floorplan, clocking and budgets are derived in the specification. Figures in this guide come from run clean-1.1 of release 1.1, whose databases pass sign-off at the release bars at both levels and whose flat timing of both levels passes.
+Ports, registers and cycle timing are given in the Interface document, and the floorplan, clocking and budgets are derived in the specification. Figures in this guide come from run clean-1.1-whole of release 1.1, whose databases pass sign-off at the release bars at both levels and whose flat timing of both levels passes.
 
 The block
 ---------
@@ -406,7 +406,7 @@ Three corrections follow ``write_timing_model`` in the same session, because the
 
 The SRAM has a typical view only (TT, 1.8 V, 25 °C). It is used at every corner with a 10% derate, and its run-time copy drops the view's 0.04 ns slew limit on the address and mask pins, which no cell meets at ss, so the constraints' 0.75 ns applies there. The top's slacks, power and IR drop, and every arc of the top's views that passes through an SRAM, are therefore estimates. The top's sign-off also times each partition through its Liberty view. Flat timing links both levels' netlists and SPEF instead and times each partition in all four places, at ss and ff, in ``func`` and ``shift``, with each partition's clock moved by -0.3, 0 and +0.3 ns. Its reports are in ``flat_timing/`` of the hand-off set. To time the block flat yourself, link both netlists and read the partition's SPEF once for each instance (``read_spef -path u_mpx``\ *m*).
 
-.. list-table:: Figures of run clean-1.1
+.. list-table:: Figures of run clean-1.1-whole
    :header-rows: 1
 
    * - Figure
@@ -436,7 +436,7 @@ Views check
 
 The view's delay arcs and insertion are scaled by the 5% derates that a parent applies to them. An arc agrees within 20 ps plus 2% of the netlist's figure, because a view's arcs are tables over slew and load that are read by interpolation and its clock tree is reduced to one insertion per edge. Every port or arc on one side only is a disagreement. ``make views-check-bad`` shows the check failing on a setup moved by 0.3 ns, a renamed port, an unparsed line and a missing view.
 
-In run clean-1.1 the check passed at both levels and all three corners: 614 setup and 614 hold checks, 216 clock-to-output arcs and the insertion at the partition, 2,311 setup and 2,303 hold checks, 332 clock-to-output arcs and the insertion at the top. The largest difference was 41 ps, on the partition's ``cfg_rdata[11]`` clock-to-output at ss, and every check agreed within 5 ps.
+In run clean-1.1-whole the check passed at both levels and all three corners: 614 setup and 614 hold checks, 216 clock-to-output arcs and the insertion at the partition, 2,311 setup and 2,303 hold checks, 332 clock-to-output arcs and the insertion at the top. The largest difference was 41 ps, on the partition's ``cfg_rdata[11]`` clock-to-output at ss, and every check agreed within 5 ps.
 
 Constraints
 -----------
@@ -513,7 +513,7 @@ A budget is the delay outside the block. An input may arrive at most the maximum
 
 In ``shift`` every top port that is not held by case analysis has 10 ns, a quarter of the tester's period, with the same minimum of 0.0 ns.
 
-The partition keeps one constraint set for all four instances. Its budgets count from the partition's own mean clock arrival, and every minimum is -0.35 ns, because a partition may be clocked up to 300 ps from the top's mean and 50 ps is kept as margin. The first budgets were set from the plan. The second, in use, were set from the first flat timing run of both routed levels and closed again with the outline and pins unchanged, except for the ports that the top wires straight from its own pins (pass-through). Those take the top port's budget in the mode, plus the worst delay between the top pin and the partition pin over the four instances at ss, plus at least 1 ns, rounded up to the half nanosecond (runs record passthrough-rebudget). The delays between the pins are 0.36 ns on the front end, 2.22 ns on ``scan_in`` and 2.73 ns on ``scan_out``.
+The partition keeps one constraint set for all four instances. Its budgets count from the partition's own mean clock arrival, and every minimum is -0.35 ns, because a partition may be clocked up to 300 ps from the top's mean and 50 ps is kept as margin. The first budgets were set from the plan. The second, in use, were set from the first flat timing run of both routed levels and closed again with the outline and pins unchanged, except for the ports that the top wires straight from its own pins (pass-through). Those take the top port's budget in the mode, plus the worst delay between the top pin and the partition pin over the four instances at ss, plus at least 1 ns, rounded up to the half nanosecond (runs record passthrough-rebudget). The delays between the pins were 0.36 ns on the front end, 2.22 ns on ``scan_in`` and 2.73 ns on ``scan_out`` in release 1.0's top. The top of release 1.1 takes 0.36, 2.27 and 3.05 ns, so the ``scan_out`` budget in ``func`` was raised to the rule's 7.5 ns (runs record release-1.1).
 
 .. list-table:: Partition budgets
    :header-rows: 1
@@ -541,7 +541,7 @@ The partition keeps one constraint set for all four instances. Its budgets count
      - 6.5 ns
    * - ``scan_out`` in ``func`` (pass-through)
      - 3.0 ns
-     - 7.0 ns
+     - 7.5 ns
    * - ``bin_in``, ``fine_in`` in ``shift`` (pass-through)
      - 10.0 ns
      - 11.5 ns
@@ -555,7 +555,7 @@ The partition keeps one constraint set for all four instances. Its budgets count
      - 10.0 ns
      - 10.0 ns
 
-The scan outputs in ``shift`` keep the 16.0 ns that the first flat run's 14.87 ns gave, which is 2.0 ns over the pass-through rule. The partition's flow mode keeps the front-end and scan budgets that its layout was closed with (6.6 ns and 3.0 ns), so the layout did not change. Sign-off holds it to the budgets in use. Every group of both modes covers what the top delivers, and the budget tables of the hand-off set show each margin.
+The scan outputs in ``shift`` keep the 16.0 ns that the first flat run's 14.87 ns gave, which is 2.0 ns over the pass-through rule. The partition's flow mode keeps the front-end and scan budgets that its layout was closed with (6.6 ns and 3.0 ns), so the layout did not change. Sign-off holds it to the budgets in use. Every group of both modes covers what the top delivers, with at least 0.935 ns of margin in run clean-1.1-whole (the front end in ``shift``), every pass-through group meets its rule, and the budget tables of the hand-off set show each margin.
 
 What was not run or checked
 ---------------------------
@@ -569,6 +569,5 @@ What was not run or checked
 - Neither flow inserts metal fill. The rows are filled with filler cells only.
 - Sign-off's IR check does not judge current density, so the current at each strap end was not checked against the kit's limits.
 - ``make scan-shift`` shifts a known stream through every chain of both routed levels with the kit's functional cell models. It applies no capture cycle, and no test patterns are part of the hand-off. The testbench holds ``scan_en`` and ``test_mode`` at 0, so the test-mode bypass of the core reset synchronizer is not covered by it.
-- ``make handoff`` fails on one pass-through rule: the rebuilt top takes 3.05 ns from a partition's ``scan_out`` to the top pin, so the rule asks 7.5 ns of the ``scan_out`` budget in ``func`` against the 7.0 ns in use. The budget covers the 6.31 ns that the top delivers.
 - The top's own registers spread 0.97 ns at ss. This figure is reported but not judged. Only the registers on port and macro paths are held within 500 ps of the mean.
 - Continuous integration runs the function checks, the partition's flow through global placement, the top's placement and the fast own checks. It does not run the routed stages or the whole sign-off runs.

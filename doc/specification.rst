@@ -520,7 +520,7 @@ Ports that the top wires straight from its own pins to the partition's are budge
      - 3.0 ns
      - 2.73 ns (``u_mpx2`` to ``scan_out[10]``)
      - 7.0 ns
-     - 7.0 ns (3.0 ns before)
+     - 7.5 ns (3.0 ns, then 7.0 ns before)
    * - ``scan_out``
      - ``shift``
      - 10.0 ns
@@ -528,7 +528,7 @@ Ports that the top wires straight from its own pins to the partition's are budge
      - 14.0 ns
      - 16.0 ns (unchanged)
 
-The rebuilt top of run clean-1.1 takes 3.05 ns from a partition's ``scan_out`` to the top pin and 2.27 ns on ``scan_in``. For ``scan_out`` in ``func`` the rule then gives 7.5 ns against the 7.0 ns in use, which still covers the 6.31 ns that the top delivers. The budget has not been raised yet, and ``make handoff`` fails on it.
+The rebuilt top of run clean-1.1 takes 3.05 ns from a partition's ``scan_out`` to the top pin and 2.27 ns on ``scan_in``. For ``scan_out`` in ``func`` the rule then gives 7.5 ns against the 7.0 ns first set from release 1.0's top, so the budget was raised to 7.5 ns (runs record release-1.1). The top delivers 6.31 ns, so the group keeps 1.19 ns of margin, and ``make handoff`` passes in run clean-1.1-whole. The scan inputs' 2.27 ns still fit their 6.5 ns rule.
 
 Two of the groups that were set from measurement did not meet the rule. The front end in ``func`` had 6.6 ns, which kept 0.84 ns over the top's 5.4 ns and the 0.36 ns between the pins, and the scan inputs in ``shift`` had 13.0 ns, which kept 0.78 ns. Both are raised to the rule. The scan outputs in ``shift`` keep 16.0 ns, which is 2.0 ns over the rule. The partition's own constraints in the flow's mode keep the front-end and scan budgets that the signed-off layout was closed with (6.6 ns and 3.0 ns), so the partition is rebuilt unchanged. Sign-off holds it to the budgets in use. Timed in OpenSTA on the routed netlist and sign-off parasitics of run clean-signoff at ss under those budgets, the front end keeps 0.67 ns of setup slack, the scan inputs 1.33 ns and the scan outputs 1.72 ns in ``func``.
 
@@ -560,9 +560,9 @@ Two of the groups that were set from measurement did not meet the rule. The fron
      - 1.77 ns
      - 7.64 ns
    * - ``scan_in``, ``scan_out`` in ``func``
-     - 6.5 ns in, 7.0 ns out (pass-through)
+     - 6.5 ns in, 7.5 ns out (pass-through)
      - 5.28 ns, 6.07 ns (run clean-signoff)
-     - 5.14 ns, 4.64 ns
+     - 5.14 ns, 4.14 ns
    * - ``bin_in``, ``fine_in`` in ``shift``
      - 11.5 ns in (pass-through)
      - 10.50 ns (run clean-signoff)

@@ -1,12 +1,85 @@
 release-1.1: pass-through budgets, timing views checked against their layouts
 ===============================================================================
 
-Release 1.1 is the layout of run clean-1.1. It changes no RTL, and the partition keeps its outline and every pin. Against release 1.0 it changes three things: the partition's budgets on the ports that pass straight through the top (runs record passthrough-rebudget), the way both levels' timing views are written, and a new check of those views against their layouts (``make views-check``). The bench gained four tests for surviving mutants.
+Release 1.1 is the layout of run clean-1.1-whole, one ``make signoff`` from a clean checkout of commit 7757665 with ``build/`` linked to an empty folder. It changes no RTL, and the partition keeps its outline and every pin. Against release 1.0 it changes three things: the partition's budgets on the ports that pass straight through the top (runs record passthrough-rebudget, and the ``scan_out`` budget in ``func`` below), the way both levels' timing views are written, and a new check of those views against their layouts (``make views-check``). The bench gained four tests for surviving mutants.
 
-Run clean-1.1
--------------
+Run clean-1.1-whole
+-------------------
 
-An earlier attempt at commit 249d0bc was stopped by hand after the partition's routing, to take in the fixes to the timing views that the views check had found (commit c2874c0), since the top reads those views. A fresh clone of commit c2874c0, with ``build/`` linked to an empty folder and an environment of only ``PATH``, ``PDK_ROOT``, ``FLOW_HOME``, ``PYTHON_EXE`` and an empty ``HOME``, ran ``make signoff`` from 08:46:38 UTC. It rebuilt the partition from the RTL to GDS and stopped after 3,562 s, because the partition's sign-off run failed one check:
+A fresh clone of commit 7757665, with ``build/`` linked to an empty folder under ``/var/cache`` and an environment of only ``PATH``, ``PDK_ROOT``, ``FLOW_HOME``, ``PYTHON_EXE`` and an empty ``HOME``, ran ``make signoff`` from 13:53:11 UTC on 21 December 2026 to 16:26:07 UTC, 9,176 s, without a stop and with exit 0. It built both levels from the RTL to GDS and ran every sign-off run and own check on its own databases. Its verdict lines, from the log:
+
+.. code-block:: text
+
+   start 2026-12-21T13:53:11Z commit 77576655b8a8d6aad9a2fb5098959b313335c7b7
+   pin_list: PASS: build/mpx_macropixel/mpx_macropixel.lef: outline 463.68 x 696.32 um and 364 pins (410 shapes) equal designs/mpx_macropixel.pins
+   SIGNOFF PASS mpx_macropixel: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
+   SIGNOFF PASS mocoa_mpx: 31 passed; not applicable: frozen, rebuilt, faults
+   flat_timing: PASS in 334 s
+   scan_shift: PASS, partition top in 194 s
+   ir_sum: PASS
+   35 passed, 0 failed
+   fourstate: PASS
+   handoff_budgets: func: every group covers its flat timing figure and the pass-through rule
+   handoff_budgets: shift: every group covers its flat timing figure and the pass-through rule
+   handoff: 47 files in build/handoff, listed in build/handoff/MANIFEST.tsv
+   views_check: PASS, every view agrees with its netlist at ss tt ff (408 s)
+   signoff: both levels built and signed off; project checks passed; hand-off views in build/handoff
+   end 2026-12-21T16:26:07Z rc 0
+
+Both levels' figures equal those that ``runs/signoff.csv`` holds from run clean-1.1 (below) to the last digit that sign-off writes: partition setup 0.674457 ns at ss and hold 0.028703 ns at ff, top setup 0.35795 ns and hold 0.097702 ns, 1,410 excepted endpoints at the top. In the hand-off manifest, the checksums of both levels' Liberty views at ss and of the top's clock insertion table at ss equal those of run clean-1.1's set (Hand-off set, below), and the four layout pictures that the run drew equal the committed ones byte for byte. The GDS files' checksums differ; they were not compared shape by shape with run clean-1.1's, whose build is gone. In an earlier start of this run at the same commit, which a restart of the machine stopped while the top's GDS was written, the partition's DEF was compared with run clean-1.1's and was identical apart from the header.
+
+Release runs
+------------
+
+On the run's databases, in the same clone and environment, each level with its own ``--out``:
+
+.. code-block:: text
+
+   signoff run signoff/mpx_macropixel.toml --release -j 4 --out build/release/mpx_macropixel
+   SIGNOFF PASS mpx_macropixel: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
+
+   signoff run signoff/mocoa_mpx.toml --release -j 6 --out build/release/mocoa_mpx
+   SIGNOFF PASS mocoa_mpx: 31 passed; not applicable: frozen, rebuilt, faults
+
+Stage times
+-----------
+
+Wall-clock times, from the stage lines of the log and the times of the databases and report folders. Nothing else ran on the machine.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Time
+   * - SRAM views, partition synthesis, floorplan to placement, scan stitching, tree (59 s)
+     - 5.9 min
+   * - partition global route, detailed route, final
+     - 637 s, 1,725 s, 48 s
+   * - partition GDS, abstract, pictures, pin check
+     - 1 min
+   * - partition sign-off (``-j 6``)
+     - 9.9 min
+   * - partition timing views, three at once
+     - 1 min
+   * - top synthesis, floorplan, grid, placement
+     - 3.7 min
+   * - top tree with the balance step, global route
+     - 18 min, 2.7 min
+   * - top detailed route with two antenna rounds, ECO check, final, GDS and merge
+     - 24 min
+   * - top sign-off (``-j 6``)
+     - 16.8 min
+   * - flat timing, scan shift, IR sum, floorplan, four-state, feed points
+     - 9.2 min (flat timing 334 s, scan shift 194 s)
+   * - top timing views, two at once, hand-off set, views check
+     - 21 min (views check 408 s)
+   * - whole run
+     - 9,176 s
+
+The earlier attempt, run clean-1.1
+----------------------------------
+
+Run clean-1.1 had built the same layout before, but not in one piece. A fresh clone of commit c2874c0 ran ``make signoff`` from 08:46:38 UTC and stopped after 3,562 s on sign-off's record check at the partition, which holds the main figures within 2% of ``runs/signoff.csv``: the new front-end budget had moved the partition's setup figure from 0.922 to 0.674 ns, as it intends.
 
 .. code-block:: text
 
@@ -14,100 +87,25 @@ An earlier attempt at commit 249d0bc was stopped by hand after the partition's r
            fail setup_slack_ns: 0.67446, recorded as 0.9223 (within 0.24)
    SIGNOFF FAIL mpx_macropixel (not signed off): 28 passed; failed: record; not applicable: frozen, macros, rebuilt, levels, faults
 
-The new front-end budget takes 0.4 ns from the partition's front-end paths, which became its worst setup path (+0.674 ns against +0.922 ns on the reset's recovery check). Sign-off's record check holds the main figures within 2% of ``runs/signoff.csv``, so the move had to be recorded. ``signoff run signoff/mpx_macropixel.toml --only timing --record`` on the run's partition renewed the figure, and commit 7db6b81 holds the new ``runs/signoff.csv`` together with a change to the ``make signoff`` recipe, which now lets a failing sign-off run stop neither the build nor the checks that follow.
-
-The same clone was then moved to commit 7db6b81 and ran ``make signoff`` again from 09:55:57 UTC, on the ``build/`` that the first part had written. Between the two commits only ``runs/signoff.csv`` and the recipe differ, neither of which is an input of a flow stage, so every partition stage was found up to date and reused. The run is therefore not one uninterrupted ``make signoff`` at one commit from an empty folder. Its databases are those that such a run at 7db6b81 gives, because every flow stage repeats exactly at the pinned thread counts (the partition's DEF below came out identical to release 1.0's), but that was not shown by running it.
+The figure was recorded (commit 7db6b81, which also lets a failing sign-off run stop neither the build nor the checks that follow), and the same clone went on at that commit on the databases it had written. Its top sign-off run failed the record check too, since the rebuilt top's timed and excepted endpoints had risen by two and by four; the two new timed endpoints are the pins of two antenna diodes (``ANTENNA_71``, ``ANTENNA_402``) that the top's routing added. Those figures were recorded at commit cda5cb3. Its ``make handoff`` failed on one pass-through rule:
 
 .. code-block:: text
 
-   clean run clean-1.1 at c2874c0465efd64dc49064af08c3b2768643ef35, started Mon Dec 21 08:46:38 UTC 2026
-   pin_list: PASS: build/mpx_macropixel/mpx_macropixel.lef: outline 463.68 x 696.32 um and 364 pins (410 shapes) equal designs/mpx_macropixel.pins
-   SIGNOFF FAIL mpx_macropixel (not signed off): 28 passed; failed: record; not applicable: frozen, macros, rebuilt, levels, faults
-   clean run clean-1.1: exit 2 after 3562 s, ended Mon Dec 21 09:46:00 UTC 2026
+   handoff_budgets: FAIL func scan output: budget 7.0 ns is below the pass-through rule, 3.000 ns at scan_out[2] + 3.048 ns + 1.0 ns rounded up = 7.5 ns
 
-   clean run clean-1.1 continued at 7db6b8103dc27a5237bd1f7b7697a526f8a4bad4, started Mon Dec 21 09:55:57 UTC 2026
-   pin_list: PASS: build/mpx_macropixel/mpx_macropixel.lef: outline 463.68 x 696.32 um and 364 pins (410 shapes) equal designs/mpx_macropixel.pins
-   SIGNOFF PASS mpx_macropixel: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
-   SIGNOFF FAIL mocoa_mpx (not signed off): 30 passed; failed: record; not applicable: frozen, rebuilt, faults
-   flat_timing: PASS in 246 s
-   scan_shift: PASS, partition top in 133 s
-   ir_sum: PASS
-   check-floorplan-bad: every planted fault failed the check
-   35 passed, 0 failed
-   fourstate: PASS
-   power_sources: signoff/mocoa_mpx.toml holds the 264 feed points of build/mocoa_mpx/power_sources.txt
-   handoff: 47 files in build/handoff, listed in build/handoff/MANIFEST.tsv
-   handoff: FAIL budget table of mode func: a group is not covered or is under its rule
-   views_check: PASS, every view agrees with its netlist at ss tt ff (313 s)
-   signoff: failed: signoff-top handoff
-   clean run clean-1.1: exit 2 after 4986 s, ended Mon Dec 21 11:19:03 UTC 2026
-
-The top's figures were then recorded (commit cda5cb3, below), and the clone was moved to commit faebbca, whose only change to a script is that ``make handoff`` writes the whole set before it fails on a budget table. The hand-off at the end of the second part already ran with that script. On the run's databases, at that commit:
-
-.. code-block:: text
-
-   signoff run signoff/mpx_macropixel.toml --release -j 4 --out build/release/mpx_macropixel   (at 7db6b81)
-   SIGNOFF PASS mpx_macropixel: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
-
-   signoff run signoff/mocoa_mpx.toml --release -j 6 --out build/release/mocoa_mpx   (at cda5cb3)
-   SIGNOFF PASS mocoa_mpx: 31 passed; not applicable: frozen, rebuilt, faults
-
-Since the run's own top sign-off run had failed the record check, ``make signoff-top`` ran again at faebbca on the same databases, so that the hand-off set reads a passing run, and ``make handoff`` after it:
-
-.. code-block:: text
-
-   SIGNOFF PASS mocoa_mpx: 31 passed; not applicable: frozen, rebuilt, faults
-   handoff: 47 files in build/handoff, listed in build/handoff/MANIFEST.tsv
-   handoff: FAIL budget table of mode func: a group is not covered or is under its rule
-
-Stage times
------------
-
-Wall-clock times, from the stage lines of the log and the databases' times. The first part ran at c2874c0 and the second at 7db6b81. A continuous-integration run shared the machine for its first 11 minutes.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Step
-     - Time
-   * - SRAM views, partition synthesis, floorplan to placement, scan stitching, tree (75 s)
-     - 6.5 min
-   * - partition global route, detailed route, final
-     - 699 s, 1,732 s, 50 s
-   * - partition GDS, abstract, pictures, pin check
-     - 1 min
-   * - partition sign-off, first part (``-j 6``, stopped on the record check)
-     - 11 min
-   * - partition sign-off, second part (``-j 6``)
-     - 7.3 min (DRC 344 s)
-   * - partition timing views, three at once
-     - 1 min
-   * - top synthesis, floorplan, grid, placement
-     - 2.5 min
-   * - top tree with the balance step, global route
-     - 16.4 min, 1.9 min
-   * - top detailed route with two antenna rounds, ECO check, final, GDS and merge
-     - 20 min
-   * - top sign-off (``-j 6``)
-     - 14 min (DRC 846 s)
-   * - flat timing, scan shift, IR sum, floorplan, four-state, feed points
-     - 8 min (flat timing 246 s, scan shift 133 s)
-   * - top timing views, two at once, hand-off set, views check
-     - 12 min (views check 313 s)
-   * - whole run
-     - 3,562 s for the first part and 4,986 s for the second
+The rule had been applied to the delays of release 1.0's top, in which the worst scan output took 2.73 ns from the partition pin to the top pin. The rebuilt top's scan wiring takes 3.05 ns (``u_mpx0/scan_out[2]`` to ``scan_out[2]``). Commit 7757665 raised the partition's ``scan_out`` budget in ``func`` from 7.0 to 7.5 ns, in sign-off's constraints and in the budget table. The flow mode keeps the budgets that the layout was closed with, so the layout did not change, and run clean-1.1-whole above is the whole run at that commit. Timed at the 7.0 ns budget, these paths kept +1.72 ns of setup at ss (runs record passthrough-rebudget), so the 0.5 ns more leaves about +1.22 ns, above the partition's worst path of +0.674 ns. This run's sign-off reads the 7.5 ns budget, and no main figure moved.
 
 Partition layout
 ----------------
 
-The partition came out identical to release 1.0. Its DEF equals that of run clean-signoff apart from the header, and ``strmcmp`` finds no difference between the two GDS files. The flow reads the partition's constraints in their own mode, which keeps the budgets that the layout was closed with, so only sign-off's timing moved (runs record passthrough-rebudget).
+The partition came out identical to release 1.0. In run clean-1.1 its DEF equalled that of run clean-signoff apart from the header, and ``strmcmp`` found no difference between the two GDS files; run clean-1.1-whole gives the same figures and views (above). The flow reads the partition's constraints in their own mode, which keeps the budgets that the layout was closed with, so only sign-off's timing moved (runs record passthrough-rebudget).
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Release 1.0 (clean-signoff)
-     - clean-1.1
+     - clean-1.1-whole (and clean-1.1)
    * - partition setup at ss, hold at ff
      - +0.922, +0.029 ns
      - +0.674 (front end, on its 7.0 ns budget), +0.029 ns
@@ -144,12 +142,10 @@ The partition came out identical to release 1.0. Its DEF equals that of run clea
 
 The top came out different from release 1.0 because the partition's views changed. They now carry the clock port's driver slew, which makes the partition's own insertion 0.18 ns longer at ss (1.83 to 2.08 ns against 1.65 to 1.86 ns), and their checks carry the derates' share. The top's tree balanced its registers against the longer insertion, so the partitions' registers now sit within 35 ps of the top's mean in flat timing, against up to 0.18 ns before, while the top's own registers spread wider (0.97 ns against 0.70 ns, not judged). The event path from each partition to its FIFO keeps at least +4.90 ns of setup at ss in all four contexts and +0.32 ns of hold at ff.
 
-Both levels' sign-off runs failed only sign-off's record check on their first pass, which holds the main figures within 2% of ``runs/signoff.csv``. At the partition the setup figure moved from 0.922 to 0.674 ns, as the new front-end budget intends. At the top the setup figure stayed within 2% of the period, but the counts of timed and excepted endpoints rose by two and by four. The two new timed endpoints are the pins of two antenna diodes (``ANTENNA_71``, ``ANTENNA_402``) that the top's routing added. Each level's figures were renewed with ``signoff run ... --only timing --record`` on the run's databases (commits 7db6b81 and cda5cb3).
-
 Budget tables
 -------------
 
-``make handoff`` joins both budget tables with this run's flat timing at ss and checks them. As written (``budgets/mpx_macropixel_budgets_func.tsv`` and ``_shift.tsv``; first and second budget, the run that set the second, the flat timing figure and its pin, the margin to the second budget, and for pass-through groups the top pin, its budget, the delay between the pins and the rule's figure, all in ns):
+``make handoff`` joins both budget tables with the run's flat timing at ss and checks them. As written (``budgets/mpx_macropixel_budgets_func.tsv`` and ``_shift.tsv``; first and second budget, the run that set the second, the flat timing figure and its pin, the margin to the second budget, and for pass-through groups the top pin, its budget, the delay between the pins and the rule's figure, all in ns):
 
 .. code-block:: text
 
@@ -160,7 +156,7 @@ Budget tables
    func   config_out  output    8.0   4.0  mpx-rebudget           2.051 u_mpx1/cfg_ack        1.949  -
    func   event       output    9.0   7.0  mpx-rebudget           4.913 u_mpx2/event_valid    2.087  -
    func   scan        input     3.0   6.5  passthrough-rebudget   5.464 u_mpx0/scan_in[2]     1.036  scan_in[2]     3.000  2.269   6.5
-   func   scan        output    3.0   7.0  passthrough-rebudget   6.306 u_mpx0/scan_out[2]    0.694  scan_out[2]    3.000  3.048   7.5
+   func   scan        output    3.0   7.5  release-1.1            6.306 u_mpx0/scan_out[2]    1.194  scan_out[2]    3.000  3.048   7.5
    shift  front_end   input    10.0  11.5  passthrough-rebudget  10.565 u_mpx2/bin_in[178]    0.935  fe_bin0[120]  10.000  0.363  11.5
    shift  config_in   input    10.0  10.0  first table            3.664 u_mpx0/shot_start     6.336  -
    shift  config_out  output   10.0  10.0  first table            2.051 u_mpx1/cfg_ack        7.949  -
@@ -168,18 +164,21 @@ Budget tables
    shift  scan        input    10.0  13.5  passthrough-rebudget  12.464 u_mpx0/scan_in[2]     1.036  scan_in[2]    10.000  2.269  13.5
    shift  scan        output   10.0  16.0  mpx-rebudget          13.306 u_mpx0/scan_out[2]    2.694  scan_out[2]   10.000  3.048  14.5
 
-Every group of both tables covers what the top delivers, with 0.69 to 7.95 ns of margin. One pass-through group misses its rule, and ``make handoff`` fails on it:
+Every group of both tables covers what the top delivers, with 0.935 to 7.949 ns of margin, and every pass-through group meets its rule, so ``make handoff`` passes:
 
 .. code-block:: text
 
-   handoff_budgets: FAIL func scan output: budget 7.0 ns is below the pass-through rule, 3.000 ns at scan_out[2] + 3.048 ns + 1.0 ns rounded up = 7.5 ns
+   handoff_budgets: func scan output: second 7.5 ns, flat timing 6.306 ns at u_mpx0/scan_out[2], pass-through rule 7.5 ns from scan_out[2], 4 ports in build/handoff/mpx_macropixel/mpx_macropixel_func.sdc
+   handoff_budgets: func: every group covers its flat timing figure and the pass-through rule
+   handoff_budgets: shift: every group covers its flat timing figure and the pass-through rule
+   handoff: 47 files in build/handoff, listed in build/handoff/MANIFEST.tsv
 
-The rule was applied to the delays of release 1.0's top, in which the worst scan output took 2.73 ns from the partition pin to the top pin. The rebuilt top's scan wiring takes 3.05 ns (``u_mpx0/scan_out[2]`` to ``scan_out[2]``), 0.32 ns more, so the 7.0 ns budget keeps 0.95 ns over the top's 3.0 ns and the wire, not the rule's 1 ns. The scan inputs moved from 2.22 to 2.27 ns and the front end not at all. A 7.5 ns budget would leave the partition 1.22 ns of setup on these paths in ``func`` (+1.72 ns at 7.0 ns, runs record passthrough-rebudget). It was not entered, because any change to the partition's constraints reruns every partition stage and both sign-off runs, which this release had no time left for. The rule itself shows the weakness: a budget set from one top's layout holds for the next only with the margin that the rounding leaves.
+The least margin is the front end in ``shift`` (0.935 ns); in ``func`` it is the front end (1.035 ns), with the scan inputs next (1.036 ns). The scan outputs in ``func`` have 1.194 ns since their budget was raised to 7.5 ns (``set by`` names this release). Before that, in run clean-1.1, the group had 0.694 ns and missed its rule, as told above. The rule shows a weakness: a budget set from one top's layout holds for the next only with the margin that the rounding leaves.
 
 Views check
 -----------
 
-``make views-check`` ran at the end of the run on the hand-off set and passed at both levels and all three corners in 313 s:
+``make views-check`` ran at the end of the run on the hand-off set and passed at both levels and all three corners in 408 s:
 
 .. code-block:: text
 
@@ -188,9 +187,9 @@ Views check
    mpx_macropixel  tt      614  614  216  4      -0.023 ns output cfg_rdata[11], checks within 3 ps
    mpx_macropixel  ff      614  614  216  4      -0.016 ns output cfg_rdata[11], checks within 2 ps
    mocoa_mpx       ss      2311 2303 332  8      -0.016 ns output ro_data[33] (6.512 / 6.528), checks within 4 ps
-   mocoa_mpx       tt      2311 2303 332  8      -0.009 ns output ro_data[7], checks within 3 ps
-   mocoa_mpx       ff      2311 2303 332  8      -0.006 ns output ro_data[7], checks within 2 ps
-   views_check: PASS, every view agrees with its netlist at ss tt ff (313 s)
+   mocoa_mpx       tt      2311 2303 332  8      -0.009 ns output ro_data[7], checks within 2 ps
+   mocoa_mpx       ff      2311 2303 332  8      -0.006 ns output ro_data[7], checks within 1 ps
+   views_check: PASS, every view agrees with its netlist at ss tt ff (408 s)
 
 Every port of the LEF, the Liberty and the netlist agrees in name, direction and width (362 signal pins at the partition, 1,284 at the top, and the supplies as ``pg_pin`` groups). Neither level has a combinational arc. The tolerance is 20 ps plus 2% of the netlist's figure. The largest differences are clock-to-output, where the view's table is read by interpolation at 20 fF. The top's ``clk_core`` insertion, with the parent's 5% derates, is 3.80 to 5.21 ns at ss (rising edge) and 1.40 to 1.95 ns at ff in both the view and the netlist.
 
@@ -230,20 +229,20 @@ The set holds 47 files, 215 MB. The start of its manifest, and some of its rows:
 
 .. code-block:: text
 
-   # mocoa_mpx hand-off set, written by scripts/handoff.sh (make handoff) at commit faebbcaf3d83154d5fc31a0897ff5ac23e4b313b with uncommitted changes
-   # databases built by make signoff at commit 7db6b8103dc27a5237bd1f7b7697a526f8a4bad4
+   # mocoa_mpx hand-off set, written by scripts/handoff.sh (make handoff) at commit 77576655b8a8d6aad9a2fb5098959b313335c7b7
+   # databases built by make signoff at commit 77576655b8a8d6aad9a2fb5098959b313335c7b7
    # partition sign-off: build/signoff/mpx_macropixel, SIGNOFF PASS
    # top sign-off: build/mocoa_mpx/signoff, SIGNOFF PASS
    # flat timing: build/flat, PASS
    # file   sha256   source   run   verdict
-   mpx_macropixel/mpx_macropixel.gds   4bf5b551...   build/mpx_macropixel/final.gds   build/signoff/mpx_macropixel   PASS
+   mpx_macropixel/mpx_macropixel.gds   6a97c080...   build/mpx_macropixel/final.gds   build/signoff/mpx_macropixel   PASS
    mpx_macropixel/mpx_macropixel_ss.lib   74bbe97e...   build/mpx_macropixel/mpx_macropixel_ss.lib   build/signoff/mpx_macropixel   PASS
-   mocoa_mpx/mocoa_mpx.gds   b99f0327...   build/mocoa_mpx/final.gds   build/mocoa_mpx/signoff   PASS
+   mocoa_mpx/mocoa_mpx.gds   6214d1f9...   build/mocoa_mpx/final.gds   build/mocoa_mpx/signoff   PASS
    mocoa_mpx/mocoa_mpx_ss.lib   540fef50...   build/mocoa_mpx/views/handoff/mocoa_mpx_ss.lib   build/mocoa_mpx/signoff   PASS
-   budgets/mpx_macropixel_budgets_func.tsv   b5132db2...   constraints/mpx_macropixel_budgets.tsv build/flat/ss_func_budgets.tsv   build/flat   PASS
+   budgets/mpx_macropixel_budgets_func.tsv   5f80d5ed...   constraints/mpx_macropixel_budgets.tsv build/flat/ss_func_budgets.tsv   build/flat   PASS
    mocoa_mpx/mocoa_mpx_clocks_ss.tsv   0335a140...   build/mocoa_mpx/signoff build/signoff/mpx_macropixel   build/mocoa_mpx/signoff   PASS
 
-The uncommitted change that the first line names is ``doc/images/mocoa_mpx_routed.png``, which the run drew again from the rebuilt top and which is committed since. The clock insertion at ss, from the same set:
+The checksums of the ss Liberty views and of the clock table equal those of run clean-1.1's set; the GDS files' differ (above), and the ``func`` budget table's differs by the ``scan_out`` row. The clock insertion at ss, from the same set:
 
 .. code-block:: text
 
@@ -257,7 +256,7 @@ The uncommitted change that the first line names is ``doc/images/mocoa_mpx_route
 Worst paths
 -----------
 
-``make worst-paths`` on the run's databases (``scripts/worst_paths.py``) names each level's worst setup path at ss and worst hold path at ff in ``func`` from sign-off's reports, and re-times each in OpenSTA from the hand-off netlist and SPEF to split wire from cell delay. All four re-timed slacks equal sign-off's. None of the changes proposed below was made or tried in this release.
+``make worst-paths`` on the databases of run clean-1.1-whole (``scripts/worst_paths.py``) names each level's worst setup path at ss and worst hold path at ff in ``func`` from sign-off's reports, and re-times each in OpenSTA from the hand-off netlist and SPEF to split wire from cell delay. All four re-timed slacks equal sign-off's. None of the changes proposed below was made or tried in this release.
 
 .. list-table::
    :header-rows: 1
@@ -316,10 +315,10 @@ Of the survivors that release 1.0 listed, the fabric half's ready flag stuck at 
 What failed or went unchecked
 -----------------------------
 
-- The run is not one uninterrupted ``make signoff`` at one commit from an empty folder. It stopped once on the partition's record check and went on at a later commit on its own databases, its top sign-off run failed the record check too, and its hand-off ran with a script of a later commit (all above). A whole ``make signoff`` from an empty folder at the release commit has not been run.
-- ``make handoff`` fails on the pass-through rule for ``scan_out`` in ``func`` (7.0 ns in use, 7.5 ns by the rule on the rebuilt top). The group covers what the top delivers with 0.69 ns of margin. The budget is left for the next build of the partition's sign-off.
+- Run clean-1.1, the earlier attempt, was not one uninterrupted run and its hand-off failed one pass-through rule (above). Both were put right by run clean-1.1-whole at commit 7757665, which is the release run.
+- The GDS files of run clean-1.1-whole were not compared shape by shape with those of run clean-1.1, whose build is gone. Its sign-off figures, the ss Liberty views' and clock table's checksums and the pictures were compared and are the same; the tt and ff views were compared only through the views check.
 - The views check compares the views in the flow mode, in which they are written, and only at the constraints' boundary slews and loads. The derates' share that is now in each check is right only for a parent that applies the same 5% derates. At the top the setup checks of ``ahb_hresetn``, ``rst_core_n``, ``scan_en`` and ``test_mode`` into the other clock include the capture latency and are optimistic under a bound that ignores latency. The check reads the LEF's pins, not its shapes.
-- ``make views-check-bad`` needs a built hand-off set and ran by hand (4 of 4 bad inputs failed); continuous integration does not run it.
+- ``make views-check-bad`` needs a built hand-off set and is not part of ``make signoff``. It ran by hand on run clean-1.1-whole's set (4 of 4 bad inputs failed as they must: a moved setup, a renamed port, an unparsed line and a missing view); continuous integration does not run it.
 - Sign-off's notes name what it left out: density at both levels; glitch power; the inside of the partition and of the SRAM at the top; the top's timing through the partition's Liberty views and the SRAM's typical-only view, which makes the top's timing, power and IR drop estimates.
 - Mutants that still survive, and those argued equivalent without a proof, are listed above and in the Verification document. The proofs of the others ran outside sign-off.
 - ``make signoff`` and the release runs ran on this machine, not in continuous integration.

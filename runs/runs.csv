@@ -38,3 +38,8 @@ clean-1.1,2026-12-21,7db6b81,mocoa_mpx,signoff,0.358,0.000,0.098,0,0,104413,9941
 clean-1.1,2026-12-21,7db6b81,both,flat timing,1.503,0.000,0.126,,,,,,same run; PASS in four contexts; partitions' means +0.019 to +0.035 ns at ss from the top's mean; views check PASS at both levels and three corners; make handoff fails on the scan_out pass-through rule (7.0 against 7.5 ns)
 release-1.1,2026-12-21,7db6b81,mpx_macropixel,signoff --release,0.674,0.000,0.029,0,0,185310,16627,61.4,release bars on the databases of run clean-1.1; SIGNOFF PASS (29 checks)
 release-1.1,2026-12-21,cda5cb3,mocoa_mpx,signoff --release,0.358,0.000,0.098,0,0,104413,9941,63.0,release bars on the databases of run clean-1.1 after the top's figures were recorded; SIGNOFF PASS (31 checks)
+clean-1.1-whole,2026-12-21,7757665,mpx_macropixel,signoff,0.674,0.000,0.029,0,0,185310,16627,61.4,one make signoff in a fresh clone with build/ empty, no stop; SIGNOFF PASS (29 checks); figures equal clean-1.1's
+clean-1.1-whole,2026-12-21,7757665,mocoa_mpx,signoff,0.358,0.000,0.098,0,0,104413,9941,63.0,same run; SIGNOFF PASS (31 checks); port skew 0.387; clock-pin slew 110.7 ps; IR 0.257%; 144.62 mW (estimates)
+clean-1.1-whole,2026-12-21,7757665,both,flat timing,1.503,0.000,0.126,,,,,,same run; PASS in four contexts; make handoff PASS with least budget margin 0.935 ns (front end in shift); views check PASS at both levels and three corners; 9176 s in all
+release-1.1,2026-12-21,7757665,mpx_macropixel,signoff --release,0.674,0.000,0.029,0,0,185310,16627,61.4,release bars on the databases of run clean-1.1-whole; SIGNOFF PASS (29 checks)
+release-1.1,2026-12-21,7757665,mocoa_mpx,signoff --release,0.358,0.000,0.098,0,0,104413,9941,63.0,release bars on the databases of run clean-1.1-whole; SIGNOFF PASS (31 checks); hand-off set of 47 files by make handoff in the same run

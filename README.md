@@ -4,40 +4,40 @@ mocoa-mpx is the photon coincidence and timestamp cluster of an automotive dToF 
 
 ![Top level after detailed routing: four partitions along the north edge, the SRAM block in the south-west, the keep-out in the south-east](doc/images/mocoa_mpx_routed.png)
 
-Release 1.1 is built by run clean-1.1 (`runs/release-1.1.rst`). `make signoff` in a fresh clone, with `build/` linked to an empty folder, built both levels from the RTL to GDS. Sign-off's record check stopped it once at the partition and failed the top's first sign-off run, because the new pass-through budgets and the rebuilt top moved figures that `runs/signoff.csv` held. The run went on in the same clone one commit later, on the databases it had written, and both levels' figures were recorded. The release runs of the partition `mpx_macropixel` and of the top `mocoa_mpx` on the run's databases both end **SIGNOFF PASS**, with `signoff/pending` empty. The project's own checks pass, the new check of the timing views against their layouts included, except that `make handoff` fails on one pass-through budget that the rebuilt top's wiring leaves 48 ps short of its rule. What is open, estimated or thin stands under Status.
+Release 1.1 is built by run clean-1.1-whole (`runs/release-1.1.rst`): one `make signoff` in a fresh clone of commit 7757665, with `build/` linked to an empty folder, which built both levels from the RTL to GDS and ran every sign-off run and own check without a stop, in 2 hours 33 minutes. Its sign-off runs of the partition `mpx_macropixel` and of the top `mocoa_mpx` both end **SIGNOFF PASS**, with `signoff/pending` empty, and so do the release runs (`signoff run --release`) on its databases. The project's own checks pass, among them the hand-off's budget check and the check of the timing views against their layouts. What is open, estimated or thin stands under Status.
 
 ## Targets and results
 
-Every figure is from run clean-1.1 (commits c2874c0 and 7db6b81), read from sign-off's own reports and from the project's checks in that run, unless the Run column names another run. Top-level timing, power and IR drop rest on the partition's Liberty views and the SRAM's typical-only view, so they are estimates. Flat timing times both levels' netlists together.
+Every figure is from run clean-1.1-whole (commit 7757665), read from sign-off's own reports and from the project's checks in that run, unless the Run column names another run. Top-level timing, power and IR drop rest on the partition's Liberty views and the SRAM's typical-only view, so they are estimates. Flat timing times both levels' netlists together.
 
 | Target (specification) | Partition `mpx_macropixel` | Top `mocoa_mpx` | Run |
 |---|---|---|---|
-| Core clock 12.0 ns, setup at ss with 5% OCV and 360 ps uncertainty | +0.674 ns, TNS 0 (front end on its 7.0 ns budget) | +0.358 ns, TNS 0 (estimate) | clean-1.1 |
-| Hold at ff, 50 ps uncertainty | +0.029 ns | +0.098 ns (estimate) | clean-1.1 |
-| Scan shift 25 MHz | setup +20.72 ns, hold +0.096 ns | setup +6.38 ns, hold +0.098 ns | clean-1.1 |
-| Flat timing, four contexts, ss and ff, func and shift, clock pin moved by -0.3, 0, +0.3 ns | every slack positive in both levels linked: worst setup +1.503 ns, worst hold +0.126 ns | | clean-1.1 |
-| Partition registers within 300 ps of the top registers' mean | +0.019 to +0.035 ns at ss, +0.017 to +0.026 ns at ff | | clean-1.1 |
-| Registers on port and macro paths within 500 ps of the mean | 0.149 ns | 0.387 ns | clean-1.1 |
-| Clock-pin slew at typical, at most 150 ps | 84.8 ps | 110.7 ps | clean-1.1 |
-| Global-route overflow | 0 | 0 | clean-1.1 |
-| DRC, router markers, antenna, LVS | 0, 0, 0, clean | 0, 0, 0, clean | clean-1.1 |
-| Outline goal (die area) | 322,870 um2 against at most 322,900 | 4,064,773 um2 against at most 4,065,000 | clean-1.1 |
-| Planned cells | 13,411 synthesized against 13,000 | 5,983 synthesized of its own, against 9,000 planned (specification corrected to about 6,000) | clean-1.1; mpx-window-bins |
+| Core clock 12.0 ns, setup at ss with 5% OCV and 360 ps uncertainty | +0.674 ns, TNS 0 (front end on its 7.0 ns budget) | +0.358 ns, TNS 0 (estimate) | clean-1.1-whole |
+| Hold at ff, 50 ps uncertainty | +0.029 ns | +0.098 ns (estimate) | clean-1.1-whole |
+| Scan shift 25 MHz | setup +20.72 ns, hold +0.096 ns | setup +6.38 ns, hold +0.098 ns | clean-1.1-whole |
+| Flat timing, four contexts, ss and ff, func and shift, clock pin moved by -0.3, 0, +0.3 ns | every slack positive in both levels linked: worst setup +1.503 ns, worst hold +0.126 ns | | clean-1.1-whole |
+| Partition registers within 300 ps of the top registers' mean | +0.019 to +0.035 ns at ss, +0.017 to +0.026 ns at ff | | clean-1.1-whole |
+| Registers on port and macro paths within 500 ps of the mean | 0.149 ns | 0.387 ns | clean-1.1-whole |
+| Clock-pin slew at typical, at most 150 ps | 84.8 ps | 110.7 ps | clean-1.1-whole |
+| Global-route overflow | 0 | 0 | clean-1.1-whole |
+| DRC, router markers, antenna, LVS | 0, 0, 0, clean | 0, 0, 0, clean | clean-1.1-whole |
+| Outline goal (die area) | 322,870 um2 against at most 322,900 | 4,064,773 um2 against at most 4,065,000 | clean-1.1-whole |
+| Planned cells | 13,411 synthesized against 13,000 | 5,983 synthesized of its own, against 9,000 planned (specification corrected to about 6,000) | clean-1.1-whole; mpx-window-bins |
 | `WINDOW_BINS` from 6 to 12, nearest 13,000 cells | 6 (13,411; 13,475 at 8; 13,571 at 12) | | mpx-window-bins |
-| Partition 1:1.5 at 50% utilization | 463.68 x 696.32 um, 1:1.502, 49.9% at the floorplan, 61.4% routed with taps | | clean-1.1 |
-| Top near 1.25:1, channels under 30 um | | 2,254.00 x 1,803.36 um, 1.250, 20.24 um channels | clean-1.1 |
-| Cell area | 185,310 um2 (16,627 cells) | 104,413 um2 (9,941 cells) besides the macros | clean-1.1 |
-| South-east keep-out 200 x 200 um, no cells, no met1 to met4 | | held (hard blockage, met1 to met4 obstructions) | clean-1.1 (floorplan check) |
-| One event per cycle per partition, one readout word per cycle | 1000 per 1000 cycles | 1000 per 1000 cycles | clean-1.1 (`test=workload`) |
-| Event in its SRAM within 8 cycles | write sampled at edge f + 7, asserted in every bench run; event path setup slack at least +4.90 ns at ss in all four contexts | | clean-1.1 (bench, flat timing) |
-| Static IR drop, 1.5% per level, 3% both | 0.015% (fed over its own pins) | 0.257% (fed at the west and east ends of the met5 straps; estimate); both 0.272% | clean-1.1 (`make ir-sum`) |
-| Power (workload, typical) | 24.51 mW | 144.62 mW with the four partitions (estimate) | clean-1.1 |
-| Coverage 90% lines and branches | 100% and 97.8% | 100% and 99.3% | clean-1.1 |
-| Mutants 85% and 70% | 100% and 95% | 93.3% and 100% | clean-1.1 |
-| Partition budgets cover the top's delays in both modes | every group, least margin 0.69 ns (`scan_out` in `func`) | | clean-1.1 (`make handoff`) |
-| Timing views agree with their layouts at ss, tt and ff | every port and arc within tolerance at ss, tt and ff; worst 41 ps (clock-to-output), checks within 5 ps | every port and arc within tolerance at ss, tt and ff; worst 16 ps, checks within 4 ps; `clk_core` insertion 3.80 to 5.21 ns at ss | clean-1.1 (`make views-check`) |
-| Sign-off verdict in the run | SIGNOFF PASS (29 checks; the first pass failed only the record check, before the new setup figure was recorded) | SIGNOFF FAIL on the record check alone (30 passed), before the rebuilt top's figures were recorded; SIGNOFF PASS (31 checks) when run again on the same databases after recording | clean-1.1 |
-| Release bars (`signoff run --release`) | SIGNOFF PASS (29 checks) | SIGNOFF PASS (31 checks) | clean-1.1 |
+| Partition 1:1.5 at 50% utilization | 463.68 x 696.32 um, 1:1.502, 49.9% at the floorplan, 61.4% routed with taps | | clean-1.1-whole |
+| Top near 1.25:1, channels under 30 um | | 2,254.00 x 1,803.36 um, 1.250, 20.24 um channels | clean-1.1-whole |
+| Cell area | 185,310 um2 (16,627 cells) | 104,413 um2 (9,941 cells) besides the macros | clean-1.1-whole |
+| South-east keep-out 200 x 200 um, no cells, no met1 to met4 | | held (hard blockage, met1 to met4 obstructions) | clean-1.1-whole (floorplan check) |
+| One event per cycle per partition, one readout word per cycle | 1000 per 1000 cycles | 1000 per 1000 cycles | clean-1.1-whole (`test=workload`) |
+| Event in its SRAM within 8 cycles | write sampled at edge f + 7, asserted in every bench run; event path setup slack at least +4.90 ns at ss in all four contexts | | clean-1.1-whole (bench, flat timing) |
+| Static IR drop, 1.5% per level, 3% both | 0.015% (fed over its own pins) | 0.257% (fed at the west and east ends of the met5 straps; estimate); both 0.272% | clean-1.1-whole (`make ir-sum`) |
+| Power (workload, typical) | 24.51 mW | 144.62 mW with the four partitions (estimate) | clean-1.1-whole |
+| Coverage 90% lines and branches | 100% and 97.8% | 100% and 99.3% | clean-1.1-whole |
+| Mutants 85% and 70% | 100% and 95% | 93.3% and 100% | clean-1.1-whole |
+| Partition budgets cover the top's delays in both modes | every group, and every pass-through group meets its rule; least margin 0.935 ns (front end in `shift`), 1.035 ns in `func` | | clean-1.1-whole (`make handoff`) |
+| Timing views agree with their layouts at ss, tt and ff | every port and arc within tolerance at ss, tt and ff; worst 41 ps (clock-to-output), checks within 5 ps | every port and arc within tolerance at ss, tt and ff; worst 16 ps, checks within 4 ps; `clk_core` insertion 3.80 to 5.21 ns at ss | clean-1.1-whole (`make views-check`) |
+| Sign-off verdict in the run | SIGNOFF PASS (29 checks) | SIGNOFF PASS (31 checks) | clean-1.1-whole |
+| Release bars (`signoff run --release`) | SIGNOFF PASS (29 checks) | SIGNOFF PASS (31 checks) | clean-1.1-whole |
 
 ## Using the repository
 
@@ -81,9 +81,9 @@ The RTL is frozen at commit ba95b53 (`runs/rtl-freeze.rst`). The outlines that 5
 
 ## Release 1.1
 
-Release 1.1 is the layout of run clean-1.1. It changes no RTL, and the partition keeps its outline and every pin. Its layout came out identical to release 1.0 (equal DEF, and `strmcmp` finds no difference in the GDS). The top was rebuilt, because the partition's timing views changed. What changed from release 1.0, and why:
+Release 1.1 is the layout of run clean-1.1-whole at commit 7757665. It changes no RTL, and the partition keeps its outline and every pin. Its layout came out identical to release 1.0 (in the earlier attempt, run clean-1.1, the DEF was equal and `strmcmp` found no difference in the GDS; run clean-1.1-whole gives the same figures and views). The top was rebuilt, because the partition's timing views changed. What changed from release 1.0, and why:
 
-- The ports that the top wires straight from its own pins to the partitions (the front end and scan chain bits 15:0) are budgeted at the partition as the top port's budget plus the worst delay between the two pins at ss plus at least 1 ns, rounded up to the half nanosecond (runs record passthrough-rebudget). Release 1.0 had given them the top port's own budget, which left nothing for the wire and buffers between the pins, so three groups did not cover what the top delivers. The partition's flow keeps the budgets that its layout was closed with, so only sign-off's timing of the partition moved (setup +0.922 to +0.674 ns). `make handoff` now fails when a group does not cover its flat timing figure in either mode, or a pass-through group is under its rule.
+- The ports that the top wires straight from its own pins to the partitions (the front end and scan chain bits 15:0) are budgeted at the partition as the top port's budget plus the worst delay between the two pins at ss plus at least 1 ns, rounded up to the half nanosecond (runs record passthrough-rebudget). Release 1.0 had given them the top port's own budget, which left nothing for the wire and buffers between the pins, so three groups did not cover what the top delivers. The partition's flow keeps the budgets that its layout was closed with, so only sign-off's timing of the partition moved (setup +0.922 to +0.674 ns). The rule was first applied to release 1.0's top; the rebuilt top's scan wiring takes 3.05 ns against 2.73 ns, so the `scan_out` budget in `func` was raised again, from 7.0 to 7.5 ns, before the release run. `make handoff` now fails when a group does not cover its flat timing figure in either mode, or a pass-through group is under its rule.
 - The timing views are written on sign-off's SPEF of each corner, after each level's sign-off run, with the inputs' driver slews, with the supply ports as `pg_pin` groups, with every check moved by the share of the constraints' derates that `write_timing_model` leaves out, and, at the top, without the checks that the constraints declare false and with a clock insertion taken over every sink. `make views-check` compares each view with its layout at ss, tt and ff and runs at the end of `make signoff`.
 - The bench has four tests for mutants that release 1.0 listed as surviving (`doc/verification.rst`).
 - `make signoff` goes on past a failing sign-off run, so every check runs before it fails, and `make worst-paths` names each level's worst paths.
@@ -98,14 +98,14 @@ Release 1.1 is the layout of run clean-1.1. It changes no RTL, and the partition
 
 `doc/integration.rst` is the guide for chip integration: outline and pins, keep-out, power feeds and IR-drop shares, clock insertion, resets, scan, timing views and constraints by mode.
 
+Run clean-1.1 (commits c2874c0 and 7db6b81) built the same layout before in two parts, stopped once by sign-off's record check, and its hand-off failed the `scan_out` rule; its history is in the release record.
+
 Release 1.0 was the layout of run clean-signoff, one `make signoff` from a clean checkout of commit c2c168e, handed off at commit 3cdae9c and recorded at d453db6 (`runs/release-1.0.rst`).
 
 ## Status
 
-Both levels are routed at full size on the designed floorplan, with GDS, and pass sign-off at the release bars on the databases of run clean-1.1. `signoff/pending` is empty: no check is waived. What is still open, thin, estimated or not run:
+Both levels are routed at full size on the designed floorplan, with GDS, and pass sign-off at the release bars on the databases of run clean-1.1-whole. `signoff/pending` is empty: no check is waived. What is still open, thin, estimated or not run:
 
-- Run clean-1.1 is not one uninterrupted `make signoff` at one commit. It stopped at the partition's sign-off run on the record check, continued in the same clone at commit 7db6b81 on the databases it had written, and its top sign-off run failed the record check too, because the rebuilt top's figures had not been recorded. Both levels' figures were then recorded with `signoff run --only timing --record` (commits 7db6b81 and cda5cb3), and the release runs at those commits pass. A `make signoff` from an empty folder at the release commit has not been run.
-- `make handoff` fails on one rule: the rebuilt top's scan wiring takes 3.05 ns from a partition's `scan_out` to the top pin (2.73 ns in release 1.0), so the pass-through rule asks 7.5 ns of the partition's `scan_out` budget in `func`, against the 7.0 ns in use. The group covers what the top delivers (6.31 ns, 0.69 ns margin), and the partition keeps 1.22 ns of setup on these paths at a 7.5 ns budget. The budget was left at 7.0 ns, since changing the partition's constraints means another whole run.
 - The timing views agree with their layouts (`make views-check` passes), but only under the constraints' own 5% derates, which are built into their checks, and only at the constraints' boundary slews and loads. The top's view keeps setup checks on `ahb_hresetn`, `rst_core_n`, `scan_en` and `test_mode` into the other clock that include the capture clock's latency, so they are optimistic under a bound that ignores latency; meet the port budgets for those ports instead (`doc/integration.rst`).
 - The top's timing, power and IR drop rest on the SRAM's typical-only view (timed with a 10% derate) and on the partition's timing views, so they are estimates; flat timing, which links both levels' netlists, passes.
 - The partition's hold slack at ff is +0.029 ns at its own sign-off, on the removal check of `u_stats/last_events[3]` against `rst_core_n` (+0.126 ns inside each partition in flat timing). Nothing was padded.
