@@ -113,4 +113,4 @@ Both levels are routed at full size on the designed floorplan, with GDS, and pas
 - The top holds 5,983 synthesized cells of its own against the 9,000 planned before the RTL; the specification gives the as-built estimate and its cause, and nothing was added to reach the plan.
 - Mutants that still survive are listed in `doc/verification.rst` with what was tried; several are argued equivalent without a proof.
 - The floorplan check reads the partition before scan stitching and leaves its chain count unchecked; the scan shift simulation checks every chain of both routed levels.
-- Continuous integration runs the function checks, the partition's flow through global placement with its pin check, the top's placement and the fast own checks, not the routed stages, the whole sign-off runs or `make views-check-bad`, which needs a built hand-off set. `make signoff` takes about 3 hours on this machine.
+- Continuous integration runs the function checks, the partition's flow through global placement with its pin check, the top's placement and the fast own checks, not the routed stages, the whole sign-off runs or `make views-check-bad`, which needs a built hand-off set. `make signoff` took 2 hours 33 minutes on this machine in run clean-1.1-whole.
