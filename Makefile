@@ -88,7 +88,8 @@ endef
 
 $(MACROPIXEL)/stage_%.sha256: FORCE
 	@scripts/update_hash.sh $@ "threads=$(THREADS)" $(MACROPIXEL_FLOW)/$*.tcl $(STAGE_COMMON) \
-	  $(if $(filter floorplan,$*),$(MACROPIXEL_FLOW)/pins.tcl)
+	  $(if $(filter floorplan,$*),$(MACROPIXEL_FLOW)/pins.tcl) \
+	  $(if $(filter repair_design,$*),$(MACROPIXEL_FLOW)/reset_tree.tcl)
 
 $(MACROPIXEL)/%.odb: $(MACROPIXEL)/stage_%.sha256
 	$(call run_stage,$*)
@@ -241,7 +242,7 @@ views:
 # failure. A failing sign-off run does not stop them, since the top needs only the partition's extracted wires and
 # views; every check runs, and the target fails at the end if any of them failed.
 
-SIGNOFF_CHECKS := flat-timing scan-shift ir-sum check-floorplan fourstate power-sources-check
+SIGNOFF_CHECKS := flat-timing scan-shift ir-sum check-floorplan fourstate power-sources-check power-split
 
 .PHONY: signoff
 signoff:
@@ -289,3 +290,6 @@ fourstate-cases:
 
 # Flat timing and scan shift checks
 -include flow/checks.mk
+
+# Clock network power
+-include flow/measure.mk

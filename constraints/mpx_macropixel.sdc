@@ -49,18 +49,21 @@ set_load 0.020 [all_outputs]
 set_max_transition 0.75 [current_design]
 
 # Port budgets
-# Every minimum is -0.35 ns, because the partition's registers may be clocked up to 0.3 ns from the top's mean, and
-# the partition mends hold at its own pins.
+# Each minimum is set from what the top delivers at ff, with the partition clocked at the top registers' mean: the
+# earliest arrival of an input group, or the mean less the latest hold requirement of an output group, over the four
+# instances in both modes, less the 0.3 ns by which the partition's registers may arrive away from the top's mean and
+# a 0.05 ns margin, rounded down to 0.05 ns. The figures come from flat timing of run clean-1.1-whole (runs record
+# release-1.2). Every minimum was -0.35 ns before.
 set core [at_mean_arrival clk_core]
 
-proc budget_inputs {clock ports max} {
+proc budget_inputs {clock ports max min} {
     set_input_delay {*}$clock -max $max $ports
-    set_input_delay {*}$clock -min -0.35 $ports
+    set_input_delay {*}$clock -min $min $ports
 }
 
-proc budget_outputs {clock ports max} {
+proc budget_outputs {clock ports max min} {
     set_output_delay {*}$clock -max $max $ports
-    set_output_delay {*}$clock -min -0.35 $ports
+    set_output_delay {*}$clock -min $min $ports
 }
 
 # Give every functional port a quarter of the tester's period while shifting
@@ -96,38 +99,32 @@ if {$mode eq "shift"} {
     set front_end 7.0
     set scan_in 6.5
     set scan_out 7.5
-
-    # The flow keeps the front-end and scan budgets that the signed-off layout was closed with, so that the
-    # partition is rebuilt unchanged. Sign-off holds the layout to the larger budgets above, which it meets with
-    # at least 0.67 ns of setup slack at ss (front end), and shift is timed at 40 ns.
-    if {$mode eq "flow"} {
-        set front_end 6.6
-        set scan_in [expr {0.25 * $core_period}]
-        set scan_out $scan_in
-    }
 }
 
 # Front end
-budget_inputs $core [get_ports {bin_in[*] fine_in[*]}] $front_end
+budget_inputs $core [get_ports {bin_in[*] fine_in[*]}] $front_end -0.40
 
 # Event stream
-budget_outputs $core [get_ports {event_data[*] event_valid}] $event
+budget_outputs $core [get_ports {event_data[*] event_valid}] $event -0.35
 
 # Config bus and shot broadcast
-budget_inputs $core [get_ports {cfg_req cfg_write cfg_addr[*] cfg_wdata[*] shot_start shot_gate}] $config
-budget_outputs $core [get_ports {cfg_rdata[*] cfg_ack}] $config_out
+budget_inputs $core [get_ports {cfg_req cfg_write cfg_addr[*] cfg_wdata[*] shot_start shot_gate}] $config -0.30
+budget_outputs $core [get_ports {cfg_rdata[*] cfg_ack}] $config_out -0.40
 
 # Synchronized core reset
 if {$mode ne "shift"} {
-    budget_inputs $core [get_ports rst_core_n] $reset
+    budget_inputs $core [get_ports rst_core_n] $reset 0.10
 }
 
 # Scan chains
-budget_inputs $core [get_ports {scan_in[*]}] $scan_in
-budget_outputs $core [get_ports {scan_out[*]}] $scan_out
+budget_inputs $core [get_ports {scan_in[*]}] $scan_in -0.10
+budget_outputs $core [get_ports {scan_out[*]}] $scan_out 0.05
 
 # Scan controls in the flow
-# The flow leaves scan_en and test_mode free so that shift paths get hold repair, so they need a budget there.
+# The flow differs from sign-off in this alone: it leaves scan_en and test_mode free, so that the shift paths get
+# hold repair, and gives them the scan inputs' maximum and the former -0.35 ns minimum, since flat timing measures
+# no figure for them and sign-off holds them constant in each mode. The flow's period is the functional one
+# throughout, which covers shift at 40 ns.
 if {$mode eq "flow"} {
-    budget_inputs $core [get_ports {scan_en test_mode}] $scan_in
+    budget_inputs $core [get_ports {scan_en test_mode}] $scan_in -0.35
 }

@@ -356,7 +356,7 @@ Only ``mpx_sync`` instances and the bridge cross between the domains. The bridge
 
 Each partition builds its own tree from its ``clk_core`` pin at the middle of its south edge. The top tree is built after the partitions are hardened, and it must bring the partitions' registers within 300 ps of the top registers' mean arrival. Because a partition's insertion delay comes on top of the latency at its pin, the four partition clock pins must be the earliest sinks of the top tree.
 
-The ``clk_core`` port, with ``rst_core_n`` beside it, is therefore on the west edge at the height of the band between the SRAM block and the partitions, at about y = 1,036 um. That band runs past all four partition clock pins, and its west end is next to the SRAM block and the merge, which hold most of the top's own registers. The top tree is built in the parts below.
+The ``clk_core`` port, with ``rst_core_n`` beside it, is therefore on the west edge at the height of the band between the SRAM block and the partitions, at about y = 1,036 um. That band runs past all four partition clock pins. No edge is nearer the middle of the partition row: the north edge holds the front end above the partitions, and the south and east edges lie 1 mm or more from it, so the port stays where release 1.0 put it. The top tree is built in the parts below (``flow/mocoa_mpx/cts.tcl``).
 
 .. list-table::
    :header-rows: 1
@@ -367,34 +367,50 @@ The ``clk_core`` port, with ``rst_core_n`` beside it, is therefore on the west e
    * - port buffer
      - ``clkbuf_16``
      - at the ``clk_core`` port
-   * - port repeater
+   * - repeater
      - ``clkbuf_16``
-     - in the band, halfway from the port to the trunk
+     - in the band, between the clock pins of ``u_mpx0`` and ``u_mpx1``
    * - trunk
-     - ``clkbuf_16``
+     - ``clkbuf_16``, driven from the repeater
      - in the band, at the middle of the four partition clock pins
-   * - half buffers
-     - one ``clkbuf_16`` for ``u_mpx0`` and ``u_mpx1``, one for ``u_mpx2`` and ``u_mpx3``, driven from the trunk
-     - in the band, between the two clock pins of each half
+   * - west half
+     - a feed ``clkbuf_16`` on the repeater's net and a half buffer ``clkbuf_16``
+     - beside the repeater, and between the clock pins of ``u_mpx0`` and ``u_mpx1``
+   * - east half
+     - a half buffer ``clkbuf_16``, driven from the trunk
+     - between the clock pins of ``u_mpx2`` and ``u_mpx3``
    * - partition delay
-     - a chain of 0 to 3 ``clkbuf_4`` or ``clkbuf_8`` for each partition, chosen by the flow
+     - a chain of 0 to 3 ``clkbuf_4`` or ``clkbuf_8`` for each half, chosen by the flow
      - beside each partition's pin buffer
    * - partition pin buffers
      - one ``clkbuf_16`` each
      - at each partition's clock pin
    * - register tree root
-     - ``buf_16``
+     - ``buf_16``, driven from the trunk
      - beside the trunk
-   * - gate balance buffers
-     - one ``clkbuf_8`` for each clock gate that the balance step moves
-     - beside the driver of the tree net that feeds the gate
+   * - clock gates
+     - ``sdlclkp_4``, grown from the ``sdlclkp_1`` that synthesis maps
+     - where placement put them
+   * - balance buffers
+     - one ``clkbuf_16`` for each unit that the balance step moves
+     - beside the driver of the tree net that feeds the unit
+   * - slew repair
+     - ``clkbuf_16`` after a clock gate, repeaters halfway to a far load, copies of a leaf buffer
+     - as the rule below places them
    * - SRAM ``clk0`` and ``clk1``
      -
-     - reconnected to the nearest register leaf
+     - on the register leaf or balance buffer that brings them nearest the mean
+   * - ``clk_fabric``
+     - a ``clkbuf_16`` port buffer and a ``buf_16`` root
+     - at the ``clk_fabric`` port
 
-The partition clock pins are taken off the net while the register tree is built, because the tree builder skips a net that a clock buffer drives, and are then hung on the trunk through the half buffers and their own buffers. The register tree and the trees below each clock gate grow from the ``buf_16`` root. The SRAM clock pins are also taken off before the tree is built, so that they are not balanced with the partitions, and are reconnected to the nearest register leaf afterwards. ``clk_fabric`` gets its own tree in the same step.
+Each stage of the trunk drives one wire of about 500 um and one or two buffers. The first trunk drove the root and both halves from one buffer, 392 fF at 0.59 ns of slew at ss. The west half hangs on the repeater and the east half on the trunk, so that both lie four buffers from the port, and the partition delay of each half is chosen by itself. Clock nets are routed from met3 up and estimated on met3, as the kit's flow does. Routing them on met4 and met5 alone, which have less capacitance per micron, left the global route with overflow, and estimating them on met4 while routing from met3 misjudged the balance by up to 0.7 ns of setup slack.
 
-The tree builder balances no branch below a clock gate against the rest of the tree: the first top tree clocked ``u_fifo2``'s write registers 0.75 ns after the mean of the top's registers at ss, against the 500 ps that registers on macro and port paths may differ from it. A balance step therefore follows the tree (``flow/mocoa_mpx/balance.tcl``). Each gate whose registers arrive more than 0.15 ns from the mean gets a ``clkbuf_8`` of its own that feeds it from another net of the same tree; the nets are tried in the order of their estimated error, on fresh parasitic estimates, and a move stays only where it lowers the registers' summed distance from the mean beyond 0.2 ns without moving any register at ff more than 0.3 ns from the mean. The same step then tries delay chains of 0 to 3 buffers on every partition branch and keeps the chain that brings each partition's registers, at the insertion delay of its routed timing views, nearest the top registers' mean at both ss and ff. Delay chains of ``clkbuf`` cells scale between the corners as the top's own tree does, which a single chain length serves at both corners.
+The partition clock pins are taken off the net while the register tree is built, because the tree builder skips a net that a clock buffer drives, and are then hung on the trunk through the half buffers and their own buffers. The register tree and the trees below each clock gate grow from the ``buf_16`` root. The SRAM clock pins are also taken off before the tree is built, so that they are not balanced with the partitions. ``clk_fabric`` gets its own tree in the same step.
+
+Every net of the tree is then held to 0.27 ns of slew at ss on placement estimates, which leaves room for the routed wires under the 0.30 ns target. A clock gate that misses it gets a ``clkbuf_16`` beside it, a smaller clock buffer grows a size, a buffer that drives four sinks or more and no buffer is split in two at the widest gap between its sinks, and any other gets a repeater halfway to its farthest load. A buffer that drives buffers is never split, since each copy would hang on a long wire before it.
+
+The tree builder balances no branch below a clock gate against the rest of the tree, and its own leaves came out 0.9 ns apart. A balance step therefore follows (``flow/mocoa_mpx/balance.tcl``). It treats each clock gate, each leaf buffer that drives only registers, and each SRAM clock pin as a unit, whose registers follow the arrival at its input. In each round every unit more than 0.12 ns from the units' mean, weighted by their registers (an SRAM pin counts as eight), is fed from the tree net below the root that brings it nearest that mean: straight from the net's driver within 80 um, otherwise through a ``clkbuf_16`` beside the driver, which gives the net one short stub. A round is kept only where it lowers the registers' summed distance beyond 0.1 ns from the mean without raising the mean by more than 0.1 ns, and is taken back otherwise. Three passes of up to six rounds each alternate with a slew repair that only grows cells. The same step then tries delay chains of 0 to 3 buffers on each half of the partition row and keeps on each the chain that brings its partitions' registers, at the insertion delay of their routed timing views, nearest the top registers' mean at ss and ff.
 
 The offset is judged in flat timing at both corners; the flow reports its own estimate after the tree, after global route and on extracted wires in the final stage. The first top tree, balanced against partition views from the partition's clock-tree stage (insertion 2.16 to 2.37 ns at ss against 1.64 to 1.83 ns once routed), left the partitions' registers 0.49 to 0.56 ns early at ss in flat timing (run flat-timing). The balanced tree on the routed views, with two ``clkbuf_4`` on each partition branch, puts them +0.08 to +0.18 ns after the top registers' mean at ss and +0.02 to +0.08 ns at ff, and every top register on a port or macro path within 0.364 ns of the mean at ss (run clean-signoff). The top's registers then see ``clk_core`` 4.48 ns after the port at ss, and the partitions set that figure: their own trees take 1.65 to 1.86 ns from their pins, which are the earliest sinks of the top tree.
 
@@ -437,7 +453,7 @@ The partition has four chains on ``scan_in[3:0]`` and ``scan_out[3:0]``, all on 
 
 At the top, bits 4\ *m* + *c* of ``scan_in`` and ``scan_out`` carry chain *c* of ``u_mpx``\ *m*, which passes straight through the top. Bits 18 to 16 are the top's three core chains of 394 flops each and bit 19 its fabric chain of 84 flops (run mocoa-mpx-cts). These are also stitched by location. Each synchronizer goes into its chain in data order together with its reset stretcher, so that a first stage feeds only its second stage and no chain ends on a first stage. The top's flops are replaced by ``scan_replace`` at the floorplan, which takes ``sdfrbp`` for the flops with an asynchronous reset.
 
-Clock gates are instances of ``mpx_clock_gate`` (``sky130_fd_sc_hd__sdlclkp_1``) on register groups that hold their value for most cycles, such as the partition and top configuration registers and the last-shot copies. The test enable of a gate is high when ``scan_en`` or ``test_mode`` is high, which keeps the gated registers shifting. In the partition it is also high while the core reset is asserted, so that the gated registers see clock edges in reset and leave it reset even in a simulation that holds the reset low from time zero.
+Clock gates are instances of ``mpx_clock_gate`` (``sky130_fd_sc_hd__sdlclkp_1``, grown to ``sdlclkp_4`` at the top's clock tree stage) on register groups that hold their value for most cycles, such as the partition and top configuration registers and the last-shot copies. The test enable of a gate is high when ``scan_en`` or ``test_mode`` is high, which keeps the gated registers shifting. In the partition it is also high while the core reset is asserted, so that the gated registers see clock edges in reset and leave it reset even in a simulation that holds the reset low from time zero.
 
 Partition budgets
 -----------------
@@ -580,7 +596,52 @@ Two of the groups that were set from measurement did not meet the rule. The fron
      - not recorded
      - 29.64 ns
 
-The worst figures come from the first flat timing run of both routed levels unless another run is named (``scripts/flat_timing.tcl`` writes each port group's worst over the four instances, in the partition's own terms: an input's latest arrival at its first cell less the mean clock arrival at that partition's registers, an output's period plus that mean less its earliest required time; runs record mpx-rebudget). In that run the partitions' registers were clocked 0.49 to 0.56 ns before the top registers' mean, which makes inputs look later and outputs earlier by that much. The config inputs, the reset and both output groups keep 1.0 to 1.5 ns for the rebuilt top. The scan outputs in ``shift`` come from the same run, in which the top's scan wiring took them to 14.87 ns. Like the config inputs and the reset, they keep at least 1 ns over the worst figure, rounded up to the half nanosecond, which gives 16.0 ns. The other ports keep 25% of the tester's period in ``shift``, and the minimums stay at -0.35 ns. The table above is the one in the partition's constraints and in its sign-off configuration. The hand-off set carries both tables by mode, machine-readable, beside the flat timing figures of the signed-off run, and ``make handoff`` fails when a group in either mode does not cover its flat timing figure or a pass-through group is under its rule.
+The worst figures come from the first flat timing run of both routed levels unless another run is named (``scripts/flat_timing.tcl`` writes each port group's worst over the four instances, in the partition's own terms: an input's latest arrival at its first cell less the mean clock arrival at that partition's registers, an output's period plus that mean less its earliest required time; runs record mpx-rebudget). In that run the partitions' registers were clocked 0.49 to 0.56 ns before the top registers' mean, which makes inputs look later and outputs earlier by that much. The config inputs, the reset and both output groups keep 1.0 to 1.5 ns for the rebuilt top. The scan outputs in ``shift`` come from the same run, in which the top's scan wiring took them to 14.87 ns. Like the config inputs and the reset, they keep at least 1 ns over the worst figure, rounded up to the half nanosecond, which gives 16.0 ns. The other ports keep 25% of the tester's period in ``shift``. The table above is the one in the partition's constraints and in its sign-off configuration. The hand-off set carries both tables by mode, machine-readable, beside the flat timing figures of the signed-off run, and ``make handoff`` fails when a group in either mode does not cover its flat timing figure or a pass-through group is under its rule.
+
+Minimum budgets
+~~~~~~~~~~~~~~~
+
+The minimums follow from what the top delivers at ff. Flat timing gives, for each input group, the earliest arrival at the first cells inside the partition, and for each output group the latest time to which the top needs the data held, over the four instances in both modes. Both are taken with the partition's registers clocked at the top registers' mean, so that they do not depend on where the top's tree happens to put a partition. A partition may arrive up to 0.3 ns from that mean in either direction, so the minimum is the figure less 0.3 ns and a margin of 0.05 ns, rounded down to a multiple of 0.05 ns. For an output the figure is the mean less the hold requirement, which makes it the largest minimum output delay that the top honours at no offset. The same minimums hold in ``func`` and ``shift``, and the flow closes the partition on them. The reset has none in ``shift``, where it is held inactive.
+
+.. list-table:: Minimum budgets, from flat timing of run clean-1.1-whole at ff
+   :header-rows: 1
+
+   * - Group
+     - Figure at ff
+     - Minimum
+     - Before
+   * - ``bin_in``, ``fine_in``
+     - -0.019 ns (``u_mpx1/fine_in[15]``)
+     - -0.40 ns
+     - -0.35 ns
+   * - ``cfg_req``, ``cfg_write``, ``cfg_addr``, ``cfg_wdata``, ``shot_start``, ``shot_gate``
+     - 0.054 ns (``u_mpx3/cfg_addr[4]``)
+     - -0.30 ns
+     - -0.35 ns
+   * - ``rst_core_n``
+     - 0.455 ns (``u_mpx2/rst_core_n``)
+     - 0.10 ns
+     - -0.35 ns
+   * - ``scan_in``
+     - 0.259 ns (``u_mpx3/scan_in[2]``)
+     - -0.10 ns
+     - -0.35 ns
+   * - ``event_data``, ``event_valid``
+     - 0.035 ns (``u_mpx0/event_data[1]``)
+     - -0.35 ns
+     - -0.35 ns
+   * - ``cfg_rdata``, ``cfg_ack``
+     - -0.027 ns (``u_mpx0/cfg_rdata[7]``)
+     - -0.40 ns
+     - -0.35 ns
+   * - ``scan_out``
+     - 0.406 ns (``u_mpx3/scan_out[3]``)
+     - 0.05 ns
+     - -0.35 ns
+
+The front end and the config outputs get a lower minimum than before. The top launches the front end from its ports, whose own minimum is 0 ns at the top registers' mean, so the data can arrive at a partition's pins as soon as that mean, and 0.3 ns before the partition's registers if the partition is clocked late. The partition therefore keeps delay cells on the front end (two ``clkdlybuf4s50_1`` at each pin, 0.62 ns at ff). The reset and the scan ports get much higher minimums, because the top's reset synchronizer and scan wiring deliver them late. The reset needs no hold buffer any more, and its distribution inside the partition is a buffer tree from the pin, three buffers deep to every register.
+
+``make handoff`` fails when a minimum in the partition's written constraints differs from this table, and when the top does not honour it, which is when the figure of the signed-off run is less than the minimum plus 0.3 ns.
 
 Risks
 -----

@@ -43,3 +43,5 @@ clean-1.1-whole,2026-12-21,7757665,mocoa_mpx,signoff,0.358,0.000,0.098,0,0,10441
 clean-1.1-whole,2026-12-21,7757665,both,flat timing,1.503,0.000,0.126,,,,,,same run; PASS in four contexts; make handoff PASS with least budget margin 0.935 ns (front end in shift); views check PASS at both levels and three corners; 9176 s in all
 release-1.1,2026-12-21,7757665,mpx_macropixel,signoff --release,0.674,0.000,0.029,0,0,185310,16627,61.4,release bars on the databases of run clean-1.1-whole; SIGNOFF PASS (29 checks)
 release-1.1,2026-12-21,7757665,mocoa_mpx,signoff --release,0.358,0.000,0.098,0,0,104413,9941,63.0,release bars on the databases of run clean-1.1-whole; SIGNOFF PASS (31 checks); hand-off set of 47 files by make handoff in the same run
+mpx-min-budgets,2026-12-21,-,mpx_macropixel,signoff (failed),1.491,0.000,0.072,0,0,185850,,,minimums from the top at ff, reset tree, two clkdlybuf4s50_1 on the front end, flow on sign-off's budgets; electrical failed: bin_q[1] of gen_group[10] at 0.793 ns slew at ss after a 20% repair margin; record failed on the moved setup figure
+top-cts-1.2,2026-12-21,-,mocoa_mpx,cts,,,,,,,,,clock tree stage only, on release 1.1's placement and partition views: trunk rebuilt with the old gate balance gave a 4.54 ns mean and 0.91 ns register range at ss; unit balance with met4 estimates, sdlclkp_4 and slew repair gave 3.83 to 3.90 ns and 0.30 to 0.62 ns over the variants tried

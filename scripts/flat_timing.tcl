@@ -397,6 +397,13 @@ proc report_budgets {file} {
   set period [get_property [get_clocks clk_core] period]
   set worst [dict create]
   set passing [dict create]
+  set earliest [dict create]
+  set top [lmap pin [registers_under "" clk_core] {clock_arrival $pin}]
+  set top [lsearch -all -inline -not -exact $top ""]
+  if {![llength $top]} {
+    fail "budgets: no top register reached by clk_core"
+  }
+  set top_mean [mean $top]
   for {set n 0} {$n < 4} {incr n} {
     set own [lmap pin [registers_under u_mpx$n/ clk_core] {clock_arrival $pin}]
     set own [lsearch -all -inline -not -exact $own ""]
@@ -413,9 +420,13 @@ proc report_budgets {file} {
         if {$inner eq ""} continue
         set figure ""
         set through ""
+        set leaf_pins {}
         foreach leaf [get_pins -quiet -of_objects $inner] {
           if {[get_property $leaf is_hierarchical]} continue
           set leaf_direction [get_property $leaf direction]
+          if {$leaf_direction eq $direction} {
+            lappend leaf_pins $leaf
+          }
           if {$direction eq "input" && $leaf_direction eq "input"} {
             foreach edge {rise fall} {
               set arrival [arrival_edge $leaf $edge max]
@@ -454,6 +465,13 @@ proc report_budgets {file} {
             }
           }
         }
+        set early [early_figure $leaf_pins $direction $top_mean]
+        if {$early ne ""} {
+          set key $group/$direction
+          if {![dict exists $earliest $key] || [lindex $early 0] < [lindex [dict get $earliest $key] 0]} {
+            dict set earliest $key [list [lindex $early 0] u_mpx$n/$port]
+          }
+        }
         if {$figure eq ""} continue
         set key $group/$direction
         if {![dict exists $worst $key] || $figure > [lindex [dict get $worst $key] 0]} {
@@ -479,6 +497,47 @@ proc report_budgets {file} {
   }
   close $out
   puts "flat_timing: wrote $file"
+
+  regsub {_budgets\.tsv$} $file {_minimum.tsv} minimum_file
+  set out [open $minimum_file w]
+  puts $out "# group\tdirection\tlargest minimum budget honoured at no clock offset: earliest input arrival, or the mean less the latest output hold requirement, from the top registers' mean clock arrival (ns)\tpin"
+  dict for {key item} $earliest {
+    lassign [split $key /] group direction
+    puts $out [format "%s\t%s\t%.3f\t%s" $group $direction {*}$item]
+  }
+  close $out
+  puts "flat_timing: wrote $minimum_file"
+}
+
+# Earliest figure of a partition pin, in the partition's own terms with its registers clocked at the top registers'
+# mean: for an input, the earliest arrival at the first cells inside less that mean; for an output, that mean less
+# the latest time to which the top needs the data held, which is the earliest arrival at the driver inside less its
+# hold slack. Each is the largest minimum budget that the top honours at no clock offset, so the partition's own
+# offset, which any top may give up to the specification's limit, drops out of it.
+proc early_figure {leaves direction reference} {
+  set figure ""
+  foreach leaf $leaves {
+    if {$direction eq "input"} {
+      foreach edge {rise fall} {
+        set arrival [arrival_edge $leaf $edge min]
+        if {$arrival eq ""} continue
+        set value [expr {$arrival - $reference}]
+        if {$figure eq "" || $value < $figure} { set figure $value }
+      }
+    } else {
+      foreach edge {rise fall} {
+        set arrival [arrival_edge $leaf $edge min]
+        set slack [get_property $leaf slack_min_$edge]
+        if {$arrival eq "" || ![string is double -strict $slack] || abs($slack) > 1e6} continue
+        set value [expr {$reference - ($arrival - $slack)}]
+        if {$figure eq "" || $value < $figure} { set figure $value }
+      }
+    }
+  }
+  if {$figure eq ""} {
+    return ""
+  }
+  return [list $figure]
 }
 
 # ----------------------------------------------------------------------

@@ -138,33 +138,38 @@ for corner in ss ff; do
   done
 done
 
-# Budget tables by mode, against the clean run's flat timing at ss
-# A group that does not cover its figure, or a pass-through group under its rule, fails the hand-off once the rest
-# of the set is written, so that the tables show every group.
+# Budget tables by mode, against the clean run's flat timing at ss and its minimum figures at ff
+# A group that does not cover its figure, a pass-through group under its rule, or a minimum that the top does not
+# honour fails the hand-off once the rest of the set is written, so that the tables show every group.
 budget_failures=""
 for mode in func shift; do
   file=budgets/mpx_macropixel_budgets_$mode.tsv
   python3 scripts/handoff_budgets.py $mode constraints/mpx_macropixel_budgets.tsv \
     $out/mpx_macropixel/mpx_macropixel_$mode.sdc $out/mocoa_mpx/mocoa_mpx_$mode.sdc $flat/ss_${mode}_budgets.tsv \
-    $out/$file || budget_failures="$budget_failures $mode"
+    $flat/ff_${mode}_minimum.tsv $out/$file || budget_failures="$budget_failures $mode"
   [ -s "$out/$file" ] || fail "budget table $mode was not written"
-  add "$file" "constraints/mpx_macropixel_budgets.tsv $flat/ss_${mode}_budgets.tsv" $flat "$flat_verdict"
+  add "$file" "constraints/mpx_macropixel_budgets.tsv $flat/ss_${mode}_budgets.tsv $flat/ff_${mode}_minimum.tsv" $flat \
+    "$flat_verdict"
 done
 
 # Clock insertion at the top's clock ports
 for corner in ss ff; do
   file=mocoa_mpx/mocoa_mpx_clocks_$corner.tsv log=$out/logs/clocks_$corner.log
-  say "measuring the clock insertion at $corner"
+  slews=mocoa_mpx/mocoa_mpx_clock_slews_$corner.tsv
+  say "measuring the clock insertion and transitions at $corner"
   env CLOCK_LIB=${cells[$corner]} CLOCK_SRAM_LIB=$sram_lib CLOCK_TOP_NETLIST=$top_run/layout/final.v \
     CLOCK_PARTITION_NETLIST=$partition_run/layout/final.v \
     CLOCK_TOP_SPEF=$top_run/parasitics/${extracted[$corner]}.spef \
     CLOCK_PARTITION_SPEF=$partition_run/parasitics/${extracted[$corner]}.spef CLOCK_SDC=constraints/mocoa_mpx.sdc \
-    CLOCK_CORNER=$corner CLOCK_OUT=$out/$file timeout 900 sta -no_init -exit scripts/clock_insertion.tcl > $log 2>&1 ||
+    CLOCK_CORNER=$corner CLOCK_OUT=$out/$file CLOCK_SLEW_OUT=$out/$slews \
+    timeout 900 sta -no_init -exit scripts/clock_insertion.tcl > $log 2>&1 ||
     fail "clock insertion at $corner, see $log"
-  grep -q "^clock_insertion: wrote" $log || fail "clock insertion at $corner, see $log"
+  grep -q "^clock_insertion: wrote $out/$file" $log || fail "clock insertion at $corner, see $log"
+  grep -q "^clock_insertion: wrote $out/$slews" $log || fail "clock transitions at $corner, see $log"
   add "$file" "$top_run $partition_run" $top_run "$top_verdict"
+  add "$slews" "$top_run $partition_run" $top_run "$top_verdict"
 done
 
 rows=$(grep -vc '^#' $manifest)
 say "$rows files in $out, listed in $manifest"
-[ -z "$budget_failures" ] || fail "budget table of mode$budget_failures: a group is not covered or is under its rule"
+[ -z "$budget_failures" ] || fail "budget table of mode$budget_failures: a group is not covered, is under its rule or has a minimum that the top does not honour"

@@ -1,13 +1,16 @@
 #!/usr/bin/env python3
 """Partition budget table of one mode
 
-    handoff_budgets.py MODE TABLE SDC TOP_SDC FLAT_TSV OUT
+    handoff_budgets.py MODE TABLE SDC TOP_SDC FLAT_TSV MINIMUM_TSV OUT
 
-Joins the committed first and second budgets (TABLE) with the flat timing figures at ss (FLAT_TSV, written by
-scripts/flat_timing.tcl) and checks them:
-- each port of a group must carry the group's second budget and the -0.35 ns minimum in the partition's
-  constraints that the hand-off set holds for the mode (SDC, written by scripts/handoff_sdc.tcl);
+Joins the committed first and second budgets and the minimum budgets (TABLE) with the flat timing figures at ss
+(FLAT_TSV) and at ff (MINIMUM_TSV), both written by scripts/flat_timing.tcl, and checks them:
+- each port of a group must carry the group's second budget and its minimum in the partition's constraints that
+  the hand-off set holds for the mode (SDC, written by scripts/handoff_sdc.tcl);
 - every group must cover its flat timing figure;
+- the top must honour every minimum: the group's figure at ff, the largest minimum that the top honours with the
+  partition clocked at the top registers' mean, must exceed the minimum by at least the 0.3 ns by which the
+  specification lets a partition's registers arrive away from that mean;
 - a pass-through group must cover the top port's budget (TOP_SDC, the top's constraints for the mode) plus the
   worst delay between the two pins plus at least 1 ns, rounded up to the half nanosecond, and only the groups that
   flat timing finds wired to a top pin may be marked pass-through.
@@ -20,7 +23,7 @@ import re
 import sys
 
 MARGIN = 1.0
-MINIMUM = -0.35
+CLOCK_OFFSET = 0.3
 
 
 def fail(message):
@@ -77,26 +80,30 @@ def round_up_half(value):
 
 
 def main(argv):
-    if len(argv) != 7:
+    if len(argv) != 8:
         print(__doc__)
         sys.exit(2)
-    mode, table, sdc, top_sdc, flat, out = argv[1:]
-    budgets = [row for row in read_rows(table, 10) if row[0] == mode]
+    mode, table, sdc, top_sdc, flat, minimum_flat, out = argv[1:]
+    budgets = [row for row in read_rows(table, 13) if row[0] == mode]
     if not budgets:
         fail(f"{table} has no rows for mode {mode}")
     delays = read_sdc_delays(sdc)
     top_delays = read_sdc_delays(top_sdc)
     ports = sorted({port for port, _, _ in delays})
     measured = {(row[0], row[1]): row for row in read_rows(flat, 7)}
+    earliest = {(row[0], row[1]): row for row in read_rows(minimum_flat, 4)}
 
     lines = ["# mode\tgroup\tdirection\tports\tfirst budget (ns)\tsecond budget (ns)\tset by\tfirst run worst (ns)"
              "\tfirst run pin\tflat timing worst (ns)\tflat timing pin\tmargin to second budget (ns)"
-             "\ttop pin\ttop budget (ns)\tdelay between the pins (ns)\tpass-through rule (ns)\n"]
+             "\ttop pin\ttop budget (ns)\tdelay between the pins (ns)\tpass-through rule (ns)"
+             "\tminimum budget (ns)\tminimum set by\tfigure at ff (ns)\tfigure pin\tmargin beyond the clock offset (ns)\n"]
     problems = []
-    for mode_name, group, direction, patterns, first, second, passing, set_by, first_worst, first_pin in budgets:
+    for (mode_name, group, direction, patterns, first, second, passing, set_by, first_worst, first_pin, minimum_text,
+         minimum_set_by, minimum_figure) in budgets:
         where = f"{mode} {group} {direction}"
         kind = "input" if direction == "input" else "output"
         budget = number(second, where)
+        minimum = number(minimum_text, where)
         if passing not in ("yes", "no"):
             fail(f"{where}: pass-through column reads {passing!r}, not yes or no")
         matched = [port for port in ports if any(fnmatch.fnmatchcase(port, p.replace("*", "[*"))
@@ -104,7 +111,7 @@ def main(argv):
         if not matched:
             fail(f"{where}: no port of {patterns} in {sdc}")
         for port in matched:
-            for side, want in (("max", budget), ("min", MINIMUM)):
+            for side, want in (("max", budget), ("min", minimum)):
                 have = delays.get((port, kind, side))
                 if have is None:
                     fail(f"{mode} {group}: {port} has no {kind} {side} delay in {sdc}")
@@ -141,11 +148,24 @@ def main(argv):
                                 f"{top_pin} + {delay_value:.3f} ns + {MARGIN} ns rounded up = {rule_value} ns")
             top_budget, delay, rule = f"{top_value:.3f}", f"{delay_value:.3f}", f"{rule_value:.1f}"
 
+        # Minimum honoured by the top
+        early = earliest.get((group, direction))
+        if early is None:
+            fail(f"{minimum_flat} has no figure for {group} {direction}")
+        early_value = number(early[2], f"{minimum_flat} {group} {direction}")
+        spare = early_value - CLOCK_OFFSET - minimum
+        if spare < -1e-9:
+            problems.append(f"{where}: minimum {minimum} ns is not honoured, the top delivers {early_value:.3f} ns at "
+                            f"{early[3]} at ff, which leaves {early_value - minimum:.3f} ns of the {CLOCK_OFFSET} ns "
+                            f"clock offset")
+
         lines.append("\t".join([mode_name, group, direction, patterns, first, second, set_by, first_worst, first_pin,
-                                f"{worst:.3f}", figure[3], f"{margin:.3f}", top_pin, top_budget, delay, rule]) + "\n")
+                                f"{worst:.3f}", figure[3], f"{margin:.3f}", top_pin, top_budget, delay, rule,
+                                minimum_text, minimum_set_by, f"{early_value:.3f}", early[3], f"{spare:.3f}"]) + "\n")
         rule_text = f", pass-through rule {rule} ns from {top_pin}" if rule != "-" else ""
         print(f"handoff_budgets: {mode} {group} {direction}: second {second} ns, flat timing {worst:.3f} ns "
-              f"at {figure[3]}{rule_text}, {len(matched)} ports in {sdc}")
+              f"at {figure[3]}{rule_text}; minimum {minimum_text} ns, {early_value:.3f} ns at ff at {early[3]}, "
+              f"{len(matched)} ports in {sdc}")
 
     open(out, "w").writelines(lines)
     print(f"handoff_budgets: wrote {out}")
@@ -153,7 +173,8 @@ def main(argv):
         for problem in problems:
             print(f"handoff_budgets: FAIL {problem}")
         sys.exit(1)
-    print(f"handoff_budgets: {mode}: every group covers its flat timing figure and the pass-through rule")
+    print(f"handoff_budgets: {mode}: every group covers its flat timing figure and the pass-through rule, and the top "
+          f"honours every minimum")
 
 
 if __name__ == "__main__":

@@ -21,7 +21,9 @@ sdc = ["constraints/mpx_macropixel.sdc"]
 max_slew_ns = 0.75
 
 # Port budgets
-# Every minimum is -0.35 ns, because the partition's registers may be clocked up to 0.3 ns from the top's mean.
+# Each minimum is the group's earliest figure at ff in flat timing of run clean-1.1-whole, with the partition clocked
+# at the top registers' mean, less the 0.3 ns by which its registers may arrive from that mean and a 0.05 ns margin,
+# rounded down to 0.05 ns (runs record release-1.2). Every minimum was -0.35 ns before.
 # The maximums are the second budgets, set from the first flat timing run (runs record mpx-rebudget), except the
 # ports that pass straight through the top: the top port's budget plus the worst delay between the two pins at ss
 # plus at least 1 ns, rounded up to the half nanosecond (runs record passthrough-rebudget; scan_out in func from
@@ -29,7 +31,7 @@ max_slew_ns = 0.75
 [[timing.port]]
 name = ["bin_in*", "fine_in*"]
 modes = ["func"]
-input_ns = [-0.35, 7.0]
+input_ns = [-0.40, 7.0]
 
 [[timing.port]]
 name = ["event_data*", "event_valid"]
@@ -39,43 +41,53 @@ output_ns = [-0.35, 7.0]
 [[timing.port]]
 name = ["cfg_req", "cfg_write", "cfg_addr*", "cfg_wdata*", "shot_start", "shot_gate"]
 modes = ["func"]
-input_ns = [-0.35, 5.5]
+input_ns = [-0.30, 5.5]
 
 [[timing.port]]
 name = ["cfg_rdata*", "cfg_ack"]
 modes = ["func"]
-output_ns = [-0.35, 4.0]
+output_ns = [-0.40, 4.0]
 
 [[timing.port]]
 name = "rst_core_n"
 modes = ["func"]
-input_ns = [-0.35, 5.0]
+input_ns = [0.10, 5.0]
 
 [[timing.port]]
 name = "scan_in*"
 modes = ["func"]
-input_ns = [-0.35, 6.5]
+input_ns = [-0.10, 6.5]
 
 [[timing.port]]
 name = "scan_out*"
 modes = ["func"]
-output_ns = [-0.35, 7.5]
+output_ns = [0.05, 7.5]
 
 [[timing.port]]
 name = ["bin_in*", "fine_in*"]
 modes = ["shift"]
-input_ns = [-0.35, 11.5]
+input_ns = [-0.40, 11.5]
 
 [[timing.port]]
 name = "scan_in*"
 modes = ["shift"]
-input_ns = [-0.35, 13.5]
+input_ns = [-0.10, 13.5]
 
 # Scan outputs in shift keep the 16.0 ns that the first flat timing run set (14.87 ns at ss), over the 14.0 ns rule
 [[timing.port]]
 name = "scan_out*"
 modes = ["shift"]
-output_ns = [-0.35, 16.0]
+output_ns = [0.05, 16.0]
+
+[[timing.port]]
+name = ["cfg_req", "cfg_write", "cfg_addr*", "cfg_wdata*", "shot_start", "shot_gate"]
+modes = ["shift"]
+input_ns = [-0.30, 10.0]
+
+[[timing.port]]
+name = ["cfg_rdata*", "cfg_ack"]
+modes = ["shift"]
+output_ns = [-0.40, 10.0]
 
 [[timing.port]]
 name = "*"

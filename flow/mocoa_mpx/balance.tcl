@@ -1,10 +1,4 @@
 # mocoa_mpx clock balance
-#
-# Two steps after the tree builder, on placement estimates:
-# - a clock gate whose registers arrive far from the mean of the clock's registers takes its clock through a buffer
-#   from another net of the same tree, since the tree builder balances no branch below a gate against the rest;
-# - each partition's branch gets the chain of delay buffers that brings its registers nearest the top registers'
-#   mean at both ss and ff, with the insertion delay that the partition's timing views give.
 
 proc net_driver {net} {
   foreach iterm [$net getITerms] {
@@ -134,147 +128,6 @@ proc pin_location {pin} {
   return [list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]]
 }
 
-# Worst distance of any register of a clock from their mean at a corner, and the sum over the registers of the
-# distance beyond 0.2 ns, on fresh placement estimates
-proc register_distance {clock corner} {
-  estimate_parasitics -placement
-  lassign [register_arrivals $clock $corner] arrivals mean
-  set worst 0.0
-  set excess 0.0
-  foreach time [dict values $arrivals] {
-    set distance [expr {abs($time - $mean)}]
-    set worst [expr {max($worst, $distance)}]
-    set excess [expr {$excess + max(0.0, $distance - 0.2)}]
-  }
-  return [list $worst $excess]
-}
-
-# Point a gate's balance buffer at a net and put the buffer beside that net's driver
-proc point_balance_buffer {buffer net location} {
-  set input [$buffer findITerm A]
-  $input disconnect
-  $input connect $net
-  $buffer setLocation [dbu [expr {[lindex $location 0] + 3.0}]] [dbu [lindex $location 1]]
-  $buffer setPlacementStatus PLACED
-}
-
-# Balance the gated branches against the rest of a clock's tree. The tree builder balances no branch below a gate
-# against the others, so a gate's registers can arrive far from the mean. Each gate whose registers arrive more than
-# 0.15 ns from the mean of the clock's registers gets a buffer of its own (clk_balanceN) that feeds it from another
-# net of the same tree, beside that net's driver, so that the net takes only one more input. The nets are tried in
-# the order of their estimated error (the buffer at 0.3 ns and the new wire at 0.4 ps per um at ss, within 600 um),
-# each on fresh estimates, and a move stays only where it lowers the registers' summed distance beyond 0.2 ns from the
-# mean at ss, raises the worst one by no more than 0.02 ns, and keeps every register within 0.3 ns at ff. Returns the
-# number of moves kept.
-proc balance_gates {clock root_net corner round} {
-  array unset ::balance_gate_of
-  lassign [register_arrivals $clock $corner] arrivals mean
-  set groups {}
-  dict for {pin time} $arrivals {
-    set gate [controlling_gate $pin]
-    if {$gate ne ""} {
-      dict lappend groups [get_full_name $gate] $time
-    }
-  }
-  set candidates {}
-  foreach pin [tree_drivers [get_nets $root_net]] {
-    if {[string match clk_balance* [get_full_name [get_cells -of_objects $pin]]]} continue
-    set time [pin_arrival $pin $clock $corner]
-    if {$time eq ""} continue
-    lappend candidates [list $pin $time {*}[pin_location $pin]]
-  }
-  set offsets {}
-  dict for {name times} $groups {
-    set off [expr {[tcl::mathop::+ {*}$times] / double([llength $times]) - $mean}]
-    if {abs($off) > 0.15} {
-      lappend offsets [list $name $off [llength $times]]
-    }
-  }
-  set block [ord::get_db_block]
-  set master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_8]
-  lassign [register_distance $clock $corner] best_worst best_excess
-  set kept 0
-  foreach entry [lsort -real -decreasing -index 1 [lmap item $offsets {list [lindex $item 0] [expr {abs([lindex $item 1])}] [lindex $item 1] [lindex $item 2]}]] {
-    lassign $entry name size off count
-    set gate [get_cells $name]
-    set clock_pin [cell_clock_pin $gate]
-    set iterm [sta::sta_to_db_pin $clock_pin]
-    set now [pin_arrival $clock_pin $clock $corner]
-    if {$now eq ""} continue
-
-    # The gate's own buffer, made here on the net that feeds the gate now where it has none
-    set feed [$iterm getNet]
-    set driver [net_driver $feed]
-    set created 0
-    if {$driver ne "NULL" && [string match clk_balance* [[$driver getInst] getName]]} {
-      set buffer [$driver getInst]
-      set home [[$buffer findITerm A] getNet]
-      set home_location [$buffer getLocation]
-    } else {
-      set index [incr ::balance_count]
-      set buffer [odb::dbInst_create $block $master clk_balance$index]
-      set net [odb::dbNet_create $block clk_balance${index}_net]
-      $net setSigType CLOCK
-      set home $feed
-      set home_location [[$driver getInst] getLocation]
-      [$buffer findITerm A] connect $home
-      [$buffer findITerm X] connect $net
-      $iterm disconnect
-      $iterm connect $net
-      $buffer setLocation {*}$home_location
-      $buffer setPlacementStatus PLACED
-      set created 1
-    }
-    set target [expr {$now - $off}]
-    lassign [pin_location $clock_pin] x y
-    set ranked {}
-    foreach candidate $candidates {
-      lassign $candidate pin time cx cy
-      set distance [expr {abs($cx - $x) + abs($cy - $y)}]
-      if {$distance > 600.0} continue
-      lappend ranked [list [expr {abs($time + 0.3 + 0.0004 * $distance - $target)}] $pin $cx $cy]
-    }
-    set moved 0
-    foreach item [lrange [lsort -real -index 0 $ranked] 0 2] {
-      lassign $item error pin cx cy
-      set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
-      if {$net eq $home} continue
-      point_balance_buffer $buffer $net [list $cx $cy]
-      lassign [register_distance $clock $corner] worst excess
-      set fast [lindex [register_distance $clock ff] 0]
-      if {$excess < $best_excess - 0.5 && $worst < $best_worst + 0.02 && $fast <= 0.3} {
-        puts [format "balance: round %d %s %s %d registers %+.3f ns from the mean at %s, now fed from %s through %s: worst register %.3f ns from the mean, %.1f ns beyond 0.2 ns in all (%.3f ns at ff)" \
-          $round $clock $name $count $off $corner [$net getName] [$buffer getName] $worst $excess $fast]
-        set best_worst $worst
-        set best_excess $excess
-        set moved 1
-        incr kept
-        break
-      }
-      $buffer setLocation {*}$home_location
-      [$buffer findITerm A] disconnect
-      [$buffer findITerm A] connect $home
-    }
-    if {!$moved && $created} {
-      set out [[$buffer findITerm X] getNet]
-      $iterm disconnect
-      [$buffer findITerm A] disconnect
-      [$buffer findITerm X] disconnect
-      odb::dbInst_destroy $buffer
-      odb::dbNet_destroy $out
-      $iterm connect $home
-    }
-    if {!$moved} {
-      puts [format "balance: round %d %s %s %d registers %+.3f ns from the mean at %s: no move lowers the summed distance" \
-        $round $clock $name $count $off $corner]
-    }
-  }
-  puts [format "balance: round %d %s: worst register %.3f ns from the mean at %s, %.1f ns beyond 0.2 ns in all" \
-    $round $clock $best_worst $corner $best_excess]
-  estimate_parasitics -placement
-  return $kept
-}
-
 # Spread of the register arrivals of a clock at each corner
 proc report_register_spread {clock stage} {
   foreach corner {ss ff} {
@@ -292,10 +145,13 @@ proc report_register_spread {clock stage} {
 }
 
 # Give each partition's branch buffer a chain of delay buffers from the trunk
-proc set_partition_delay {count master_name} {
+proc set_partition_delay {count master_name {partitions ""}} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $master_name]
-  foreach partition [instances_of mpx_macropixel] {
+  if {$partitions eq ""} {
+    set partitions [instances_of mpx_macropixel]
+  }
+  foreach partition $partitions {
     set name clk_core_[$partition getName]
     set buffer [$block findInst ${name}_buf]
     if {$buffer eq "NULL"} {
@@ -356,35 +212,280 @@ proc partition_offsets {} {
   return $found
 }
 
-# Worst distance of a partition's mean register arrival from the top's mean
-proc worst_partition_offset {} {
+# Worst distance of a partition's mean register arrival from the top's mean, over the partitions named
+proc worst_partition_offset {{names ""}} {
   set worst 0.0
   foreach entry [partition_offsets] {
     lassign $entry corner name latency shortest longest mean early late
+    if {$names ne "" && $name ni $names} continue
     set worst [expr {max($worst, abs(($early + $late) / 2.0))}]
   }
   return $worst
 }
 
-# Try chains of 0 to 3 buffers of each kind and keep the one with the smallest worst offset
+# Try chains of 0 to 3 buffers of each kind on each half of the partition row, which the trunk reaches at different
+# times, and keep on each the chain with the smallest worst offset
 proc tune_partition_delay {masters} {
-  set best {0 ""}
-  set best_offset inf
-  foreach master $masters {
-    foreach count {0 1 2 3} {
-      if {$count == 0 && $master ne [lindex $masters 0]} continue
-      set_partition_delay $count $master
-      estimate_parasitics -placement
-      set offset [worst_partition_offset]
-      puts [format "balance: %d x %s on each partition branch, worst offset %.3f ns" $count $master $offset]
-      if {$offset < $best_offset} {
-        set best_offset $offset
-        set best [list $count $master]
+  set partitions [lsort -command compare_names [instances_of mpx_macropixel]]
+  set worst 0.0
+  foreach half [list [lrange $partitions 0 1] [lrange $partitions 2 3]] {
+    set names [lmap inst $half {$inst getName}]
+    set best {0 ""}
+    set best_offset inf
+    foreach master $masters {
+      foreach count {0 1 2 3} {
+        if {$count == 0 && $master ne [lindex $masters 0]} continue
+        set_partition_delay $count $master $half
+        estimate_parasitics -placement
+        set offset [worst_partition_offset $names]
+        puts [format "balance: %d x %s on the branches of %s, worst offset %.3f ns" $count $master $names $offset]
+        if {$offset < $best_offset} {
+          set best_offset $offset
+          set best [list $count $master]
+        }
+      }
+    }
+    set_partition_delay {*}$best $half
+    estimate_parasitics -placement
+    puts [format "balance: chose %d x %s for %s, worst offset %.3f ns (estimate from the views)" {*}$best $names $best_offset]
+    set worst [expr {max($worst, $best_offset)}]
+  }
+  return $worst
+}
+
+# Units of a clock's tree below its root: each clock gate, each leaf buffer whose loads are all registers that no gate
+# controls, and each SRAM clock pin. A unit's registers follow the arrival at its input, so a unit can be moved as a
+# whole to another net of the tree. An SRAM clock pin counts as eight registers, since the SRAM's address, data and
+# outputs meet many registers. Returns the units, each as {name, input pin, mean arrival of its registers at the
+# corner, registers}, and the registers' mean.
+proc clock_units {clock corner} {
+  array unset ::balance_gate_of
+  lassign [register_arrivals $clock $corner] arrivals mean
+  set times [dict create]
+  set inputs [dict create]
+  dict for {pin time} $arrivals {
+    set gate [controlling_gate $pin]
+    if {$gate ne ""} {
+      set unit $gate
+      set input [cell_clock_pin $gate]
+    } else {
+      set driver [driver_pin [get_nets -of_objects $pin]]
+      if {$driver eq ""} continue
+      set unit [get_cells -of_objects $driver]
+      if {![is_tree_buffer $unit] || [string match clk_core_* [get_full_name $unit]]} continue
+      set input [cell_pin $unit input]
+    }
+    dict lappend times [get_full_name $unit] $time
+    dict set inputs [get_full_name $unit] $input
+  }
+
+  # Leaf buffers that drive another buffer as well stay where they are
+  set units {}
+  dict for {name input} $inputs {
+    set cell [get_cells $name]
+    if {![is_clock_gate $cell]} {
+      set mixed 0
+      foreach load [get_pins -quiet -of_objects [get_nets -of_objects [cell_pin $cell output]]] {
+        if {[get_property $load direction] eq "input" && [is_tree_buffer [get_cells -of_objects $load]]} {
+          set mixed 1
+        }
+      }
+      if {$mixed} continue
+    }
+    set values [dict get $times $name]
+    lappend units [list $name $input [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}] [llength $values]]
+  }
+  if {$clock eq "clk_core"} {
+    foreach sram [instances_of $::env(SRAM_MASTER)] {
+      foreach pin_name {clk0 clk1} {
+        set pin [get_pins [$sram getName]/$pin_name]
+        set time [pin_arrival $pin $clock $corner]
+        if {$time eq ""} {
+          fail "balance: no arrival of $clock at [get_full_name $pin]"
+        }
+        lappend units [list [get_full_name $pin] $pin $time 8]
       }
     }
   }
-  set_partition_delay {*}$best
+  return [list $units $mean]
+}
+
+# Feed every unit of a clock's tree from the net that brings its registers nearest the mean of all units, weighted by
+# their registers, over the tree's nets below the root within 500 um, or 800 um for a clock gate. A unit within 80 um of the net's driver is fed
+# straight from it; any other goes through a clkbuf_16 (clk_balanceN) beside the driver, so that the net takes one
+# short stub and keeps its slew, counted at 0.26 ns plus 0.4 ps per um of the new wire at ss. A net takes at most
+# three new loads in a round. Returns the number of units moved.
+proc balance_units {clock root_net corner round {limit 0}} {
+  lassign [clock_units $clock $corner] units mean
+  set unit_names [lmap unit $units {lindex $unit 0}]
+  set candidates {}
+  foreach pin [tree_drivers [get_nets $root_net]] {
+    set cell_name [get_full_name [get_cells -of_objects $pin]]
+    if {[string match clk_balance* $cell_name] || $cell_name in $unit_names} continue
+    set time [pin_arrival $pin $clock $corner]
+    if {$time eq ""} continue
+    lappend candidates [list $pin $time {*}[pin_location $pin]]
+  }
+
+  # Options of each unit, and the weighted mean of the units
+  set options [dict create]
+  set sum 0.0
+  set weight 0
+  foreach unit $units {
+    lassign $unit name input time count
+    set now [pin_arrival $input $clock $corner]
+    set inside [expr {$time - $now}]
+    lassign [pin_location $input] x y
+    set reach [expr {[is_clock_gate [get_cells -of_objects $input]] ? 800.0 : 500.0}]
+    set list {}
+    foreach candidate $candidates {
+      lassign $candidate pin start cx cy
+      set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+      if {$distance > $reach} continue
+      if {$distance <= 80.0} {
+        lappend list [list [expr {$start + 0.0004 * $distance + $inside}] 0 $pin $cx $cy $distance]
+      }
+      lappend list [list [expr {$start + 0.26 + 0.0004 * $distance + $inside}] 1 $pin $cx $cy $distance]
+    }
+    dict set options $name [list $input $time $list]
+    set sum [expr {$sum + $time * $count}]
+    incr weight $count
+  }
+  set target [expr {$sum / $weight}]
+  set times [lmap unit $units {lindex $unit 2}]
+  puts [format "balance: round %s %s: %d units from %.3f to %.3f ns at %s, weighted mean %.3f ns" \
+    $round $clock [llength $units] [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] $corner $target]
+
+  # Move each unit that lies more than 0.12 ns from the mean, keeping what is needed to take the move back
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
+  set added [dict create]
+  set undo {}
+  set order [lsort -real -decreasing -index 1 [lmap unit $units {list [lindex $unit 0] \
+    [expr {abs([lindex $unit 2] - $target) * [lindex $unit 3]}]}]]
+  foreach item $order {
+    set name [lindex $item 0]
+    if {$limit > 0 && ([llength $undo] >= $limit || [dict exists $::balance_skip $name])} continue
+    lassign [dict get $options $name] input time list
+    if {abs($time - $target) <= 0.12} continue
+    set best ""
+    set best_cost inf
+    foreach option $list {
+      lassign $option predicted buffered pin cx cy distance
+      set net_name [get_full_name [get_nets -of_objects $pin]]
+      if {[dict exists $added $net_name] && [dict get $added $net_name] >= 3} continue
+      set cost [expr {abs($predicted - $target) + 0.0002 * $distance + 0.05 * $buffered}]
+      if {$cost < $best_cost} {
+        set best $option
+        set best_cost $cost
+      }
+    }
+    if {$best eq "" || abs([lindex $best 0] - $target) >= abs($time - $target) - 0.05} continue
+    lassign $best predicted buffered pin cx cy distance
+    set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+    dict incr added [$net getName]
+    set iterm [sta::sta_to_db_pin $input]
+    set old [$iterm getNet]
+    $iterm disconnect
+
+    # Take an emptied balance buffer off its net too, so that the round is judged without its load
+    set idle NULL
+    set idle_feed NULL
+    set old_driver [net_driver $old]
+    if {$old_driver ne "NULL" && [string match clk_balance* [[$old_driver getInst] getName]] &&
+        [llength [$old getITerms]] == 1} {
+      set idle [$old_driver getInst]
+      set idle_feed [[$idle findITerm A] getNet]
+      [$idle findITerm A] disconnect
+    }
+    set buffer NULL
+    if {$buffered} {
+      set index [incr ::balance_count]
+      set buffer [odb::dbInst_create $block $master clk_balance$index]
+      set buffer_net [odb::dbNet_create $block clk_balance${index}_net]
+      $buffer_net setSigType CLOCK
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $buffer_net
+      $buffer setLocation [dbu [expr {$cx + 3.0}]] [dbu $cy]
+      $buffer setPlacementStatus PLACED
+      $iterm connect $buffer_net
+    } else {
+      $iterm connect $net
+    }
+    lappend undo [list $iterm $old $buffer $idle $idle_feed]
+    set moved_name $name
+  }
   estimate_parasitics -placement
-  puts [format "balance: chose %d x %s, worst offset %.3f ns (estimate from the views)" {*}$best $best_offset]
-  return $best_offset
+
+  # Keep the round only where it brings the units closer to their mean without raising it
+  lassign [clock_units $clock $corner] after_units after_mean
+  set after_excess [units_excess $after_units $after_mean]
+  set before_excess [units_excess $units $mean]
+  if {[llength $undo] && ($after_excess >= $before_excess || $after_mean > $mean + 0.1)} {
+    foreach entry [lreverse $undo] {
+      lassign $entry iterm old buffer idle idle_feed
+      $iterm disconnect
+      $iterm connect $old
+      if {$idle ne "NULL"} {
+        [$idle findITerm A] connect $idle_feed
+      }
+      if {$buffer ne "NULL"} {
+        set buffer_net [[$buffer findITerm X] getNet]
+        [$buffer findITerm A] disconnect
+        [$buffer findITerm X] disconnect
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $buffer_net
+      }
+    }
+    estimate_parasitics -placement
+    puts [format "balance: round %s %s: %d moves taken back, excess %.1f against %.1f, mean %.3f against %.3f ns" \
+      $round $clock [llength $undo] $after_excess $before_excess $after_mean $mean]
+    if {$limit == 1} {
+      dict set ::balance_skip $moved_name 1
+    }
+    return 0
+  }
+  remove_idle_tree_buffers
+  estimate_parasitics -placement
+  puts [format "balance: round %s %s: %d units moved, excess %.1f from %.1f, mean %.3f from %.3f ns" \
+    $round $clock [llength $undo] $after_excess $before_excess $after_mean $mean]
+  return [llength $undo]
+}
+
+# Registers beyond 0.1 ns of the units' mean, in register nanoseconds
+proc units_excess {units mean} {
+  set excess 0.0
+  foreach unit $units {
+    lassign $unit name input time count
+    set excess [expr {$excess + $count * max(0.0, abs($time - $mean) - 0.1)}]
+  }
+  return $excess
+}
+
+# Remove tree buffers left without a load, and then their drivers where those are left idle too
+proc remove_idle_tree_buffers {} {
+  set removed 0
+  while {1} {
+    set idle {}
+    foreach inst [[ord::get_db_block] getInsts] {
+      set name [[$inst getMaster] getName]
+      if {![string match sky130_fd_sc_hd__clkbuf_* $name] && ![string match sky130_fd_sc_hd__buf_* $name]} continue
+      set output [$inst findITerm X]
+      set net [$output getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+      if {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+        lappend idle $inst
+      }
+    }
+    if {![llength $idle]} break
+    foreach inst $idle {
+      set net [[$inst findITerm X] getNet]
+      [$inst findITerm A] disconnect
+      [$inst findITerm X] disconnect
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $net
+      incr removed
+    }
+  }
+  puts "balance: $removed idle tree buffers removed"
 }

@@ -26,6 +26,16 @@ foreach sram [instances_of $::env(SRAM_MASTER)] {
 }
 puts "cts: [llength $sram_clocks] SRAM clock pins taken off the tree"
 
+# Grow the clock gates to sdlclkp_4
+# Synthesis maps every gate to sdlclkp_1, which took 0.5 ns at ss to drive its own subtree, so that the gated
+# registers came out up to 0.4 ns later than the rest.
+set grown 0
+foreach cell [get_cells -filter "ref_name == sky130_fd_sc_hd__sdlclkp_1" *] {
+  replace_cell $cell [lindex [get_lib_cells */sky130_fd_sc_hd__sdlclkp_4] 0]
+  incr grown
+}
+puts "cts: $grown clock gates now sdlclkp_4"
+
 # Put the core clock's root in the band below the partitions, centred on their clock pins
 set partition_pins [lmap inst [instances_of mpx_macropixel] {$inst findITerm clk_core}]
 set pin_xs [lmap iterm $partition_pins {expr {([lindex [pin_box $iterm] 1] + [lindex [pin_box $iterm] 3]) / 2.0}}]
@@ -58,18 +68,25 @@ proc sole_load {net} {
 }
 set port_net [[ord::get_db_block] findNet clk_core]
 lassign [bterm_center [$block findBTerm clk_core]] port_x port_y
+
+# Run the trunk along the band below the partitions in three clkbuf_16 stages, each driving about 500 um: the port's
+# buffer at the pin, a repeater at the west half of the partition row, whose branch it feeds, and the trunk buffer at
+# the root, which feeds the root and the east half. Each stage drives one long wire and a buffer or two, so that the
+# slew stays under 0.30 ns at ss; the first trunk drove the root and both halves, 392 fF at 0.59 ns.
+set west_x [expr {([lindex $pin_xs 0] + [lindex $pin_xs 1]) / 2.0}]
+set east_x [expr {([lindex $pin_xs 2] + [lindex $pin_xs 3]) / 2.0}]
 set trunk_net [buffer_after $port_net sky130_fd_sc_hd__clkbuf_16 [list [expr {[um $port_x] + 6.0}] [um $port_y]] clk_core_port]
-# Repeat the port's wire halfway to the root: unrepeated, 1 mm of it gave the trunk buffer 0.78 ns of slew at ss
-set trunk_net [buffer_after $trunk_net sky130_fd_sc_hd__clkbuf_16 [list [expr {([um $port_x] + $root_x) / 2.0}] [um $port_y]] clk_core_repeat]
-set trunk_net [buffer_after $trunk_net sky130_fd_sc_hd__clkbuf_16 [list $root_x [expr {$pin_y - 16.0}]] clk_core_trunk]
+set repeat_net [buffer_after $trunk_net sky130_fd_sc_hd__clkbuf_16 [list $west_x [expr {$pin_y - 20.0}]] clk_core_repeat]
+set trunk_net [buffer_after $repeat_net sky130_fd_sc_hd__clkbuf_16 [list $root_x [expr {$pin_y - 16.0}]] clk_core_trunk]
 
 # Put the tree's root on the trunk. A plain buffer, since the tree builder skips a net that a clock buffer drives.
 set root_net [buffer_after $trunk_net sky130_fd_sc_hd__buf_16 [list $root_x [expr {$pin_y - 12.0}]] clk_core_root]
 set root [[lindex [lmap iterm [$root_net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0] getInst]
 
-# Take the trunk net from the root's input. Each insert_buffer leaves the loads on the net it was given, which
+# Take the trunk and repeater nets from the buffers' inputs. Each insert_buffer leaves the loads on the net it was given, which
 # then belongs to the newest buffer's output.
 set trunk_net [[$root findITerm A] getNet]
+set repeat_net [[[[net_driver $trunk_net] getInst] findITerm A] getNet]
 puts [format "cts: clk_core root at (%.1f, %.1f), %s driving %s" $root_x [expr {$pin_y - 12.0}] [$root getName] [$root_net getName]]
 
 # Take the partitions' clock pins off the root net for the tree builder, which skips a net that already has
@@ -79,7 +96,17 @@ foreach iterm $partition_pins {
 }
 
 # Build the register trees below the root and each clock gate
-set clock_nets [list [$root_net getName] clk_fabric]
+# Buffer clk_fabric at its pin, so that the port's driver sees one short wire and a clock buffer's small input, and
+# put a plain buffer after it as the root, for the tree builder
+lassign [bterm_center [$block findBTerm clk_fabric]] fabric_x fabric_y
+set die [$block getDieArea]
+set inward_x [expr {[um $fabric_x] < [um [$die xMax]] / 2.0 ? 6.0 : -6.0}]
+set fabric_net [buffer_after [$block findNet clk_fabric] sky130_fd_sc_hd__clkbuf_16 \
+  [list [expr {[um $fabric_x] + $inward_x}] [um $fabric_y]] clk_fabric_port]
+set fabric_net [buffer_after $fabric_net sky130_fd_sc_hd__buf_16 \
+  [list [expr {[um $fabric_x] + 2.0 * $inward_x}] [um $fabric_y]] clk_fabric_root]
+
+set clock_nets [list [$root_net getName] [$fabric_net getName]]
 foreach inst [$block getInsts] {
   if {[string match *sdlclkp* [[$inst getMaster] getName]]} {
     lappend clock_nets [[[$inst findITerm GCLK] getNet] getName]
@@ -107,10 +134,11 @@ proc place_clock_buffer {master name input x y} {
   $buffer setPlacementStatus PLACED
   return $net
 }
+# The west half hangs on the repeater through one more buffer, so that both halves lie four stages from the port
+set west_feed [place_clock_buffer $buffer_master clk_core_west_feed_buf $repeat_net [expr {$west_x + 12.0}] [expr {$pin_y - 20.0}]]
 set half_nets {}
-foreach half {west east} first {0 2} {
-  set x [expr {([lindex $pin_xs $first] + [lindex $pin_xs [expr {$first + 1}]]) / 2.0}]
-  lappend half_nets [place_clock_buffer $buffer_master clk_core_${half}_buf $trunk_net $x [expr {$pin_y - 8.0}]]
+foreach half {west east} input [list $west_feed $trunk_net] x [list $west_x $east_x] {
+  lappend half_nets [place_clock_buffer $buffer_master clk_core_${half}_buf $input $x [expr {$pin_y - 8.0}]]
   lappend half_nets [lindex $half_nets end]
 }
 foreach iterm $partition_pins x $pin_xs half_net $half_nets {
@@ -240,6 +268,26 @@ proc clone_clock_driver {net} {
     }
   }
   set name [$inst getName]_split[incr ::split_count]
+
+  # Drive the two halves through a clkbuf_16 beside a clock gate, which cannot drive the long wire between them
+  set feed [[$inst findITerm A] getNet]
+  set feed_driver [net_driver $feed]
+  if {$feed_driver ne "NULL" && [string match *sdlclkp* [[[$feed_driver getInst] getMaster] getName]]} {
+    set gate [$feed_driver getInst]
+    set index [incr ::drive_count]
+    set drive [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16] clk_gate_drive$index]
+    set drive_net [odb::dbNet_create $block clk_gate_drive${index}_net]
+    $drive_net setSigType CLOCK
+    foreach iterm [$feed getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      $iterm disconnect
+      $iterm connect $drive_net
+    }
+    [$drive findITerm A] connect $feed
+    [$drive findITerm X] connect $drive_net
+    $drive setLocation {*}[$gate getLocation]
+    $drive setPlacementStatus PLACED
+  }
   set clone [odb::dbInst_create $block [$inst getMaster] $name]
   set clone_net [odb::dbNet_create $block [$net getName]_split$::split_count]
   $clone_net setSigType CLOCK
@@ -264,7 +312,7 @@ proc clone_clock_driver {net} {
 }
 
 # Split every clock buffer whose loads see more than the pass's slew at ss: 0.20 ns on a clock pin, which keeps
-# it near sign-off's 150 ps at typical, and 0.50 ns on a buffer, under the 0.75 ns limit once routed
+# it near sign-off's 150 ps at typical, and 0.30 ns on a buffer, the tree's own limit
 proc split_slow_clock_nets {round} {
   set split 0
   foreach net [get_nets -quiet clknet_*] {
@@ -273,7 +321,7 @@ proc split_slow_clock_nets {round} {
     set loads [net_pins $net input]
     if {[llength $loads] < 2} continue
     set sinks [lmap pin $loads {expr {[is_clock_buffer $pin] ? [continue] : $pin}}]
-    set limit [expr {[llength $sinks] ? 0.20 : 0.50}]
+    set limit [expr {[llength $sinks] ? 0.20 : 0.30}]
     set slew [worst_slew $loads]
     if {$slew <= $limit} continue
     puts [format "cts: round %d splits %s, %d loads at %.3f ns" $round [get_full_name $net] [llength $loads] $slew]
@@ -281,6 +329,129 @@ proc split_slow_clock_nets {round} {
     incr split
   }
   return $split
+}
+
+# Worst slew at ss on every net of the clock trees, from each clock port through the buffers and gates to the sinks
+proc clock_tree_nets {} {
+  set block [ord::get_db_block]
+  set found {}
+  set stack [lmap name {clk_core clk_fabric} {[$block findBTerm $name] getNet}]
+  while {[llength $stack]} {
+    set net [lindex $stack end]
+    set stack [lrange $stack 0 end-1]
+    if {[dict exists $found [$net getName]]} continue
+    dict set found [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      if {![regexp {__(clkbuf|buf|clkinv|inv|sdlclkp|dlclkp)_} [[$inst getMaster] getName]]} continue
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend stack [$output getNet]
+        }
+      }
+    }
+  }
+  return [dict keys $found]
+}
+
+# Repair every net of the clock trees whose slew at ss exceeds 0.27 ns on placement estimates, which keeps it under
+# 0.30 ns once routed: a clock gate gets a clkbuf_16 beside it, a smaller clock buffer grows one size, a clkbuf_16
+# or buf_16 that drives four sinks or more and no buffer is split, and any other gets a repeater halfway to its
+# farthest load. Buffers that drive buffers are never split, since each copy would hang on a long wire before it.
+proc repair_tree_slew {round {resize_only 0}} {
+  set block [ord::get_db_block]
+  set repeater_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
+  set sizes {sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8
+    sky130_fd_sc_hd__clkbuf_16}
+  set repaired 0
+  foreach name [clock_tree_nets] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} continue
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} continue
+    set slew 0.0
+    foreach pin [get_pins -quiet -of_objects [get_nets $name]] {
+      set slew [expr {max($slew, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    }
+    if {$slew <= 0.27} continue
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? [continue] : $iterm}}]
+    set index [lsearch $sizes $master]
+    if {[string match *sdlclkp* $master]} {
+      set index [incr ::drive_count]
+      set drive [odb::dbInst_create $block $repeater_master clk_gate_drive$index]
+      set drive_net [odb::dbNet_create $block clk_gate_drive${index}_net]
+      $drive_net setSigType CLOCK
+      foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $drive_net
+      }
+      [$drive findITerm A] connect $net
+      [$drive findITerm X] connect $drive_net
+      $drive setLocation {*}[$inst getLocation]
+      $drive setPlacementStatus PLACED
+      set action "a clkbuf_16 after the gate"
+    } elseif {$index >= 0 && $index < [llength $sizes] - 1} {
+      replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells */[lindex $sizes [expr {$index + 1}]]] 0]
+      set action "[lindex $sizes [expr {$index + 1}]]"
+    } elseif {$resize_only} {
+      continue
+    } elseif {[llength $loads] >= 4 && ![string match clk_core_* [$inst getName]] &&
+        ![llength [lmap iterm $loads {expr {[regexp {__(clkbuf|buf)_} [[[$iterm getInst] getMaster] getName]] ? 1 : [continue]}}]]} {
+      clone_clock_driver $net
+      set action "a split"
+    } elseif {[llength $loads] >= 1} {
+      lassign [pin_center $driver] dx dy
+      set load ""
+      set farthest -1
+      foreach iterm $loads {
+        lassign [pin_center $iterm] lx ly
+        set distance [expr {abs($lx - $dx) + abs($ly - $dy)}]
+        if {$distance > $farthest} {
+          set farthest $distance
+          set load $iterm
+        }
+      }
+      lassign [pin_center $load] lx ly
+      set index [incr ::repeat_count]
+      set repeater [odb::dbInst_create $block $repeater_master clk_repeat$index]
+      set repeat_net [odb::dbNet_create $block clk_repeat${index}_net]
+      $repeat_net setSigType CLOCK
+      $load disconnect
+      $load connect $repeat_net
+      [$repeater findITerm A] connect $net
+      [$repeater findITerm X] connect $repeat_net
+      $repeater setLocation [expr {($dx + $lx) / 2}] [expr {($dy + $ly) / 2}]
+      $repeater setPlacementStatus PLACED
+      set action "a repeater"
+    } else {
+      continue
+    }
+    puts [format "cts: slew round %d gives %s (%s, %d loads, %.3f ns) %s" $round $name $master [llength $loads] $slew $action]
+    incr repaired
+  }
+  estimate_parasitics -placement
+  return $repaired
+}
+
+proc report_tree_slew {stage} {
+  set worst 0.0
+  set where ""
+  set nets [clock_tree_nets]
+  foreach name $nets {
+    foreach pin [get_pins -quiet -of_objects [get_nets -quiet $name]] {
+      foreach edge {rise fall} {
+        set slew [get_property $pin slew_max_$edge]
+        if {$slew > $worst} {
+          set worst $slew
+          set where [get_full_name $pin]
+        }
+      }
+    }
+  }
+  puts [format "%s: worst slew on %d clock tree nets %.3f ns at ss, at %s" $stage [llength $nets] $worst $where]
 }
 
 proc report_sink_slew {stage} {
@@ -320,29 +491,95 @@ proc centre_leaf_buffers {} {
 }
 
 report_sink_slew "cts tree"
+report_tree_slew "cts tree"
 move_branch_sinks
 centre_leaf_buffers
 estimate_parasitics -placement
-for {set round 1} {$round <= 3} {incr round} {
+for {set round 1} {$round <= 5} {incr round} {
   if {![split_slow_clock_nets $round]} break
   estimate_parasitics -placement
 }
+for {set round 1} {$round <= 6} {incr round} {
+  if {![repair_tree_slew $round]} break
+}
 report_sink_slew "cts split"
+report_tree_slew "cts split"
 
 # Balance the gated branches against the rest of each tree, then the partitions' branches against the top's
 # registers
 report_register_spread clk_core "cts tree"
 report_register_spread clk_fabric "cts tree"
-foreach {clock net} [list clk_core [$root_net getName] clk_fabric clk_fabric] {
-  for {set round 1} {$round <= 3} {incr round} {
-    if {![balance_gates $clock $net ss $round]} break
-    estimate_parasitics -placement
+# Move each SRAM clock pin to the leaf within 400 um whose arrival at ss lies nearest the top registers' mean. The
+# nearest leaf clocked them up to 0.5 ns away from it.
+proc hang_sram_clocks {clock} {
+  lassign [register_arrivals clk_core ss] arrivals mean
+  set moved 0
+  foreach sram [instances_of $::env(SRAM_MASTER)] {
+    foreach name {clk0 clk1} {
+      set iterm [$sram findITerm $name]
+      lassign [pin_center $iterm] x y
+      set best NULL
+      set best_cost inf
+      foreach net [leaf_nets $clock] {
+        set driver [net_driver $net]
+        if {$driver eq "NULL"} continue
+        lassign [pin_center $driver] dx dy
+        set distance [um [expr {abs($dx - $x) + abs($dy - $y)}]]
+        if {$distance > 400.0} continue
+        set time [pin_arrival [get_pins "[[$driver getInst] getName]/[[$driver getMTerm] getName]"] clk_core ss]
+        if {$time eq ""} continue
+        set cost [expr {abs($time + 0.05 + 0.0004 * $distance - $mean)}]
+        if {$cost < $best_cost} {
+          set best $net
+          set best_cost $cost
+        }
+      }
+      if {$best eq "NULL" || $best eq [$iterm getNet]} continue
+      $iterm disconnect
+      $iterm connect $best
+      incr moved
+    }
+  }
+  estimate_parasitics -placement
+  puts "cts: $moved SRAM clock pins moved to a leaf nearer the mean"
+}
+
+proc report_sram_clocks {stage} {
+  lassign [register_arrivals clk_core ss] arrivals mean
+  foreach sram [instances_of $::env(SRAM_MASTER)] {
+    foreach name {clk0 clk1} {
+      set pin [get_pins [$sram getName]/$name]
+      puts [format "%s: %s/%s on %s at %.3f ns at ss, top registers' mean %.3f ns" $stage [$sram getName] $name \
+        [[[$sram findITerm $name] getNet] getName] [pin_arrival $pin clk_core ss] $mean]
+    }
+  }
+}
+hang_sram_clocks [$root_net getName]
+
+# Balance, mend by size alone the slew that the balance buffers' long wires add, and balance again
+set ::balance_skip [dict create]
+foreach pass {1 2 3} rounds {6 4 4} {
+  foreach {clock net} [list clk_core [$root_net getName] clk_fabric [$fabric_net getName]] {
+    for {set round 1} {$round <= $rounds} {incr round} {
+      if {![balance_units $clock $net ss $round]} break
+    }
+
+    # Move the farthest units one at a time once a whole round no longer helps
+    for {set single 1} {$single <= 8} {incr single} {
+      balance_units $clock $net ss single$single 1
+    }
+  }
+  for {set round 1} {$round <= 2} {incr round} {
+    if {![repair_tree_slew $round 1]} break
   }
 }
 report_register_spread clk_core "cts balanced"
 report_register_spread clk_fabric "cts balanced"
+report_sram_clocks "cts balanced"
 tune_partition_delay {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8}
+
 report_sink_slew "cts balanced"
+report_tree_slew "cts balanced"
 report_clock_skew
 report_corners "cts before repair"
 

@@ -27,10 +27,14 @@ report_corners "grt before repair"
 # Slew keeps a 50% margin, since the diodes and longer detailed wires left nine SRAM data pins 1.1 mm from their
 # drivers at up to 0.93 ns against the 0.75 ns limit with 20%; wires over 800 um get repeaters, which also cut
 # their antenna area. Load keeps 40%: with 20% one SRAM output read 28.58 fF in sign-off against its 27.56 fF.
+# The port buffers stay as placed: repair would otherwise try to move them, and they are FIRM (ODB-0359).
 global_route -start_incremental
+set port_buffers [lmap inst [fixed_port_buffers] {get_cells [$inst getName]}]
+set_dont_touch $port_buffers
 repair_design -slew_margin 50 -cap_margin 40 -max_wire_length 800
 repair_timing -setup -setup_margin 0.2 -repair_tns 100
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 40
+unset_dont_touch $port_buffers
 legalize
 global_route -end_incremental -congestion_report_file $::env(OUT)/grt_congestion_repair.rpt
 

@@ -39,6 +39,7 @@ proc view_insertion {lib_file kind} {
 # Pin latency plus the view's shortest and longest insertion delay, against the mean arrival at the top's own
 # registers
 proc report_partition_latency {stage} {
+  sta::worst_slack -max
   set views [dict create ss $::env(MPX_LIB) ff $::env(MPX_FAST_LIB)]
   set worst 0.0
   foreach corner {ss ff} {

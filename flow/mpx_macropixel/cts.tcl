@@ -21,43 +21,89 @@ estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc_strict $::env(SDC_FILE)
 estimate_parasitics -placement
+
+# Upsize each tree buffer whose net reaches 0.25 ns of slew at ss
+# The tree must stay under 0.30 ns from the top's port buffer to every sink, and routing adds some slew to the
+# placement estimate.
+set sizes {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+for {set round 1} {$round <= 2} {incr round} {
+  set resized 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver ""
+    set slew 0.0
+    foreach pin [get_pins -quiet -of_objects [get_nets [$net getName]]] {
+      if {[get_property $pin direction] eq "output"} {
+        set driver $pin
+      }
+      set slew [expr {max($slew, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    }
+    if {$driver eq "" || $slew <= 0.25} continue
+    set cell [get_cells -of_objects $driver]
+    set index [lsearch $sizes [get_property $cell ref_name]]
+    if {$index < 0 || $index == [llength $sizes] - 1} continue
+    replace_cell $cell [lindex [get_lib_cells */[lindex $sizes [expr {$index + 1}]]] 0]
+    incr resized
+  }
+  puts "cts: round $round upsized $resized tree buffers"
+  if {!$resized} break
+  estimate_parasitics -placement
+}
+detailed_placement
+estimate_parasitics -placement
 report_clock_skew -setup -scenes slow
 report_clock_skew -hold -scenes fast
 report_stage cts_tree
 write_db $build/cts_tree.odb
 
 # Make the front end's port buffers delay cells
-# Their inputs need about 0.4 ns at ff against the -0.35 ns minimum
-# budget and have over 4 ns to spare at ss. Hold repair otherwise put
-# two delay cells beside each of the 272 buffers, which crowded the
-# north edge and overflowed the global route there.
-set delay_cell [lindex [get_lib_cells */sky130_fd_sc_hd__dlygate4sd3_1] 0]
+# Their inputs may arrive 0.40 ns before the partition's mean clock at ff, and their first registers need about
+# 0.45 ns more delay there than the port buffer gives. Two clkdlybuf4s50_1 add 0.62 ns at ff for 1.75 ns at ss,
+# the best ratio in the library; hold repair chose two dlygate4sd3_1 (2.7 ns at ss) and, left alone, put delay
+# cells beside each of the 272 buffers, which crowded the north edge and overflowed the global route there.
+set block [ord::get_db_block]
+set delay_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkdlybuf4s50_1]
+set delay_cell [lindex [get_lib_cells */sky130_fd_sc_hd__clkdlybuf4s50_1] 0]
 set swapped 0
 foreach port [get_ports {bin_in[*] fine_in[*]}] {
-  set net [[ord::get_db_block] findNet [get_full_name $port]]
+  set net [$block findNet [get_full_name $port]]
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    if {[[$inst getMaster] getName] eq "sky130_fd_sc_hd__buf_2"} {
-      replace_cell [get_cells [$inst getName]] $delay_cell
-      incr swapped
+    if {[[$inst getMaster] getName] ne "sky130_fd_sc_hd__buf_2"} continue
+    replace_cell [get_cells [$inst getName]] $delay_cell
+
+    # Put the second delay cell between the port buffer and its loads
+    set output [[$inst findITerm X] getNet]
+    set delay [odb::dbInst_create $block $delay_master front_end_delay$swapped]
+    set delayed [odb::dbNet_create $block front_end_delay${swapped}_net]
+    foreach load [$output getITerms] {
+      if {[$load getInst] eq $inst} continue
+      $load disconnect
+      $load connect $delayed
     }
+    [$delay findITerm A] connect $output
+    [$delay findITerm X] connect $delayed
+    $delay setLocation {*}[$inst getLocation]
+    $delay setPlacementStatus PLACED
+    incr swapped
   }
 }
-puts "cts: $swapped front-end port buffers now dlygate4sd3_1"
+global_connect
+puts "cts: $swapped front-end port buffers now two clkdlybuf4s50_1"
 detailed_placement
 estimate_parasitics -placement
 
 # Repair at both corners
-# Inputs have a -0.35 ns minimum budget, so hold buffers go in at their
-# pins. A delay cell gives three times at ss what it gives at ff, and
-# the config inputs keep only 2.7 ns at ss after their 8.0 ns budget,
-# so the hold margin stays at 0.05 ns and setup is repaired again once
-# the hold buffers are legalized.
-# Slew and load are repaired with a 20% margin: after routing and the
-# antenna diodes, three nets with no margin read up to 0.96 ns at ss
-# against the 0.75 ns limit.
+# Inputs have minimum budgets down to -0.40 ns, so hold buffers go in at their pins. A delay cell gives close to three
+# times at ss what it gives at ff, so the hold margin stays at 0.05 ns and setup is repaired again once the hold
+# buffers are legalized.
+# Slew and load are repaired with a 20% margin: after routing and the antenna diodes, three nets with no margin read
+# up to 0.96 ns at ss against the 0.75 ns limit.
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
+# Mend hold with the smaller delay cells
+# The dlygate4sd3 and clkdlybuf4s50 cells cost 0.9 ns or more at ss, where the misses left need 0.2 ns at ff at most.
+set_dont_use [get_lib_cells {*/sky130_fd_sc_hd__dlygate4sd3_* */sky130_fd_sc_hd__clkdlybuf4s50_*}]
 repair_timing -hold -hold_margin 0.05
 global_connect
 detailed_placement

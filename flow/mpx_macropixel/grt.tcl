@@ -24,8 +24,12 @@ report_stage grt_initial
 # Setup is repaired again after the hold buffers, with a margin of 0.1 ns
 # for the detailed wires, which took 0.1 ns from the config inputs' setup
 # slack between global route and sign-off.
-repair_design -slew_margin 20 -cap_margin 20
+# Slew keeps a 35% margin here: with 20%, bin_q[1] of gen_group[10] read 0.79 ns at ss once routed, against 0.75 ns.
+repair_design -slew_margin 35 -cap_margin 20
 repair_timing -setup -setup_margin 0.1 -repair_tns 100
+# Mend hold with the smaller delay cells
+# The dlygate4sd3 and clkdlybuf4s50 cells cost 0.9 ns or more at ss, where the misses left need 0.2 ns at ff at most.
+set_dont_use [get_lib_cells {*/sky130_fd_sc_hd__dlygate4sd3_* */sky130_fd_sc_hd__clkdlybuf4s50_*}]
 repair_timing -hold -hold_margin 0.1
 repair_timing -setup -setup_margin 0.1 -repair_tns 100
 global_route -start_incremental

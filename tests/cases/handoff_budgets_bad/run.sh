@@ -33,16 +33,22 @@ sed 's/^set_output_delay 7.0000 -clock/set_output_delay 7.0000 -clock_fall -cloc
 sed 's/^\(event\toutput\t\)4.937/\17.125/' flat.tsv > "$work/uncovered.tsv"
 sed 's/^\(front_end\tinput\t5.895\tu_mpx3\/bin_in\[1\]\t\)0.363/\10.763/' flat.tsv > "$work/long_wire.tsv"
 sed 's/^\(event\toutput\t4.937\tu_mpx2\/event_valid\t\)-\t-\t-/\10.400\tevent_out\tu_mpx2\/event_valid/' flat.tsv > "$work/unmarked.tsv"
+sed 's/^\(front_end\tinput\t\)-0.019/\1-0.120/' minimum.tsv > "$work/early_front_end.tsv"
+grep -v '^event' minimum.tsv > "$work/no_event_minimum.tsv"
 
-case_run good pass "every group covers" table.tsv good.sdc top.sdc flat.tsv
-case_run changed_budget fail "bin_in\[1\] has input max delay 6.5" table.tsv "$work/changed.sdc" top.sdc flat.tsv
-case_run missing_figure fail "no figure for event output" table.tsv good.sdc top.sdc "$work/no_event.tsv"
-case_run unparsed_line fail "unparsed line" table.tsv "$work/unparsed.sdc" top.sdc flat.tsv
-case_run missing_sdc fail "cannot read" table.tsv "$work/none.sdc" top.sdc flat.tsv
-case_run missing_top_sdc fail "cannot read" table.tsv good.sdc "$work/none.sdc" flat.tsv
-case_run uncovered fail "flat timing 7.125 ns at u_mpx2/event_valid exceeds the budget 7.0 ns" table.tsv good.sdc top.sdc "$work/uncovered.tsv"
-case_run pass_through_rule fail "below the pass-through rule" table.tsv good.sdc top.sdc "$work/long_wire.tsv"
-case_run unmarked_pass_through fail "not marked pass-through" table.tsv good.sdc top.sdc "$work/unmarked.tsv"
+case_run good pass "every group covers" table.tsv good.sdc top.sdc flat.tsv minimum.tsv
+case_run changed_budget fail "bin_in\[1\] has input max delay 6.5" table.tsv "$work/changed.sdc" top.sdc flat.tsv minimum.tsv
+case_run missing_figure fail "no figure for event output" table.tsv good.sdc top.sdc "$work/no_event.tsv" minimum.tsv
+case_run unparsed_line fail "unparsed line" table.tsv "$work/unparsed.sdc" top.sdc flat.tsv minimum.tsv
+case_run missing_sdc fail "cannot read" table.tsv "$work/none.sdc" top.sdc flat.tsv minimum.tsv
+case_run missing_top_sdc fail "cannot read" table.tsv good.sdc "$work/none.sdc" flat.tsv minimum.tsv
+case_run uncovered fail "flat timing 7.125 ns at u_mpx2/event_valid exceeds the budget 7.0 ns" table.tsv good.sdc top.sdc "$work/uncovered.tsv" minimum.tsv
+case_run pass_through_rule fail "below the pass-through rule" table.tsv good.sdc top.sdc "$work/long_wire.tsv" minimum.tsv
+case_run unhonoured_minimum fail "minimum -0.35 ns is not honoured" table.tsv good.sdc top.sdc flat.tsv \
+  "$work/early_front_end.tsv"
+case_run missing_minimum_figure fail "no figure for event output" table.tsv good.sdc top.sdc flat.tsv \
+  "$work/no_event_minimum.tsv"
+case_run unmarked_pass_through fail "not marked pass-through" table.tsv good.sdc top.sdc "$work/unmarked.tsv" minimum.tsv
 
 if ((failed)); then
   echo "handoff_budgets cases: $failed failed"
