@@ -27,15 +27,24 @@ report_corners "grt before repair"
 # Slew keeps a 50% margin, since the diodes and longer detailed wires left nine SRAM data pins 1.1 mm from their
 # drivers at up to 0.93 ns against the 0.75 ns limit with 20%; wires over 800 um get repeaters, which also cut
 # their antenna area. Load keeps 40%: with 20% one SRAM output read 28.58 fF in sign-off against its 27.56 fF.
-# The port buffers stay as placed: repair would otherwise try to move them, and they are FIRM (ODB-0359).
+# Free the port buffers for repair, which stops on a FIRM one (ODB-0359), keep every one, and fix them again after
 global_route -start_incremental
-set port_buffers [lmap inst [fixed_port_buffers] {get_cells [$inst getName]}]
-set_dont_touch $port_buffers
+set block [ord::get_db_block]
+set port_buffers [lmap inst [fixed_port_buffers] {$inst getName}]
+foreach name $port_buffers {
+  [$block findInst $name] setPlacementStatus PLACED
+}
 repair_design -slew_margin 50 -cap_margin 40 -max_wire_length 800
-repair_timing -setup -setup_margin 0.2 -repair_tns 100
+repair_timing -setup -setup_margin 0.2 -repair_tns 100 -skip_buffer_removal
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 40
-unset_dont_touch $port_buffers
 legalize
+foreach name $port_buffers {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    fail "grt: repair removed the port buffer $name"
+  }
+  $inst setPlacementStatus FIRM
+}
 global_route -end_incremental -congestion_report_file $::env(OUT)/grt_congestion_repair.rpt
 
 # Repair antennas with diodes, keeping a margin on each ratio
