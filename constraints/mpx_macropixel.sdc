@@ -53,7 +53,7 @@ set_max_transition 0.75 [current_design]
 # earliest arrival of an input group, or the mean less the latest hold requirement of an output group, over the four
 # instances in both modes, less the 0.3 ns by which the partition's registers may arrive away from the top's mean and
 # a 0.05 ns margin, rounded down to 0.05 ns. The figures come from flat timing of run clean-1.1-whole (runs record
-# release-1.2). Every minimum was -0.35 ns before.
+# dev-1.2). Every minimum was -0.35 ns before.
 set core [at_mean_arrival clk_core]
 
 proc budget_inputs {clock ports max min} {

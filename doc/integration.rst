@@ -276,7 +276,7 @@ Clocks
 
 The two clocks are asynchronous in both modes. Only ``mpx_sync`` instances and the bridge cross between them. The constraints carry 360 ps of setup and 50 ps of hold uncertainty on both clocks.
 
-Each clock port is one sink of your clock tree. The pins are where release 1.1 had them: no pin of the top moved in release 1.2. Inside the block, ``clk_core`` is buffered by a ``clkbuf_16`` at its pin and runs along the band below the partitions through a repeater and a trunk buffer, about 500 um each, to the root at the middle of the partition row. The four partition clock pins hang on the repeater and the trunk through half buffers, a delay chain chosen by the flow for each half and a ``clkbuf_16`` at each pin, so that they are the earliest sinks and each partition's own tree comes on top. The top's registers are clocked from a ``buf_16`` root beside the trunk through a tree whose clock gates, leaves and SRAM clock pins the flow balances against each other. ``clk_fabric`` has a tree of its own behind a ``clkbuf_16`` at its pin.
+Each clock port is one sink of your clock tree. The scripts at this commit build the tree below, which has not been released yet (run dev-1.2), and no pin of the top moves with it. Release 1.1's hand-off has the tree of its release record, with the figures in the table that follows. Inside the block, ``clk_core`` is buffered by a ``clkbuf_16`` at its pin and runs along the band below the partitions through a repeater and a trunk buffer, about 500 um each, to the root at the middle of the partition row. The four partition clock pins hang on the repeater and the trunk through half buffers, a delay chain chosen by the flow for each half and a ``clkbuf_16`` at each pin, so that they are the earliest sinks and each partition's own tree comes on top. The top's registers are clocked from a ``buf_16`` root beside the trunk through a tree whose clock gates, leaves and SRAM clock pins the flow balances against each other. ``clk_fabric`` has a tree of its own behind a ``clkbuf_16`` at its pin.
 
 Every port budget of the top counts from the clock's mean arrival at the top's own registers, not from the clock port. The insertion delay below, that mean, is therefore the offset between the edge at the port and the reference of every budget in the Constraints section. The spread is that of the midway arrivals over every register and SRAM clock pin, partitions included. Both come from ``mocoa_mpx/mocoa_mpx_clocks_ss.tsv`` and ``_ff.tsv`` in the hand-off set (rows ``top`` and ``all``), which time both levels flat. The earliest and latest columns of those files add the 5% derates. The partition's own insertion delay is the shortest and longest clock tree path of its timing views.
 
@@ -513,7 +513,7 @@ A budget is the delay outside the block. An input may arrive at most the maximum
 
 In ``shift`` every top port that is not held by case analysis has 10 ns, a quarter of the tester's period, with the same minimum of 0.0 ns.
 
-The partition keeps one constraint set for all four instances. Its budgets count from the partition's own mean clock arrival. Each minimum is what the top delivers at ff, with the partition clocked at the top registers' mean, less the 0.3 ns by which a partition may be clocked away from that mean and 0.05 ns of margin, rounded down to 0.05 ns (the specification's Partition budgets section gives the figures). Until release 1.2 every minimum was -0.35 ns. The first budgets were set from the plan. The second, in use, were set from the first flat timing run of both routed levels and closed again with the outline and pins unchanged, except for the ports that the top wires straight from its own pins (pass-through). Those take the top port's budget in the mode, plus the worst delay between the top pin and the partition pin over the four instances at ss, plus at least 1 ns, rounded up to the half nanosecond (runs record passthrough-rebudget). The delays between the pins were 0.36 ns on the front end, 2.22 ns on ``scan_in`` and 2.73 ns on ``scan_out`` in release 1.0's top. The top of release 1.1 takes 0.36, 2.27 and 3.05 ns, so the ``scan_out`` budget in ``func`` was raised to the rule's 7.5 ns (runs record release-1.1).
+The partition keeps one constraint set for all four instances. Its budgets count from the partition's own mean clock arrival. Each minimum is what the top delivers at ff, with the partition clocked at the top registers' mean, less the 0.3 ns by which a partition may be clocked away from that mean and 0.05 ns of margin, rounded down to 0.05 ns (the specification's Partition budgets section gives the figures). These minimums are those of the scripts at this commit, which are not released yet. Release 1.1's hand-off set has -0.35 ns for every minimum. The first budgets were set from the plan. The second, in use, were set from the first flat timing run of both routed levels and closed again with the outline and pins unchanged, except for the ports that the top wires straight from its own pins (pass-through). Those take the top port's budget in the mode, plus the worst delay between the top pin and the partition pin over the four instances at ss, plus at least 1 ns, rounded up to the half nanosecond (runs record passthrough-rebudget). The delays between the pins were 0.36 ns on the front end, 2.22 ns on ``scan_in`` and 2.73 ns on ``scan_out`` in release 1.0's top. The top of release 1.1 takes 0.36, 2.27 and 3.05 ns, so the ``scan_out`` budget in ``func`` was raised to the rule's 7.5 ns (runs record release-1.1).
 
 .. list-table:: Partition budgets
    :header-rows: 1
@@ -567,7 +567,7 @@ The partition keeps one constraint set for all four instances. Its budgets count
      - 10.0 ns
      - as in ``func``
 
-The scan outputs in ``shift`` keep the 16.0 ns that the first flat run's 14.87 ns gave, which is 2.0 ns over the pass-through rule. Since release 1.2 the partition's flow closes the layout on the budgets in use, as sign-off does. The flow's constraints differ from sign-off's only in leaving ``scan_en`` and ``test_mode`` free, with the scan inputs' maximum and a -0.35 ns minimum, so that the shift paths get hold repair. Every group of both modes covers what the top delivers, with at least 0.935 ns of margin in run clean-1.1-whole (the front end in ``shift``), every pass-through group meets its rule, and the budget tables of the hand-off set show each margin.
+The scan outputs in ``shift`` keep the 16.0 ns that the first flat run's 14.87 ns gave, which is 2.0 ns over the pass-through rule. The partition's flow now closes the layout on the budgets in use, as sign-off does. The flow's constraints differ from sign-off's only in leaving ``scan_en`` and ``test_mode`` free, with the scan inputs' maximum and a -0.35 ns minimum, so that the shift paths get hold repair. Every group of both modes covers what the top delivers, with at least 0.935 ns of margin in run clean-1.1-whole (the front end in ``shift``), every pass-through group meets its rule, and the budget tables of the hand-off set show each margin.
 
 What was not run or checked
 ---------------------------

@@ -23,7 +23,7 @@ max_slew_ns = 0.75
 # Port budgets
 # Each minimum is the group's earliest figure at ff in flat timing of run clean-1.1-whole, with the partition clocked
 # at the top registers' mean, less the 0.3 ns by which its registers may arrive from that mean and a 0.05 ns margin,
-# rounded down to 0.05 ns (runs record release-1.2). Every minimum was -0.35 ns before.
+# rounded down to 0.05 ns (runs record dev-1.2). Every minimum was -0.35 ns before.
 # The maximums are the second budgets, set from the first flat timing run (runs record mpx-rebudget), except the
 # ports that pass straight through the top: the top port's budget plus the worst delay between the two pins at ss
 # plus at least 1 ns, rounded up to the half nanosecond (runs record passthrough-rebudget; scan_out in func from
