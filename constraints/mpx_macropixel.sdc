@@ -109,7 +109,8 @@ budget_outputs $core [get_ports {event_data[*] event_valid}] $event -0.35
 
 # Config bus and shot broadcast
 budget_inputs $core [get_ports {cfg_req cfg_write cfg_addr[*] cfg_wdata[*] shot_start shot_gate}] $config -0.30
-budget_outputs $core [get_ports {cfg_rdata[*] cfg_ack}] $config_out -0.40
+# The config outputs' minimum comes from run dev-1.2, where the top's config masters asked -0.138 ns at ff.
+budget_outputs $core [get_ports {cfg_rdata[*] cfg_ack}] $config_out -0.50
 
 # Synchronized core reset
 if {$mode ne "shift"} {

@@ -276,7 +276,7 @@ Clocks
 
 The two clocks are asynchronous in both modes. Only ``mpx_sync`` instances and the bridge cross between them. The constraints carry 360 ps of setup and 50 ps of hold uncertainty on both clocks.
 
-Each clock port is one sink of your clock tree. The scripts at this commit build the tree below, which has not been released yet (run dev-1.2), and no pin of the top moves with it. Release 1.1's hand-off has the tree of its release record, with the figures in the table that follows. Inside the block, ``clk_core`` is buffered by a ``clkbuf_16`` at its pin and runs along the band below the partitions through a repeater and a trunk buffer, about 500 um each, to the root at the middle of the partition row. The four partition clock pins hang on the repeater and the trunk through half buffers, a delay chain chosen by the flow for each half and a ``clkbuf_16`` at each pin, so that they are the earliest sinks and each partition's own tree comes on top. The top's registers are clocked from a ``buf_16`` root beside the trunk through a tree whose clock gates, leaves and SRAM clock pins the flow balances against each other. ``clk_fabric`` has a tree of its own behind a ``clkbuf_16`` at its pin.
+Each clock port is one sink of your clock tree. The scripts at this commit build the tree below, which has not been released yet (run dev-1.2b: 4.575 ns mean insertion at ss and 1.702 ns at ff, spread 0.807 and 0.297 ns with the SRAM clock pins, estimates), and no pin of the top moves with it. Release 1.1's hand-off has the tree of its release record, with the figures in the table that follows. Inside the block, ``clk_core`` is buffered by a ``clkbuf_16`` at its pin and runs along the band below the partitions through a repeater and a trunk buffer, about 500 um each, to the root at the middle of the partition row. The four partition clock pins hang on the repeater and the trunk through half buffers, a delay chain chosen by the flow for each half and a ``clkbuf_16`` at each pin, so that they are the earliest sinks and each partition's own tree comes on top. The top's registers are clocked from a ``buf_16`` root beside the trunk through a tree whose clock gates, leaves and SRAM clock pins the flow balances against each other. ``clk_fabric`` has a tree of its own behind a ``clkbuf_16`` at its pin.
 
 Every port budget of the top counts from the clock's mean arrival at the top's own registers, not from the clock port. The insertion delay below, that mean, is therefore the offset between the edge at the port and the reference of every budget in the Constraints section. The spread is that of the midway arrivals over every register and SRAM clock pin, partitions included. Both come from ``mocoa_mpx/mocoa_mpx_clocks_ss.tsv`` and ``_ff.tsv`` in the hand-off set (rows ``top`` and ``all``), which time both levels flat. The earliest and latest columns of those files add the 5% derates. The partition's own insertion delay is the shortest and longest clock tree path of its timing views.
 
@@ -541,7 +541,7 @@ The partition keeps one constraint set for all four instances. Its budgets count
    * - ``cfg_rdata``, ``cfg_ack``
      - 8.0 ns out
      - 4.0 ns out
-     - -0.40 ns
+     - -0.50 ns
    * - ``scan_in`` in ``func`` (pass-through)
      - 3.0 ns
      - 6.5 ns

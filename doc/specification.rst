@@ -380,7 +380,7 @@ The ``clk_core`` port, with ``rst_core_n`` beside it, is therefore on the west e
      - a half buffer ``clkbuf_16``, driven from the trunk
      - between the clock pins of ``u_mpx2`` and ``u_mpx3``
    * - partition delay
-     - a chain of 0 to 3 ``clkbuf_4`` or ``clkbuf_8`` for each half, chosen by the flow
+     - a chain of 0 to 5 ``clkbuf_4`` or ``clkbuf_8`` for each half, chosen by the flow
      - beside each partition's pin buffer
    * - partition pin buffers
      - one ``clkbuf_16`` each
@@ -408,11 +408,11 @@ Each stage of the trunk drives one wire of about 500 um and one or two buffers. 
 
 The partition clock pins are taken off the net while the register tree is built, because the tree builder skips a net that a clock buffer drives, and are then hung on the trunk through the half buffers and their own buffers. The register tree and the trees below each clock gate grow from the ``buf_16`` root. The SRAM clock pins are also taken off before the tree is built, so that they are not balanced with the partitions. ``clk_fabric`` gets its own tree in the same step.
 
-Every net of the tree is then held to 0.27 ns of slew at ss on placement estimates, which leaves room for the routed wires under the 0.30 ns target. A clock gate that misses it gets a ``clkbuf_16`` beside it, a smaller clock buffer grows a size, a buffer that drives four sinks or more and no buffer is split in two at the widest gap between its sinks, and any other gets a repeater halfway to its farthest load. A buffer that drives buffers is never split, since each copy would hang on a long wire before it.
+Every net of the tree is then held to 0.27 ns of slew at ss on placement estimates, which leaves room for the routed wires under the 0.30 ns target. A clock gate that misses it gets a ``clkbuf_16`` beside it, a smaller clock buffer grows a size, a buffer that drives four sinks or more and no buffer is split in two at the widest gap between its sinks, and any other gets a repeater halfway to its farthest load. A buffer that drives buffers is never split, since each copy would hang on a long wire before it. Before that, a leaf that drives registers alone is also split where its registers lie in two clusters more than 150 um apart, because the placement estimate does not see the router's detours round the SRAMs: one such leaf of run dev-1.2b read 0.199 ns at ss on the estimate and 0.247 ns at typical once routed.
 
-The tree builder balances no branch below a clock gate against the rest of the tree, and its own leaves came out 0.9 ns apart. A balance step therefore follows (``flow/mocoa_mpx/balance.tcl``). It treats each clock gate, each leaf buffer that drives only registers, and each SRAM clock pin as a unit, whose registers follow the arrival at its input. In each round every unit more than 0.12 ns from the units' mean, weighted by their registers (an SRAM pin counts as eight), is fed from the tree net below the root that brings it nearest that mean: straight from the net's driver within 80 um, otherwise through a ``clkbuf_16`` beside the driver, which gives the net one short stub. A round is kept only where it lowers the registers' summed distance beyond 0.1 ns from the mean without raising the mean by more than 0.1 ns, and is taken back otherwise. Three passes of up to six rounds each alternate with a slew repair that only grows cells. The same step then tries delay chains of 0 to 3 buffers on each half of the partition row and keeps on each the chain that brings its partitions' registers, at the insertion delay of their routed timing views, nearest the top registers' mean at ss and ff.
+The tree builder balances no branch below a clock gate against the rest of the tree, and its own leaves came out 0.9 ns apart. A balance step therefore follows (``flow/mocoa_mpx/balance.tcl``). It treats each clock gate, each leaf buffer that drives only registers, and each SRAM clock pin as a unit, whose registers follow the arrival at its input. In each round every unit more than 0.12 ns from the units' mean, weighted by their registers (an SRAM pin counts as eight), is fed from the tree net below the root that brings it nearest that mean: straight from the net's driver within 80 um, otherwise through a ``clkbuf_16`` beside the driver, which gives the net one short stub. A round is kept only where it lowers the registers' summed distance beyond 0.1 ns from the mean without raising the mean by more than 0.1 ns, and is taken back otherwise. Three passes of up to six rounds each alternate with a slew repair that only grows cells. The same step then tries delay chains of 0 to 5 buffers on each half of the partition row and keeps on each the chain that brings its partitions' registers, at the insertion delay of their routed timing views, nearest the top registers' mean at ss and ff.
 
-The offset is judged in flat timing at both corners; the flow reports its own estimate after the tree, after global route and on extracted wires in the final stage. The first top tree, balanced against partition views from the partition's clock-tree stage (insertion 2.16 to 2.37 ns at ss against 1.64 to 1.83 ns once routed), left the partitions' registers 0.49 to 0.56 ns early at ss in flat timing (run flat-timing). The balanced tree on the routed views, with two ``clkbuf_4`` on each partition branch, puts them +0.08 to +0.18 ns after the top registers' mean at ss and +0.02 to +0.08 ns at ff, and every top register on a port or macro path within 0.364 ns of the mean at ss (run clean-signoff). The top's registers then see ``clk_core`` 4.48 ns after the port at ss, and the partitions set that figure: their own trees take 1.65 to 1.86 ns from their pins, which are the earliest sinks of the top tree. The rebuilt tree of run dev-1.2, not yet released, clocks the top's registers at 4.47 ns on average at ss within 0.585 ns, against 0.965 ns before. Its west half's partitions came out 0.29 and 0.30 ns early at ss, the first 3 ps beyond the limit, because the flow judges a partition by the midpoint of its view's shortest and longest insertion rather than by its registers' mean (runs record dev-1.2).
+The offset is judged in flat timing at both corners; the flow reports its own estimate after the tree, after global route and on extracted wires in the final stage. The first top tree, balanced against partition views from the partition's clock-tree stage (insertion 2.16 to 2.37 ns at ss against 1.64 to 1.83 ns once routed), left the partitions' registers 0.49 to 0.56 ns early at ss in flat timing (run flat-timing). The balanced tree on the routed views, with two ``clkbuf_4`` on each partition branch, puts them +0.08 to +0.18 ns after the top registers' mean at ss and +0.02 to +0.08 ns at ff, and every top register on a port or macro path within 0.364 ns of the mean at ss (run clean-signoff). The top's registers then see ``clk_core`` 4.48 ns after the port at ss, and the partitions set that figure: their own trees take 1.65 to 1.86 ns from their pins, which are the earliest sinks of the top tree. The rebuilt tree of run dev-1.2, not yet released, clocks the top's registers at 4.47 ns on average at ss within 0.585 ns, against 0.965 ns before. Its west half's partitions came out 0.29 and 0.30 ns early at ss, the first 3 ps beyond the limit, because the flow judges a partition by the midpoint of its view's shortest and longest insertion rather than by its registers' mean (runs record dev-1.2). With chains of up to five buffers, run dev-1.2b puts the four partitions 0.067 to 0.149 ns before the top registers' mean at ss and 0.009 to 0.038 ns before it at ff, with the top's registers at 4.575 ns on average at ss and spread over 0.807 ns with the SRAM clock pins (runs record dev-1.2).
 
 Resets
 ------
@@ -603,7 +603,9 @@ Minimum budgets
 
 The minimums follow from what the top delivers at ff. Flat timing gives, for each input group, the earliest arrival at the first cells inside the partition, and for each output group the latest time to which the top needs the data held, over the four instances in both modes. Both are taken with the partition's registers clocked at the top registers' mean, so that they do not depend on where the top's tree happens to put a partition. A partition may arrive up to 0.3 ns from that mean in either direction, so the minimum is the figure less 0.3 ns and a margin of 0.05 ns, rounded down to a multiple of 0.05 ns. For an output the figure is the mean less the hold requirement, which makes it the largest minimum output delay that the top honours at no offset. The same minimums hold in ``func`` and ``shift``, and the flow closes the partition on them. The reset has none in ``shift``, where it is held inactive.
 
-.. list-table:: Minimum budgets, from flat timing of run clean-1.1-whole at ff
+The config outputs' minimum was -0.40 ns from release 1.1's figure (-0.027 ns at ``u_mpx0/cfg_rdata[7]``). The rebuilt top of run dev-1.2 clocks the config masters' response registers later against its mean and asks -0.138 ns, which the -0.40 ns minimum did not honour, so the same rule on that run's figure gives -0.50 ns.
+
+.. list-table:: Minimum budgets, from flat timing of run clean-1.1-whole at ff unless another run is named
    :header-rows: 1
 
    * - Group
@@ -631,15 +633,15 @@ The minimums follow from what the top delivers at ff. Flat timing gives, for eac
      - -0.35 ns
      - -0.35 ns
    * - ``cfg_rdata``, ``cfg_ack``
-     - -0.027 ns (``u_mpx0/cfg_rdata[7]``)
-     - -0.40 ns
+     - -0.138 ns (``u_mpx3/cfg_rdata[10]``, run dev-1.2)
+     - -0.50 ns
      - -0.35 ns
    * - ``scan_out``
      - 0.406 ns (``u_mpx3/scan_out[3]``)
      - 0.05 ns
      - -0.35 ns
 
-The front end and the config outputs get a lower minimum than before. The top launches the front end from its ports, whose own minimum is 0 ns at the top registers' mean, so the data can arrive at a partition's pins as soon as that mean, and 0.3 ns before the partition's registers if the partition is clocked late. The partition therefore keeps delay cells on the front end (two ``clkdlybuf4s50_1`` at each pin, 0.62 ns at ff). The reset and the scan ports get much higher minimums, because the top's reset synchronizer and scan wiring deliver them late. The reset needs no hold buffer any more, and its distribution inside the partition is a buffer tree from the pin, three buffers deep to every register.
+The front end and the config outputs get a lower minimum than before. The top launches the front end from its ports, whose own minimum is 0 ns at the top registers' mean, so the data can arrive at a partition's pins as soon as that mean, and 0.3 ns before the partition's registers if the partition is clocked late. The partition therefore keeps delay cells on the front end: a ``clkdlybuf4s50_2`` at each pin and a ``clkdlybuf4s50_1`` at the registers that the pin feeds, about 0.6 ns at ff together. The reset and the scan ports get much higher minimums, because the top's reset synchronizer and scan wiring deliver them late. The reset needs no hold buffer any more, and its distribution inside the partition is a buffer tree from the pin, three buffers deep to every register.
 
 ``make handoff`` fails when a minimum in the partition's written constraints differs from this table, and when the top does not honour it, which is when the figure of the signed-off run is less than the minimum plus 0.3 ns.
 

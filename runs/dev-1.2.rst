@@ -261,13 +261,177 @@ Each idea was judged at the tree stage, on release 1.1's placement and partition
      - 4.47 ns
      - 4.27 to 4.71 ns
      - the build above
+   * - on run dev-1.2's placement and views: a last slew repair with repeaters after the balance (4 threads)
+     - 4.34 ns
+     - 4.03 to 4.65 ns
+     - worst tree slew 0.558 ns against 0.637 ns, but 33 registers more than 0.3 ns from the mean; dropped
+   * - on run dev-1.2's placement and views: slew repair with repeaters in the balance's first two passes
+     - 4.30 ns
+     - 4.11 to 4.61 ns
+     - worst tree slew 0.469 ns, setup before repair -0.056 ns against -0.001 ns and a wider range; not taken
+
+Run dev-1.2b
+------------
+
+Run dev-1.2b rebuilt both levels in the same working build after the changes below, each level from the first stage whose inputs changed, and signed each off with ``--record``. It is the layout that release 1.2 is to carry; the release run itself, one ``make signoff`` from a clean checkout, comes next.
+
+Changes from run dev-1.2
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The config outputs' minimum budget is -0.50 ns instead of -0.40 ns. It follows the rule from run dev-1.2's figure at ff, -0.138 ns at ``u_mpx3/cfg_rdata[10]``, less the 0.3 ns offset and 0.05 ns, rounded down. The partition's constraints, its budget table and its sign-off configuration carry it. This changed the partition's constraints, so the partition was built again from its floorplan.
+- The front end's first delay cell now sits at its pin, in the partition's top rows, and is the ``clkdlybuf4s50_2``. The second, a ``clkdlybuf4s50_1``, sits at the middle of the registers that the pin feeds. In run dev-1.2 both sat where the placer had put the port buffer, up to 80 um from the pin: ``bin_in[132]`` read 57.6 fF against 9 to 14 fF on its neighbours, the top put a repair buffer on the four ``fe_bin*[132]`` nets, and the floorplan check and the front end's pass-through rule in ``shift`` failed. In the new views the front-end pins read 3.2 to 24.4 fF (median 7.4 fF) at ss.
+- The top tries delay chains of up to five buffers on each half of the partition row, instead of three. In run dev-1.2 the west half took all three ``clkbuf_4`` with its estimate still falling, and its registers came out 0.303 ns early at ss.
+- The top's tree stage also splits a leaf that drives registers alone in two clusters more than 150 um apart. The first top build on the new partition had passed every check of sign-off but one: eight register clock pins read up to 246.8 ps at typical against the specification's 150 ps. All eight hang on one leaf of ``u_fifo2``'s write gate, whose seven registers lie near the south edge and whose eighth, ``write_word[9]``, lies 450 um north. The router took 1,144 um of wire to reach them, where the placement estimate had assumed about 540 um and put the leaf at 0.199 ns at ss, just under the tree's 0.20 ns limit. The rule first applied to every tree net split 13 nets more, among them nets that drive clock gates, and the balance then left the top's registers 1.04 ns apart at ss at the tree stage. That build was stopped at global route. Applied to register leaves alone, the rule splits four more leaves than before.
+
+The partition
+~~~~~~~~~~~~~
+
+``signoff run signoff/mpx_macropixel.toml -j 6 --record`` on the rebuilt partition:
+
+.. code-block:: text
+
+   SIGNOFF PASS mpx_macropixel: 28 passed; not applicable: frozen, macros, rebuilt, levels, faults, record
+
+Setup at ss is +1.734 ns (+1.264 ns in run dev-1.2, +0.674 ns in release 1.1), which meets the +1.5 ns target. The worst setup path is still the front end (``bin_in[169]`` into ``gen_group[10]``'s ``bin_q[9]``): the ``clkdlybuf4s50_2`` at the pin takes 1.004 ns driving 15.4 fF and the ``clkdlybuf4s50_1`` at the register 0.950 ns, against 1.200 and 1.177 ns before. Hold at ff is +0.073 ns, on ``scan_in[0]`` into a scan input in ``shift`` (-0.10 ns minimum). Sign-off's hold check includes the config outputs at their new minimum. Power at typical on the workload is 24.41 mW, cell area 190,067 um2 and wire length 640,495 um.
+
+The top
+~~~~~~~
+
+The top was built from its floorplan on the new partition's views, then from its tree stage again with the leaf rule, and signed off with ``signoff run signoff/mocoa_mpx.toml -j 6 --record``:
+
+.. code-block:: text
+
+   SIGNOFF PASS mocoa_mpx: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+The first top build on the new views, without the leaf rule, was signed off the same way and failed only its clock check (eight clock pins at up to 246.8 ps at typical, above), with setup +0.220 ns and hold +0.025 ns.
+
+.. list-table:: Main figures, release 1.1 (run clean-1.1-whole), run dev-1.2 and run dev-1.2b
+   :header-rows: 1
+
+   * - Figure
+     - Partition, 1.1
+     - Partition, dev-1.2b
+     - Top, 1.1
+     - Top, dev-1.2
+     - Top, dev-1.2b
+   * - setup at ss
+     - +0.674 ns
+     - +1.734 ns
+     - +0.358 ns
+     - +0.151 ns
+     - +0.219 ns
+   * - hold at ff
+     - +0.029 ns
+     - +0.073 ns
+     - +0.098 ns
+     - +0.076 ns
+     - +0.025 ns
+   * - power at typical (workload)
+     - 24.51 mW
+     - 24.41 mW
+     - 144.62 mW
+     - 145.47 mW
+     - 145.72 mW
+   * - cell area
+     - 185,310 um2
+     - 190,067 um2
+     - 105,111 um2
+     - 106,580 um2
+     - 106,816 um2
+   * - wire length
+     - 645,865 um
+     - 640,495 um
+     - 831,848 um
+     - 836,890 um
+     - 836,787 um
+
+The top's figures are estimates: they rest on the SRAM's typical-only view and the partition's timing views.
+
+The top's worst setup path is now inside the top, from ``u_fifo0.head_word[16]`` to ``u_readout.ro_data[12]`` (+0.219 ns). It has 9.9 ns of logic, and its launch register hangs on ``u_fifo0``'s head gate at 4.79 ns at ss while the capture register is clocked at 4.02 ns, 0.77 ns earlier. ``laser_fire`` into ``u_seq.shot_index[6]``, the worst path of run dev-1.2, is no longer the worst. The worst hold path is a scan stitch in ``shift`` at ff, ``u_readout.spare_data[16]`` into the scan input of ``u_fifo0.head_word[5]`` (+0.025 ns): the capture register is clocked 0.30 ns after the launch register, through the same head gate, and no hold buffer sits on the stitch. Global route's hold repair keeps 0.05 ns of margin on its own estimate, which the routed wires took away. A larger margin there, or a hold pass on the routed database, is the next step; neither was run.
+
+Own checks on the build
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Every own check that ``make signoff`` runs after the two sign-off runs passed on this build, each run by its make target on the working build:
+
+.. code-block:: text
+
+   flat_timing: PASS in 295 s
+   scan_shift: PASS, partition top in 168 s
+   ir_sum: PASS
+   35 passed, 0 failed                  (make check-floorplan)
+   fourstate: PASS
+   handoff_budgets: func: every group covers its flat timing figure and the pass-through rule, and the top honours every minimum
+   handoff_budgets: shift: every group covers its flat timing figure and the pass-through rule, and the top honours every minimum
+   handoff: 53 files in build/handoff, listed in build/handoff/MANIFEST.tsv
+   views_check: PASS, every view agrees with its netlist at ss tt ff (312 s)
+
+The front end in ``shift`` meets its pass-through rule with no margin beyond the rounding: 10.0 ns plus 0.50 ns between the pins of ``fe_bin2[123]``, whose partition pin reads the largest load (24.4 fF), plus 1 ns gives 11.5 ns. The minimums now hold with at least 0.044 ns beyond the 0.3 ns offset (the reset, 0.444 ns against 0.40 ns); the config outputs' figure is -0.140 ns against the -0.20 ns that the new minimum needs.
+
+The clock tables of the hand-off set, on sign-off's extracted wires with both levels flat:
+
+.. list-table:: Clock figures, release 1.1 (run clean-1.1-whole), run dev-1.2 and run dev-1.2b
+   :header-rows: 1
+
+   * - Figure
+     - 1.1 at ss
+     - dev-1.2 at ss
+     - dev-1.2b at ss
+     - dev-1.2b at ff
+   * - ``clk_core`` mean insertion, top registers
+     - 4.572 ns
+     - 4.472 ns
+     - 4.575 ns
+     - 1.702 ns
+   * - spread, top registers and SRAM clock pins
+     - 0.965 ns
+     - 0.634 ns
+     - 0.807 ns
+     - 0.297 ns
+   * - partitions' means against the top's
+     - +0.019 to +0.035 ns
+     - -0.303 to -0.040 ns
+     - -0.149 to -0.067 ns
+     - -0.038 to -0.009 ns
+   * - worst transition, top tree
+     - 0.661 ns
+     - 0.543 ns
+     - 0.545 ns
+     - 0.252 ns
+   * - worst transition, partitions' own trees
+     - 0.326 ns
+     - 0.380 ns
+     - 0.379 ns
+     - 0.174 ns
+   * - worst clock pin at typical (sign-off), top and partition
+     - 110.7 and 84.8 ps
+     -
+     - 112.5 and 89.9 ps
+     -
+   * - ``clk_fabric`` spread
+     - 0.185 ns
+     - 0.281 ns
+     - 0.331 ns
+     - 0.100 ns
+   * - clock-network power at typical, top's own cells
+     - 24.54 mW
+     - 25.70 mW
+     - 26.03 mW
+     -
+   * - clock-network power at typical, partition
+     -
+     - 16.87 mW
+     - 16.86 mW
+     -
+
+The top's own clock network, 26.03 mW of its 28.09 mW, splits into 5.93 mW of tree cells and their wires, 1.69 mW of register clock pins and 18.41 mW on the SRAMs' clock pins (their whole access power, as their view books it). The partition's, 16.86 mW of 24.43 mW, splits into 8.86 mW of tree and 7.98 mW of register clock pins. All figures rest on the SRAM's typical-only view and are estimates.
+
+The new placement on the new partition views made the balance worse than on run dev-1.2's: at the tree stage the top's registers spread from 4.38 to 5.03 ns at ss, against 4.27 to 4.71 ns. The balance moves whole units and keeps a round only where it lowers the summed distance from the mean, so it does not reach the same result on another placement. The spread of 0.807 ns at ss is below release 1.1's 0.965 ns but above run dev-1.2's 0.634 ns and the 0.40 ns target. The worst transition at the top is again on the input of a split copy of the tree builder's first register buffer, which the root drives over long wires through a slew repeater.
 
 What is open
 ------------
 
-- Release 1.2 has not been run. Before it: move the west half's partitions about 0.15 ns later (judge them by the registers' mean insertion of the views, or bias the chain), and either balance the config masters' response registers back against the top's mean or reset the config outputs' minimum from this top's figure by the rule. Both change the layout, and the partition's minimum would change its build.
-- Targets of the clock work that this build misses: mean insertion 4.47 ns against 3.6 ns, the spread of the top's registers and SRAM clock pins 0.634 ns against 0.40 ns, the worst transition 0.543 ns on the top's tree and 0.380 ns in the partitions' against 0.30 ns, ``clk_fabric``'s spread 0.281 ns against its 0.185 ns, and top setup +0.151 ns against +0.75 ns (+0.358 ns in release 1.1), hold +0.076 ns against +0.098 ns. The top's power rose from 144.51 to 145.47 mW. The port cannot move nearer: the north edge holds the front end, and the south and east edges are 1 mm or more from the middle of the partition row. The partitions' own trees take 1.81 to 2.02 ns at ss, so the top's mean cannot fall much below 3.8 ns while the partitions stay within 0.3 ns of it.
-- The partition's setup is +1.264 ns against +1.5 ns.
-- ``make check-floorplan`` fails on this build for the four ``fe_bin*[132]`` pins, which reach their partition through a repair buffer: the partition's view gives ``bin_in[132]`` 57.6 fF against 9 to 14 fF on its neighbours, so the front-end delay cells of that pin lie far from it. The other own checks that ran pass: scan shift through every chain of both levels, the IR sum (0.271% of the supply for both levels), four-state reset and the feed points.
-- ``make handoff`` fails on this build, as its budget check should: the config outputs' -0.40 ns minimum is not honoured in either mode (-0.138 ns at ``u_mpx3/cfg_rdata[10]`` leaves 0.262 ns of the 0.3 ns offset), and the front end in ``shift`` is under its pass-through rule (10.0 ns + 0.610 ns + 1 ns rounds up to 12.0 ns against 11.5 ns), on the same ``fe_bin3[132]`` path through the repair buffer. ``make views-check`` was not judged on this build.
+- Release 1.2 has not been run. The scripts at the commit that records run dev-1.2b build its layout; one ``make signoff`` from a clean checkout at that commit, ``signoff run --release`` on both levels and ``signoff lock`` are what the release needs next.
+- Targets of the clock work that run dev-1.2b misses, each after the attempts in the table above and the two below: mean insertion 4.575 ns at ss against 3.6 ns; the spread of the top's registers and SRAM clock pins 0.807 ns against 0.40 ns (0.965 ns in release 1.1); the worst transition 0.545 ns on the top's tree and 0.379 ns in the partitions' against 0.30 ns; ``clk_fabric``'s spread 0.331 ns against its 0.185 ns; top setup +0.219 ns against +0.75 ns (+0.358 ns in release 1.1) and hold +0.025 ns against +0.098 ns. The top's power rose from 144.62 to 145.72 mW, 1.1 mW of it in the top's tree cells (5.93 mW). What limits each: the partitions' own trees take 1.81 to 2.03 ns at ss, so the top's mean cannot fall much below 3.8 ns while the partitions stay within 0.3 ns of it, and the slew repeaters between the trunk and the root bring the root to 2.35 ns; the port cannot move nearer, since the north edge holds the front end and the south and east edges lie 1 mm or more from the middle of the partition row; the balance does not reach the same spread on another placement; and the root drives the tree builder's first register buffers over long wires. The hold miss is a scan stitch that global route's hold repair left with 0.05 ns of margin on its own estimate.
+- The partition's setup target (+1.5 ns) is met in run dev-1.2b (+1.734 ns); its worst clock transition is not (0.379 ns, an inner tree buffer that drives 243 fF).
 - The bad-input runs of the new measurements were made on release 1.1's build: ``tests/cases/clock_figures_bad/run.sh`` (a missing SPEF, an SDC without a clock) and ``tests/cases/power_split_bad/run.sh`` (a sign-off total raised by 1%, a run without its power step) each failed 2 of 2 cases as they must. CI does not run them, since they need a built hand-off set.

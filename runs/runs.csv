@@ -38,13 +38,17 @@ clean-1.1,2026-12-21,7db6b81,mocoa_mpx,signoff,0.358,0.000,0.098,0,0,104413,9941
 clean-1.1,2026-12-21,7db6b81,both,flat timing,1.503,0.000,0.126,,,,,,same run; PASS in four contexts; partitions' means +0.019 to +0.035 ns at ss from the top's mean; views check PASS at both levels and three corners; make handoff fails on the scan_out pass-through rule (7.0 against 7.5 ns)
 release-1.1,2026-12-21,7db6b81,mpx_macropixel,signoff --release,0.674,0.000,0.029,0,0,185310,16627,61.4,release bars on the databases of run clean-1.1; SIGNOFF PASS (29 checks)
 release-1.1,2026-12-21,cda5cb3,mocoa_mpx,signoff --release,0.358,0.000,0.098,0,0,104413,9941,63.0,release bars on the databases of run clean-1.1 after the top's figures were recorded; SIGNOFF PASS (31 checks)
-clean-1.1-whole,2026-12-21,7757665,mpx_macropixel,signoff,0.674,0.000,0.029,0,0,185310,16627,61.4,one make signoff in a fresh clone with build/ empty, no stop; SIGNOFF PASS (29 checks); figures equal clean-1.1's
+clean-1.1-whole,2026-12-21,7757665,mpx_macropixel,signoff,0.674,0.000,0.029,0,0,185310,16627,61.4,"one make signoff in a fresh clone with build/ empty, no stop; SIGNOFF PASS (29 checks); figures equal clean-1.1's"
 clean-1.1-whole,2026-12-21,7757665,mocoa_mpx,signoff,0.358,0.000,0.098,0,0,104413,9941,63.0,same run; SIGNOFF PASS (31 checks); port skew 0.387; clock-pin slew 110.7 ps; IR 0.257%; 144.62 mW (estimates)
 clean-1.1-whole,2026-12-21,7757665,both,flat timing,1.503,0.000,0.126,,,,,,same run; PASS in four contexts; make handoff PASS with least budget margin 0.935 ns (front end in shift); views check PASS at both levels and three corners; 9176 s in all
 release-1.1,2026-12-21,7757665,mpx_macropixel,signoff --release,0.674,0.000,0.029,0,0,185310,16627,61.4,release bars on the databases of run clean-1.1-whole; SIGNOFF PASS (29 checks)
 release-1.1,2026-12-21,7757665,mocoa_mpx,signoff --release,0.358,0.000,0.098,0,0,104413,9941,63.0,release bars on the databases of run clean-1.1-whole; SIGNOFF PASS (31 checks); hand-off set of 47 files by make handoff in the same run
-mpx-min-budgets,2026-12-21,-,mpx_macropixel,signoff (failed),1.491,0.000,0.072,0,0,185850,,,minimums from the top at ff, reset tree, two clkdlybuf4s50_1 on the front end, flow on sign-off's budgets; electrical failed: bin_q[1] of gen_group[10] at 0.793 ns slew at ss after a 20% repair margin; record failed on the moved setup figure
-top-cts-1.2,2026-12-21,-,mocoa_mpx,cts,,,,,,,,,clock tree stage only, on release 1.1's placement and partition views: trunk rebuilt with the old gate balance gave a 4.54 ns mean and 0.91 ns register range at ss; unit balance with met4 estimates, sdlclkp_4 and slew repair gave 3.82 to 3.91 ns and 0.30 to 0.62 ns over the variants tried
-dev-1.2,2026-12-21,76469dc,mpx_macropixel,signoff,1.264,0.000,0.076,0,0,189923,,,working build of the minimum budgets, reset tree and front-end delay cells with a 35% slew margin at global route; SIGNOFF PASS (28 checks) with --record
-dev-1.2,2026-12-21,76469dc,mocoa_mpx,signoff,0.151,0.000,0.076,0,0,106580,,,same build, rebuilt clk_core tree; SIGNOFF PASS (30 checks) with --record after the antenna ECO's third round; 145.47 mW (estimates)
+mpx-min-budgets,2026-12-21,-,mpx_macropixel,signoff (failed),1.491,0.000,0.072,0,0,185850,,,"minimums from the top at ff, reset tree, two clkdlybuf4s50_1 on the front end, flow on sign-off's budgets; electrical failed: bin_q[1] of gen_group[10] at 0.793 ns slew at ss after a 20% repair margin; record failed on the moved setup figure"
+top-cts-1.2,2026-12-21,-,mocoa_mpx,cts,,,,,,,,,"clock tree stage only, on release 1.1's placement and partition views: trunk rebuilt with the old gate balance gave a 4.54 ns mean and 0.91 ns register range at ss; unit balance with met4 estimates, sdlclkp_4 and slew repair gave 3.82 to 3.91 ns and 0.30 to 0.62 ns over the variants tried"
+dev-1.2,2026-12-21,76469dc,mpx_macropixel,signoff,1.264,0.000,0.076,0,0,189923,,,"working build of the minimum budgets, reset tree and front-end delay cells with a 35% slew margin at global route; SIGNOFF PASS (28 checks) with --record"
+dev-1.2,2026-12-21,76469dc,mocoa_mpx,signoff,0.151,0.000,0.076,0,0,106580,,,"same build, rebuilt clk_core tree; SIGNOFF PASS (30 checks) with --record after the antenna ECO's third round; 145.47 mW (estimates)"
 dev-1.2,2026-12-21,76469dc,both,flat timing (failed),,,-0.004,,,,,,same build; u_mpx0 registers 0.303 ns early at ss against 0.300 ns; cfg_rdata[0] hold -0.004 ns with the clock moved -0.3 ns; config outputs' figure at ff -0.138 ns below what the -0.40 ns minimum needs
+dev-1.2b,2026-12-22,-,mpx_macropixel,signoff,1.734,0.000,0.073,0,0,190067,,,config outputs' minimum -0.50 ns by the rule from run dev-1.2; front end's first delay cell a clkdlybuf4s50_2 at its pin and the second at its registers; SIGNOFF PASS (28 checks) with --record
+dev-1.2b,2026-12-22,-,mocoa_mpx,signoff (failed),0.220,0.000,0.025,0,0,106680,,,first top build on those views with delay chains of up to five buffers; clocks failed: eight pins of one u_fifo2 write leaf at up to 246.8 ps at typical (one register 450 um from the others; 1144 um routed); the next build's gap rule applied to every tree net was stopped at global route (registers 1.04 ns apart at the tree stage)
+dev-1.2b,2026-12-22,-,mocoa_mpx,signoff,0.219,0.000,0.025,0,0,106816,,,rebuilt from the tree stage with register leaves split where their sinks lie in clusters more than 150 um apart; SIGNOFF PASS (30 checks) with --record; 145.72 mW (estimates)
+dev-1.2b,2026-12-22,-,both,own checks,,,,,,,,,"same build; flat timing, scan shift, IR sum, floorplan, four-state, feed points, power split and make handoff pass; partitions -0.149 to -0.067 ns from the top's mean at ss"

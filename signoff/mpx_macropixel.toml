@@ -23,7 +23,8 @@ max_slew_ns = 0.75
 # Port budgets
 # Each minimum is the group's earliest figure at ff in flat timing of run clean-1.1-whole, with the partition clocked
 # at the top registers' mean, less the 0.3 ns by which its registers may arrive from that mean and a 0.05 ns margin,
-# rounded down to 0.05 ns (runs record dev-1.2). Every minimum was -0.35 ns before.
+# rounded down to 0.05 ns (runs record dev-1.2); the config outputs' from run dev-1.2 itself, where the top asked
+# -0.138 ns. Every minimum was -0.35 ns before.
 # The maximums are the second budgets, set from the first flat timing run (runs record mpx-rebudget), except the
 # ports that pass straight through the top: the top port's budget plus the worst delay between the two pins at ss
 # plus at least 1 ns, rounded up to the half nanosecond (runs record passthrough-rebudget; scan_out in func from
@@ -46,7 +47,7 @@ input_ns = [-0.30, 5.5]
 [[timing.port]]
 name = ["cfg_rdata*", "cfg_ack"]
 modes = ["func"]
-output_ns = [-0.40, 4.0]
+output_ns = [-0.50, 4.0]
 
 [[timing.port]]
 name = "rst_core_n"
@@ -87,7 +88,7 @@ input_ns = [-0.30, 10.0]
 [[timing.port]]
 name = ["cfg_rdata*", "cfg_ack"]
 modes = ["shift"]
-output_ns = [-0.40, 10.0]
+output_ns = [-0.50, 10.0]
 
 [[timing.port]]
 name = "*"

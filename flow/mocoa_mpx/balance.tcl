@@ -223,8 +223,10 @@ proc worst_partition_offset {{names ""}} {
   return $worst
 }
 
-# Try chains of 0 to 3 buffers of each kind on each half of the partition row, which the trunk reaches at different
-# times, and keep on each the chain with the smallest worst offset
+# Try chains of 0 to 5 buffers of each kind on each half of the partition row, which the trunk reaches at different
+# times, and keep on each the chain with the smallest worst offset. Run dev-1.2 allowed 3 at most: the west half
+# took all three clkbuf_4 with its estimate still falling (0.181 ns), and its registers read 0.303 ns early at ss
+# once routed.
 proc tune_partition_delay {masters} {
   set partitions [lsort -command compare_names [instances_of mpx_macropixel]]
   set worst 0.0
@@ -233,7 +235,7 @@ proc tune_partition_delay {masters} {
     set best {0 ""}
     set best_offset inf
     foreach master $masters {
-      foreach count {0 1 2 3} {
+      foreach count {0 1 2 3 4 5} {
         if {$count == 0 && $master ne [lindex $masters 0]} continue
         set_partition_delay $count $master $half
         estimate_parasitics -placement

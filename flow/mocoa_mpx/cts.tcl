@@ -313,6 +313,31 @@ proc clone_clock_driver {net} {
 
 # Split every clock buffer whose loads see more than the pass's slew at ss: 0.20 ns on a clock pin, which keeps
 # it near sign-off's 150 ps at typical, and 0.30 ns on a buffer, the tree's own limit
+# Widest gap in um between the loads of a net, along the axis on which they spread further, as clone_clock_driver
+# cuts them
+proc widest_load_gap {net} {
+  set loads [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? [continue] : $iterm}}]
+  if {[llength $loads] < 2} {
+    return 0.0
+  }
+  set xs [lmap iterm $loads {lindex [pin_center $iterm] 0}]
+  set ys [lmap iterm $loads {lindex [pin_center $iterm] 1}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set values [lsort -integer [expr {$axis ? $ys : $xs}]]
+  set widest 0
+  for {set index 1} {$index < [llength $values]} {incr index} {
+    set widest [expr {max($widest, [lindex $values $index] - [lindex $values [expr {$index - 1}]])}]
+  }
+  return [expr {$widest / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+# Split each tree net whose loads reach the slew limit at ss on placement estimates, and each leaf that drives
+# registers alone in two clusters more than 150 um apart. The estimate does not see the router's detours round the
+# SRAMs: a build on the partition of run dev-1.2b left one of u_fifo2's write registers 450 um from the seven others
+# of its leaf, which the estimate put at 0.199 ns at ss and the routed leaf, 1,144 um of wire against about 540 um
+# between its pins, at 0.247 ns at typical, against the specification's 150 ps. The gap rule leaves nets that drive
+# clock gates or buffers alone: applied to every net, it split 13 more and the balance then left the registers 1.04 ns
+# apart at ss.
 proc split_slow_clock_nets {round} {
   set split 0
   foreach net [get_nets -quiet clknet_*] {
@@ -323,8 +348,11 @@ proc split_slow_clock_nets {round} {
     set sinks [lmap pin $loads {expr {[is_clock_buffer $pin] ? [continue] : $pin}}]
     set limit [expr {[llength $sinks] ? 0.20 : 0.30}]
     set slew [worst_slew $loads]
-    if {$slew <= $limit} continue
-    puts [format "cts: round %d splits %s, %d loads at %.3f ns" $round [get_full_name $net] [llength $loads] $slew]
+    set registers [lmap pin $sinks {expr {[is_clock_gate [get_cells -of_objects $pin]] ? [continue] : $pin}}]
+    set gap [expr {[llength $registers] == [llength $loads] ? [widest_load_gap [sta::sta_to_db_net $net]] : 0.0}]
+    if {$slew <= $limit && $gap <= 150.0} continue
+    puts [format "cts: round %d splits %s, %d loads at %.3f ns, widest gap %.0f um" $round [get_full_name $net] \
+      [llength $loads] $slew $gap]
     clone_clock_driver [sta::sta_to_db_net $net]
     incr split
   }

@@ -58,38 +58,63 @@ write_db $build/cts_tree.odb
 
 # Make the front end's port buffers delay cells
 # Their inputs may arrive 0.40 ns before the partition's mean clock at ff, and their first registers need about
-# 0.45 ns more delay there than the port buffer gives. Two clkdlybuf4s50_1 add 0.62 ns at ff for 1.75 ns at ss,
-# the best ratio in the library; hold repair chose two dlygate4sd3_1 (2.7 ns at ss) and, left alone, put delay
+# 0.45 ns more delay there than the port buffer gives. Two clkdlybuf4s50 cells add about 0.6 ns at ff for 1.75 ns at
+# ss, the best ratio in the library; hold repair chose two dlygate4sd3_1 (2.7 ns at ss) and, left alone, put delay
 # cells beside each of the 272 buffers, which crowded the north edge and overflowed the global route there.
+# The first cell sits at its pin, so that every front-end pin carries the same small load for the top's strip
+# buffer: run dev-1.2 left the placer's port buffer of bin_in[132] 80 um from its pin, the pin read 57.6 fF against
+# 9 to 14 fF on the others, and the top put a repair buffer on that net. The first cell is the _2 drive, since it
+# drives the wire to its registers (a _1 drove 46.6 fF in 1.2 ns at ss on run dev-1.2's worst setup path), and the
+# second sits at its loads, so that it drives only a short wire into the registers' D pins.
 set block [ord::get_db_block]
 set delay_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkdlybuf4s50_1]
-set delay_cell [lindex [get_lib_cells */sky130_fd_sc_hd__clkdlybuf4s50_1] 0]
+set first_cell [lindex [get_lib_cells */sky130_fd_sc_hd__clkdlybuf4s50_2] 0]
+set top_row_y 0
+foreach row [$block getRows] {
+  set top_row_y [expr {max($top_row_y, [lindex [$row getOrigin] 1])}]
+}
 set swapped 0
 foreach port [get_ports {bin_in[*] fine_in[*]}] {
   set net [$block findNet [get_full_name $port]]
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
     if {[[$inst getMaster] getName] ne "sky130_fd_sc_hd__buf_2"} continue
-    replace_cell [get_cells [$inst getName]] $delay_cell
+    replace_cell [get_cells [$inst getName]] $first_cell
 
-    # Put the second delay cell between the port buffer and its loads
+    # Put the second delay cell between the port buffer and its loads, at the loads' centre
     set output [[$inst findITerm X] getNet]
     set delay [odb::dbInst_create $block $delay_master front_end_delay$swapped]
     set delayed [odb::dbNet_create $block front_end_delay${swapped}_net]
+    set sum_x 0
+    set sum_y 0
+    set loads 0
     foreach load [$output getITerms] {
       if {[$load getInst] eq $inst} continue
+      lassign [[$load getInst] getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+      incr loads
       $load disconnect
       $load connect $delayed
     }
+    if {$loads == 0} {
+      error "cts: front-end port buffer [$inst getName] drives no load"
+    }
     [$delay findITerm A] connect $output
     [$delay findITerm X] connect $delayed
-    $delay setLocation {*}[$inst getLocation]
+    $delay setLocation [expr {$sum_x / $loads}] [expr {$sum_y / $loads}]
     $delay setPlacementStatus PLACED
+
+    # Move the first cell under its pin, in the top row
+    set box [[lindex [[$block findBTerm [get_full_name $port]] getBPins] 0] getBBox]
+    set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    $inst setLocation [expr {$pin_x - [[$inst getMaster] getWidth] / 2}] $top_row_y
+    $inst setPlacementStatus PLACED
     incr swapped
   }
 }
 global_connect
-puts "cts: $swapped front-end port buffers now two clkdlybuf4s50_1"
+puts "cts: $swapped front-end port buffers now a clkdlybuf4s50_2 at the pin and a clkdlybuf4s50_1 at the loads"
 detailed_placement
 estimate_parasitics -placement
 

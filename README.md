@@ -104,13 +104,13 @@ Release 1.0 was the layout of run clean-signoff, one `make signoff` from a clean
 
 ## Toward release 1.2
 
-The scripts at this commit no longer build release 1.1's layout. They set the partition's minimum budgets from what the top delivers at ff instead of -0.35 ns everywhere, with `make handoff` failing when the top does not honour one; they distribute the partition's reset through a buffer tree from its pin and lighten the front end's hold delay; they close the partition on the budgets that sign-off judges; and they rebuild the top's `clk_core` tree with a repeated trunk, stronger clock gates, slew repair and a balance of gates, leaves and SRAM pins. Run dev-1.2 built both levels with them in a working build, and both pass sign-off there (partition setup +1.264 ns and hold +0.076 ns, top +0.151 ns and +0.076 ns). Flat timing fails on that build, by 3 ps on u_mpx0's clock offset at ss and by 4 ps of hold with the clock moved a further 0.3 ns, and the top would not honour the config outputs' new minimum. Release 1.2 waits for those fixes and a clean run; `runs/dev-1.2.rst` has the figures and what to do next. The table above and the hand-off set remain release 1.1's.
+The scripts at this commit no longer build release 1.1's layout. They set the partition's minimum budgets from what the top delivers at ff instead of -0.35 ns everywhere, with `make handoff` failing when the top does not honour one; they distribute the partition's reset through a buffer tree from its pin, put the front end's first delay cell at its pin and the second at its registers, and close the partition on the budgets that sign-off judges; and they rebuild the top's `clk_core` tree with a repeated trunk, stronger clock gates, slew repair, a balance of gates, leaves and SRAM pins, and split register leaves. Run dev-1.2b built both levels with them in a working build: both pass sign-off (partition setup +1.734 ns and hold +0.073 ns, top +0.219 ns and +0.025 ns), and every own check that `make signoff` runs passes on it, flat timing, `make handoff` and the views check among them. Release 1.2 is that layout from one `make signoff` on a clean checkout, which has not been run yet. `runs/dev-1.2.rst` has the figures and what the build still misses. The table above and the hand-off set remain release 1.1's.
 
 ## Status
 
 Both levels are routed at full size on the designed floorplan, with GDS, and pass sign-off at the release bars on the databases of run clean-1.1-whole. `signoff/pending` is empty: no check is waived. What is still open, thin, estimated or not run:
 
-- Release 1.2 is not made. The scripts at this commit build run dev-1.2's layout, which passes sign-off at both levels but fails flat timing (u_mpx0's registers 0.303 ns early at ss against 0.300 ns, and a 4 ps hold miss on `cfg_rdata[0]` with the clock moved a further 0.3 ns), on which the top would not honour the config outputs' new -0.40 ns minimum, and whose `fe_bin*[132]` pins reach their partitions through a repair buffer, which the floorplan check fails. Its clock figures miss their targets: mean insertion 4.47 ns against 3.6 ns, the spread of the top registers and SRAM clock pins 0.634 ns against 0.40 ns (0.965 ns in release 1.1), worst clock transition 0.543 ns at the top and 0.380 ns in the partitions against 0.30 ns, `clk_fabric` spread 0.281 ns against 0.185 ns, top setup +0.151 ns against +0.75 ns and hold +0.076 ns against +0.098 ns, and the top's power rose from 144.51 to 145.47 mW. `make handoff` fails on it, on the config outputs' minimum and on the front end's pass-through rule in `shift`. The partition's setup is +1.264 ns against +1.5 ns. `runs/dev-1.2.rst` names the cause of each and the next step.
+- Release 1.2 is not made. The scripts at this commit build run dev-1.2b's layout, which passes sign-off at both levels and every own check in a working build. Against the clock targets of that work it misses: mean insertion 4.575 ns at ss against 3.6 ns, the spread of the top registers and SRAM clock pins 0.807 ns against 0.40 ns (0.965 ns in release 1.1), worst clock transition 0.545 ns at the top and 0.379 ns in the partitions against 0.30 ns, `clk_fabric` spread 0.331 ns against 0.185 ns, top setup +0.219 ns against +0.75 ns (+0.358 ns in release 1.1) and hold +0.025 ns against +0.098 ns; the top's power rose from 144.62 to 145.72 mW. The partition's setup target is met (+1.734 ns against +1.5 ns). `runs/dev-1.2.rst` names the cause of each and the next step.
 
 - The timing views agree with their layouts (`make views-check` passes), but only under the constraints' own 5% derates, which are built into their checks, and only at the constraints' boundary slews and loads. The top's view keeps setup checks on `ahb_hresetn`, `rst_core_n`, `scan_en` and `test_mode` into the other clock that include the capture clock's latency, so they are optimistic under a bound that ignores latency; meet the port budgets for those ports instead (`doc/integration.rst`).
 - The top's timing, power and IR drop rest on the SRAM's typical-only view (timed with a 10% derate) and on the partition's timing views, so they are estimates; flat timing, which links both levels' netlists, passes.
