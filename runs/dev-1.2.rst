@@ -366,6 +366,18 @@ Every own check that ``make signoff`` runs after the two sign-off runs passed on
    handoff: 53 files in build/handoff, listed in build/handoff/MANIFEST.tsv
    views_check: PASS, every view agrees with its netlist at ss tt ff (312 s)
 
+``signoff run --release`` on the same databases, each level with its own ``--out``, passes at both levels; the record check compares each level's figures with ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   signoff run signoff/mpx_macropixel.toml --release -j 4 --out build/release/mpx_macropixel
+   SIGNOFF PASS mpx_macropixel: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
+
+   signoff run signoff/mocoa_mpx.toml --release -j 6 --out build/release/mocoa_mpx
+   SIGNOFF PASS mocoa_mpx: 31 passed; not applicable: frozen, rebuilt, faults
+
+These are the working build's verdicts, not a release: release 1.2 needs the same from one ``make signoff`` on a clean checkout.
+
 The front end in ``shift`` meets its pass-through rule with no margin beyond the rounding: 10.0 ns plus 0.50 ns between the pins of ``fe_bin2[123]``, whose partition pin reads the largest load (24.4 fF), plus 1 ns gives 11.5 ns. The minimums now hold with at least 0.044 ns beyond the 0.3 ns offset (the reset, 0.444 ns against 0.40 ns); the config outputs' figure is -0.140 ns against the -0.20 ns that the new minimum needs.
 
 The clock tables of the hand-off set, on sign-off's extracted wires with both levels flat:
