@@ -376,7 +376,7 @@ Every own check that ``make signoff`` runs after the two sign-off runs passed on
    signoff run signoff/mocoa_mpx.toml --release -j 6 --out build/release/mocoa_mpx
    SIGNOFF PASS mocoa_mpx: 31 passed; not applicable: frozen, rebuilt, faults
 
-These are the working build's verdicts, not a release: release 1.2 needs the same from one ``make signoff`` on a clean checkout.
+These are the working build's verdicts, not a release: release 1.2 needs the same from one ``make signoff`` on a clean checkout. A ``make signoff`` started on a clean checkout of commit e3fc3e5, with ``build/`` linked to an empty folder, rebuilt the partition to the same figures to the last digit that sign-off writes (setup 1.733583 ns, hold 0.072519 ns, 24.4088 mW) and passed its sign-off run with the record check; it was stopped during the top's build, so it is not the release run.
 
 The front end in ``shift`` meets its pass-through rule with no margin beyond the rounding: 10.0 ns plus 0.50 ns between the pins of ``fe_bin2[123]``, whose partition pin reads the largest load (24.4 fF), plus 1 ns gives 11.5 ns. The minimums now hold with at least 0.044 ns beyond the 0.3 ns offset (the reset, 0.444 ns against 0.40 ns); the config outputs' figure is -0.140 ns against the -0.20 ns that the new minimum needs.
 
