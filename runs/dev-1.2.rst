@@ -440,10 +440,51 @@ The top's own clock network, 26.03 mW of its 28.09 mW, splits into 5.93 mW of tr
 
 The new placement on the new partition views made the balance worse than on run dev-1.2's: at the tree stage the top's registers spread from 4.38 to 5.03 ns at ss, against 4.27 to 4.71 ns. The balance moves whole units and keeps a round only where it lowers the summed distance from the mean, so it does not reach the same result on another placement. The spread of 0.807 ns at ss is below release 1.1's 0.965 ns but above run dev-1.2's 0.634 ns and the 0.40 ns target. The worst transition at the top is again on the input of a split copy of the tree builder's first register buffer, which the root drives over long wires through a slew repeater.
 
+Run top-hold-margin
+-------------------
+
+The top's hold miss of run dev-1.2b is a scan stitch, ``u_readout.spare_data[16]`` into the scan input of ``u_fifo0.head_word[5]``, that global route's hold repair saw at +0.07 ns at ff and left alone, since its margin was 0.05 ns; sign-off read +0.025 ns on the routed wires. Run top-hold-margin rebuilt run dev-1.2b's top from its tree stage (the same ``cts.odb``, the same partition) with a larger margin in ``flow/mocoa_mpx/grt.tcl``, through detailed route, the antenna ECO, the final stage and GDS, and signed it off:
+
+.. list-table:: The top with global route's hold margin at 0.05 (run dev-1.2b), 0.15 and 0.25 ns
+   :header-rows: 1
+
+   * - Figure
+     - 0.05 ns
+     - 0.15 ns
+     - 0.25 ns
+   * - hold buffers added at global route
+     - 0
+     - 19
+     - 579 (652 endpoints under the margin)
+   * - hold at ff, global-route estimate and final stage
+     - +0.074, +0.021 ns
+     - +0.126, +0.056 ns
+     - +0.208, +0.131 ns
+   * - sign-off setup at ss and hold at ff
+     - +0.219, +0.025 ns
+     - +0.193, +0.064 ns
+     - +0.268, +0.145 ns
+   * - worst setup path
+     - ``u_fifo0.head_word[16]`` into ``u_readout.ro_data[12]``
+     -
+     - ``laser_fire`` into ``u_seq.shot_index[6]``; the head-word path +0.327 ns
+   * - power at typical, cell area
+     - 145.72 mW, 106,816 um2
+     - 145.73 mW, 106,669 um2
+     - 145.80 mW, 112,409 um2
+   * - clock skew, port skew (sign-off)
+     - 0.807, 0.463 ns
+     - 0.828, 0.465 ns
+     - 0.779, 0.436 ns
+
+The 0.15 ns build showed that the routed wires take about 0.06 ns beyond what repair reaches on its estimate, so the margin went to 0.25 ns, which leaves +0.145 ns against the +0.098 ns target. The 0.15 ns build failed only sign-off's record check; the 0.25 ns build passed every check and its figures are now in ``runs/signoff.csv`` (``signoff run signoff/mocoa_mpx.toml -j 6 --record``). The hold buffers add 0.07 mW and 5,593 um2 of cells. The setup figure rose as well: the detailed routes came out differently, and the head-word path that limited run dev-1.2b gained 0.11 ns; the clock tree is the same.
+
+Flat timing on the 0.25 ns build, with run dev-1.2b's partition, passes with the same worst figures as run dev-1.2b (setup +2.410 ns, hold +0.038 ns). The hand-off budget check, run by hand on those figures with run dev-1.2b's written constraints, passes: every group covers its figure with at least 0.777 ns, every pass-through group meets its rule (``scan_out`` in ``func`` now takes 3.433 ns between the pins, within the 7.5 ns rule), and every minimum is honoured with at least 0.052 ns beyond the clock offset. The flow keeps the 0.25 ns margin from this commit on.
+
 What is open
 ------------
 
 - Release 1.2 has not been run. The scripts at the commit that records run dev-1.2b build its layout; one ``make signoff`` from a clean checkout at that commit, ``signoff run --release`` on both levels and ``signoff lock`` are what the release needs next.
-- Targets of the clock work that run dev-1.2b misses, each after the attempts in the table above and the two below: mean insertion 4.575 ns at ss against 3.6 ns; the spread of the top's registers and SRAM clock pins 0.807 ns against 0.40 ns (0.965 ns in release 1.1); the worst transition 0.545 ns on the top's tree and 0.379 ns in the partitions' against 0.30 ns; ``clk_fabric``'s spread 0.331 ns against its 0.185 ns; top setup +0.219 ns against +0.75 ns (+0.358 ns in release 1.1) and hold +0.025 ns against +0.098 ns. The top's power rose from 144.62 to 145.72 mW, 1.1 mW of it in the top's tree cells (5.93 mW). What limits each: the partitions' own trees take 1.81 to 2.03 ns at ss, so the top's mean cannot fall much below 3.8 ns while the partitions stay within 0.3 ns of it, and the slew repeaters between the trunk and the root bring the root to 2.35 ns; the port cannot move nearer, since the north edge holds the front end and the south and east edges lie 1 mm or more from the middle of the partition row; the balance does not reach the same spread on another placement; and the root drives the tree builder's first register buffers over long wires. The hold miss is a scan stitch that global route's hold repair left with 0.05 ns of margin on its own estimate.
+- Targets of the clock work that run dev-1.2b misses, each after the attempts in the table above and the two below: mean insertion 4.575 ns at ss against 3.6 ns; the spread of the top's registers and SRAM clock pins 0.807 ns against 0.40 ns (0.965 ns in release 1.1); the worst transition 0.545 ns on the top's tree and 0.379 ns in the partitions' against 0.30 ns; ``clk_fabric``'s spread 0.331 ns against its 0.185 ns; top setup +0.219 ns against +0.75 ns (+0.358 ns in release 1.1) and hold +0.025 ns against +0.098 ns. The top's power rose from 144.62 to 145.72 mW, 1.1 mW of it in the top's tree cells (5.93 mW). What limits each: the partitions' own trees take 1.81 to 2.03 ns at ss, so the top's mean cannot fall much below 3.8 ns while the partitions stay within 0.3 ns of it, and the slew repeaters between the trunk and the root bring the root to 2.35 ns; the port cannot move nearer, since the north edge holds the front end and the south and east edges lie 1 mm or more from the middle of the partition row; the balance does not reach the same spread on another placement; and the root drives the tree builder's first register buffers over long wires. The hold miss was a scan stitch that global route's hold repair left with 0.05 ns of margin on its own estimate; run top-hold-margin (above) meets the hold target with a 0.25 ns margin.
 - The partition's setup target (+1.5 ns) is met in run dev-1.2b (+1.734 ns); its worst clock transition is not (0.379 ns, an inner tree buffer that drives 243 fF).
 - The bad-input runs of the new measurements were made on release 1.1's build: ``tests/cases/clock_figures_bad/run.sh`` (a missing SPEF, an SDC without a clock) and ``tests/cases/power_split_bad/run.sh`` (a sign-off total raised by 1%, a run without its power step) each failed 2 of 2 cases as they must. CI does not run them, since they need a built hand-off set.

@@ -52,3 +52,6 @@ dev-1.2b,2026-12-22,-,mpx_macropixel,signoff,1.734,0.000,0.073,0,0,190067,,,conf
 dev-1.2b,2026-12-22,-,mocoa_mpx,signoff (failed),0.220,0.000,0.025,0,0,106680,,,first top build on those views with delay chains of up to five buffers; clocks failed: eight pins of one u_fifo2 write leaf at up to 246.8 ps at typical (one register 450 um from the others; 1144 um routed); the next build's gap rule applied to every tree net was stopped at global route (registers 1.04 ns apart at the tree stage)
 dev-1.2b,2026-12-22,-,mocoa_mpx,signoff,0.219,0.000,0.025,0,0,106816,,,rebuilt from the tree stage with register leaves split where their sinks lie in clusters more than 150 um apart; SIGNOFF PASS (30 checks) with --record; 145.72 mW (estimates)
 dev-1.2b,2026-12-22,-,both,own checks,,,,,,,,,"same build; flat timing, scan shift, IR sum, floorplan, four-state, feed points, power split and make handoff pass; partitions -0.149 to -0.067 ns from the top's mean at ss"
+top-hold-margin,2026-12-22,-,mocoa_mpx,signoff (record only failed),0.193,0.000,0.064,0,0,106669,10041,,"run dev-1.2b's top from its tree stage with global route's hold margin 0.15 ns instead of 0.05 ns: 19 hold buffers, global-route hold estimate 0.126 ns; every check but record passes; clock skew 0.828 ns; 145.73 mW (estimates)"
+top-hold-margin,2026-12-22,-,mocoa_mpx,signoff,0.268,0.000,0.145,0,0,112409,10657,,"the same with a 0.25 ns margin: 579 hold buffers, global-route hold estimate 0.208 ns; SIGNOFF PASS (30 checks) with --record; worst setup laser_fire into u_seq.shot_index[6]; clock skew 0.779 ns, port skew 0.436 ns; 145.80 mW (estimates)"
+top-hold-margin,2026-12-22,-,both,flat timing,2.410,0.000,0.038,,,,,,"the 0.25 ns build with run dev-1.2b's partition: PASS; the hand-off budget check passes on its figures (least margin 0.777 ns, front end in shift; minimums honoured with 0.052 ns or more)"

@@ -36,7 +36,10 @@ foreach name $port_buffers {
 }
 repair_design -slew_margin 50 -cap_margin 40 -max_wire_length 800
 repair_timing -setup -setup_margin 0.2 -repair_tns 100 -skip_buffer_removal
-repair_timing -hold -hold_margin 0.05 -max_buffer_percent 40
+# Hold keeps a 0.25 ns margin on the global-route estimate. With 0.05 ns a scan stitch that repair saw at +0.07 ns
+# left sign-off at +0.025 ns once routed (run dev-1.2b); with 0.15 ns sign-off read +0.064 ns, so the routed wires take
+# about 0.06 ns beyond what repair reaches, and 0.25 ns leaves +0.145 ns (run top-hold-margin)
+repair_timing -hold -hold_margin 0.25 -max_buffer_percent 40
 legalize
 foreach name $port_buffers {
   set inst [$block findInst $name]
