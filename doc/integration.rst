@@ -3,7 +3,7 @@ Integration
 
 ``mocoa_mpx`` is the photon coincidence and timestamp cluster of the dToF SPAD sensor, hardened in sky130 with sky130hd cells. It takes the bins and fine codes of four macropixels of 64 SPADs on its north edge, writes each macropixel's events into its own SRAM FIFO and sends them in timestamp order on a 34-bit readout stream. It runs on ``clk_core`` at 83.3 MHz and is configured over an AHB-Lite slave on the 50 MHz ``clk_fabric``. You place it as one hard macro. It holds four instances of the partition ``mpx_macropixel`` and four ``sky130_sram_2kbyte_1rw1r_32x512_8`` macros. The partition is described here for reference, because its views are part of the hand-off set and its figures enter those of the top.
 
-Ports, registers and cycle timing are given in the Interface document, and the floorplan, clocking and budgets are derived in the specification. Figures in this guide come from run clean-1.1-whole of release 1.1, whose databases pass sign-off at the release bars at both levels and whose flat timing of both levels passes.
+Ports, registers and cycle timing are given in the Interface document, and the floorplan, clocking and budgets are derived in the specification. Figures in this guide come from run clean-1.2c of release 1.2, whose databases pass sign-off at the release bars at both levels and whose flat timing of both levels passes. Against release 1.1, release 1.2 moves no pin and no outline of either level; it changes the partition's minimum budgets (Constraints) and the clock insertion and spread inside the block (Clocks).
 
 The block
 ---------
@@ -238,16 +238,16 @@ The specification limits static IR drop to 3% of the supply per rail and shares 
      - 1.5%
      - the 264 strap ends
      - 0.257% (estimate)
-     - 144.6 mW (estimate)
+     - 145.8 mW (estimate)
    * - ``mpx_macropixel``
      - 1.5%
      - its own met4 pins
-     - 0.015%
-     - 24.5 mW
+     - 0.014%
+     - 24.4 mW
    * - both levels (``make ir-sum``)
      - 3%
      -
-     - 0.272%
+     - 0.271%
      -
 
 ``signoff/mocoa_mpx.toml`` names no corner under ``[power]``, so sign-off computes power and IR drop at its typical corner, tt_025C_1v80. The figures therefore assume 1.80 V at the feed points.
@@ -276,7 +276,7 @@ Clocks
 
 The two clocks are asynchronous in both modes. Only ``mpx_sync`` instances and the bridge cross between them. The constraints carry 360 ps of setup and 50 ps of hold uncertainty on both clocks.
 
-Each clock port is one sink of your clock tree. The scripts at this commit build the tree below, which has not been released yet (run dev-1.2b: 4.575 ns mean insertion at ss and 1.702 ns at ff, spread 0.807 and 0.297 ns with the SRAM clock pins, estimates), and no pin of the top moves with it. Release 1.1's hand-off has the tree of its release record, with the figures in the table that follows. Inside the block, ``clk_core`` is buffered by a ``clkbuf_16`` at its pin and runs along the band below the partitions through a repeater and a trunk buffer, about 500 um each, to the root at the middle of the partition row. The four partition clock pins hang on the repeater and the trunk through half buffers, a delay chain chosen by the flow for each half and a ``clkbuf_16`` at each pin, so that they are the earliest sinks and each partition's own tree comes on top. The top's registers are clocked from a ``buf_16`` root beside the trunk through a tree whose clock gates, leaves and SRAM clock pins the flow balances against each other. ``clk_fabric`` has a tree of its own behind a ``clkbuf_16`` at its pin.
+Each clock port is one sink of your clock tree. Release 1.2 rebuilt the tree inside the block, and no pin of the top moved with it. Inside the block, ``clk_core`` is buffered by a ``clkbuf_16`` at its pin and runs along the band below the partitions through a repeater and a trunk buffer, about 500 um each, to the root at the middle of the partition row. The four partition clock pins hang on the repeater and the trunk through half buffers, a delay chain chosen by the flow for each half and a ``clkbuf_16`` at each pin, so that they are the earliest sinks and each partition's own tree comes on top. The top's registers are clocked from a ``buf_16`` root beside the trunk through a tree whose clock gates, leaves and SRAM clock pins the flow balances against each other. ``clk_fabric`` has a tree of its own behind a ``clkbuf_16`` at its pin.
 
 Every port budget of the top counts from the clock's mean arrival at the top's own registers, not from the clock port. The insertion delay below, that mean, is therefore the offset between the edge at the port and the reference of every budget in the Constraints section. The spread is that of the midway arrivals over every register and SRAM clock pin, partitions included. Both come from ``mocoa_mpx/mocoa_mpx_clocks_ss.tsv`` and ``_ff.tsv`` in the hand-off set (rows ``top`` and ``all``), which time both levels flat. The earliest and latest columns of those files add the 5% derates. The partition's own insertion delay is the shortest and longest clock tree path of its timing views.
 
@@ -289,22 +289,22 @@ Every port budget of the top counts from the clock's mean arrival at the top's o
      - Insertion at ff (ns)
      - Spread at ff (ns)
    * - ``clk_core``
-     - 4.57
-     - 0.97
-     - 1.70
-     - 0.38
+     - 4.60
+     - 0.78
+     - 1.71
+     - 0.29
    * - ``clk_fabric``
-     - 1.80
-     - 0.19
-     - 0.67
-     - 0.09
+     - 1.77
+     - 0.33
+     - 0.66
+     - 0.10
    * - partition ``clk_core``, from its pin
-     - 1.83 to 2.08
+     - 1.81 to 2.03
      -
-     - 0.67 to 0.76
+     - 0.66 to 0.74
      -
 
-The partitions' registers must be clocked within 300 ps of the top registers' mean. Flat timing measured their means +0.019 to +0.035 ns from it at ss and +0.017 to +0.026 ns at ff. The top's Liberty view gives the earliest and latest arrival over every sink as the clock pin's insertion: for ``clk_core`` 3.80 to 5.21 ns at ss and 1.40 to 1.95 ns at ff on the rising edge, with the 5% derates applied as your timing applies them.
+The partitions' registers must be clocked within 300 ps of the top registers' mean. Flat timing measured their means 0.078 to 0.146 ns before it at ss and 0.014 to 0.039 ns before it at ff. The top's Liberty view gives the earliest and latest arrival over every sink as the clock pin's insertion: for ``clk_core`` 3.90 to 5.13 ns at ss and 1.45 to 1.91 ns at ff on the rising edge, with the 5% derates applied as your timing applies them.
 
 Resets
 ------
@@ -406,23 +406,23 @@ Three corrections follow ``write_timing_model`` in the same session, because the
 
 The SRAM has a typical view only (TT, 1.8 V, 25 °C). It is used at every corner with a 10% derate, and its run-time copy drops the view's 0.04 ns slew limit on the address and mask pins, which no cell meets at ss, so the constraints' 0.75 ns applies there. The top's slacks, power and IR drop, and every arc of the top's views that passes through an SRAM, are therefore estimates. The top's sign-off also times each partition through its Liberty view. Flat timing links both levels' netlists and SPEF instead and times each partition in all four places, at ss and ff, in ``func`` and ``shift``, with each partition's clock moved by -0.3, 0 and +0.3 ns. Its reports are in ``flat_timing/`` of the hand-off set. To time the block flat yourself, link both netlists and read the partition's SPEF once for each instance (``read_spef -path u_mpx``\ *m*).
 
-.. list-table:: Figures of run clean-1.1-whole
+.. list-table:: Figures of run clean-1.2c
    :header-rows: 1
 
    * - Figure
      - ``mpx_macropixel``
      - ``mocoa_mpx``
    * - setup slack at ss, ``func``
-     - +0.674 ns
-     - +0.358 ns (estimate)
+     - +1.734 ns
+     - +0.268 ns (estimate)
    * - hold slack at ff, ``func``
-     - +0.029 ns
-     - +0.098 ns (estimate)
+     - +0.073 ns
+     - +0.145 ns (estimate)
    * - registers on port and macro paths from the mean, at most 500 ps
-     - 0.149 ns
-     - 0.387 ns
+     - 0.119 ns
+     - 0.436 ns
    * - flat timing, worst setup and hold over all contexts
-     - +1.503 ns and +0.126 ns
+     - +2.410 ns and +0.038 ns
      -
 
 Views check
@@ -436,12 +436,12 @@ Views check
 
 The view's delay arcs and insertion are scaled by the 5% derates that a parent applies to them. An arc agrees within 20 ps plus 2% of the netlist's figure, because a view's arcs are tables over slew and load that are read by interpolation and its clock tree is reduced to one insertion per edge. Every port or arc on one side only is a disagreement. ``make views-check-bad`` shows the check failing on a setup moved by 0.3 ns, a renamed port, an unparsed line and a missing view.
 
-In run clean-1.1-whole the check passed at both levels and all three corners: 614 setup and 614 hold checks, 216 clock-to-output arcs and the insertion at the partition, 2,311 setup and 2,303 hold checks, 332 clock-to-output arcs and the insertion at the top. The largest difference was 41 ps, on the partition's ``cfg_rdata[11]`` clock-to-output at ss, and every check agreed within 5 ps.
+In run clean-1.2c the check passed at both levels and all three corners: 614 setup and 614 hold checks, 216 clock-to-output arcs and the insertion at the partition, 2,311 setup and 2,303 hold checks, 332 clock-to-output arcs and the insertion at the top. The largest difference was 52 ps, on the partition's ``event_data[11]`` clock-to-output at ss, and every check agreed within 7 ps.
 
 Constraints
 -----------
 
-Use ``LEVEL_func.sdc`` for functional timing and ``LEVEL_shift.sdc`` for scan shift. ``scripts/handoff_sdc.tcl`` writes them from the level's constraint file, ``constraints/mocoa_mpx.sdc`` or ``constraints/mpx_macropixel.sdc``, read in the mode on the routed database at ss with the built tree. Each port budget in them names, with ``-reference_pin``, the register clock pin that was nearest the clock's mean arrival. The constraint files themselves take the mode from ``SIGNOFF_MODE`` and source the sign-off command's ``/opt/signoff/sdc.tcl`` to find that register. Without ``SIGNOFF_MODE`` they are in the flow mode, which the build and the Liberty views use and which holds no test input. ``make handoff`` fails when a partition port in the written constraints lacks its group's second budget or the -0.35 ns minimum, when a group's flat timing figure exceeds its budget in either mode, and when a pass-through group is under its rule. The written constraints are meant for timing the block on its own netlist and SPEF. At the chip level, use the Liberty views and take the budgets below.
+Use ``LEVEL_func.sdc`` for functional timing and ``LEVEL_shift.sdc`` for scan shift. ``scripts/handoff_sdc.tcl`` writes them from the level's constraint file, ``constraints/mocoa_mpx.sdc`` or ``constraints/mpx_macropixel.sdc``, read in the mode on the routed database at ss with the built tree. Each port budget in them names, with ``-reference_pin``, the register clock pin that was nearest the clock's mean arrival. The constraint files themselves take the mode from ``SIGNOFF_MODE`` and source the sign-off command's ``/opt/signoff/sdc.tcl`` to find that register. Without ``SIGNOFF_MODE`` they are in the flow mode, which the build and the Liberty views use and which holds no test input. ``make handoff`` fails when a partition port in the written constraints lacks its group's second budget or its group's minimum budget, when a group's flat timing figure exceeds its budget in either mode, when a pass-through group is under its rule, and when the top does not honour a minimum, that is, when the group's earliest figure at ff is less than the minimum plus the 0.3 ns clock offset. The written constraints are meant for timing the block on its own netlist and SPEF. At the chip level, use the Liberty views and take the budgets below.
 
 .. list-table::
    :header-rows: 1
@@ -513,7 +513,7 @@ A budget is the delay outside the block. An input may arrive at most the maximum
 
 In ``shift`` every top port that is not held by case analysis has 10 ns, a quarter of the tester's period, with the same minimum of 0.0 ns.
 
-The partition keeps one constraint set for all four instances. Its budgets count from the partition's own mean clock arrival. Each minimum is what the top delivers at ff, with the partition clocked at the top registers' mean, less the 0.3 ns by which a partition may be clocked away from that mean and 0.05 ns of margin, rounded down to 0.05 ns (the specification's Partition budgets section gives the figures). These minimums are those of the scripts at this commit, which are not released yet. Release 1.1's hand-off set has -0.35 ns for every minimum. The first budgets were set from the plan. The second, in use, were set from the first flat timing run of both routed levels and closed again with the outline and pins unchanged, except for the ports that the top wires straight from its own pins (pass-through). Those take the top port's budget in the mode, plus the worst delay between the top pin and the partition pin over the four instances at ss, plus at least 1 ns, rounded up to the half nanosecond (runs record passthrough-rebudget). The delays between the pins were 0.36 ns on the front end, 2.22 ns on ``scan_in`` and 2.73 ns on ``scan_out`` in release 1.0's top. The top of release 1.1 takes 0.36, 2.27 and 3.05 ns, so the ``scan_out`` budget in ``func`` was raised to the rule's 7.5 ns (runs record release-1.1).
+The partition keeps one constraint set for all four instances. Its budgets count from the partition's own mean clock arrival. Each minimum is what the top delivers at ff, with the partition clocked at the top registers' mean, less the 0.3 ns by which a partition may be clocked away from that mean and 0.05 ns of margin, rounded down to 0.05 ns (the specification's Partition budgets section gives the figures). The minimums changed with release 1.2; release 1.1's hand-off set had -0.35 ns for every minimum. The first budgets were set from the plan. The second, in use, were set from the first flat timing run of both routed levels and closed again with the outline and pins unchanged, except for the ports that the top wires straight from its own pins (pass-through). Those take the top port's budget in the mode, plus the worst delay between the top pin and the partition pin over the four instances at ss, plus at least 1 ns, rounded up to the half nanosecond (runs record passthrough-rebudget). The delays between the pins were 0.36 ns on the front end, 2.22 ns on ``scan_in`` and 2.73 ns on ``scan_out`` in release 1.0's top. The top of release 1.1 takes 0.36, 2.27 and 3.05 ns, so the ``scan_out`` budget in ``func`` was raised to the rule's 7.5 ns (runs record release-1.1). The top of release 1.2 takes 0.35, 2.21 and 3.41 ns, which the same budgets cover.
 
 .. list-table:: Partition budgets
    :header-rows: 1
@@ -567,7 +567,7 @@ The partition keeps one constraint set for all four instances. Its budgets count
      - 10.0 ns
      - as in ``func``
 
-The scan outputs in ``shift`` keep the 16.0 ns that the first flat run's 14.87 ns gave, which is 2.0 ns over the pass-through rule. The partition's flow now closes the layout on the budgets in use, as sign-off does. The flow's constraints differ from sign-off's only in leaving ``scan_en`` and ``test_mode`` free, with the scan inputs' maximum and a -0.35 ns minimum, so that the shift paths get hold repair. Every group of both modes covers what the top delivers, with at least 0.935 ns of margin in run clean-1.1-whole (the front end in ``shift``), every pass-through group meets its rule, and the budget tables of the hand-off set show each margin.
+The scan outputs in ``shift`` keep the 16.0 ns that the first flat run's 14.87 ns gave, which is 2.0 ns over the pass-through rule. The partition's flow now closes the layout on the budgets in use, as sign-off does. The flow's constraints differ from sign-off's only in leaving ``scan_en`` and ``test_mode`` free, with the scan inputs' maximum and a -0.35 ns minimum, so that the shift paths get hold repair. Every group of both modes covers what the top delivers, with at least 0.777 ns of margin in run clean-1.2c (the front end in ``shift``), every pass-through group meets its rule, and the budget tables of the hand-off set show each margin.
 
 What was not run or checked
 ---------------------------
@@ -581,5 +581,5 @@ What was not run or checked
 - Neither flow inserts metal fill. The rows are filled with filler cells only.
 - Sign-off's IR check does not judge current density, so the current at each strap end was not checked against the kit's limits.
 - ``make scan-shift`` shifts a known stream through every chain of both routed levels with the kit's functional cell models. It applies no capture cycle, and no test patterns are part of the hand-off. The testbench holds ``scan_en`` and ``test_mode`` at 0, so the test-mode bypass of the core reset synchronizer is not covered by it.
-- The top's own registers spread 0.97 ns at ss. This figure is reported but not judged. Only the registers on port and macro paths are held within 500 ps of the mean.
+- The top's own registers spread 0.78 ns at ss. This figure is reported but not judged. Only the registers on port and macro paths are held within 500 ps of the mean.
 - Continuous integration runs the function checks, the partition's flow through global placement, the top's placement and the fast own checks. It does not run the routed stages or the whole sign-off runs.

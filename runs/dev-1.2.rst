@@ -484,7 +484,7 @@ Flat timing on the 0.25 ns build, with run dev-1.2b's partition, passes with the
 What is open
 ------------
 
-- Release 1.2 has not been run. The scripts at the commit that records run dev-1.2b build its layout; one ``make signoff`` from a clean checkout at that commit, ``signoff run --release`` on both levels and ``signoff lock`` are what the release needs next.
+- Release 1.2 is made: run clean-1.2c, one ``make signoff`` from a clean checkout of commit 3cde219, and the release runs on its databases pass at both levels (release record release-1.2). The items below are this record's as they stood before it; the release record gives the release's figures.
 - Targets of the clock work that run dev-1.2b misses, each after the attempts in the table above and the two below: mean insertion 4.575 ns at ss against 3.6 ns; the spread of the top's registers and SRAM clock pins 0.807 ns against 0.40 ns (0.965 ns in release 1.1); the worst transition 0.545 ns on the top's tree and 0.379 ns in the partitions' against 0.30 ns; ``clk_fabric``'s spread 0.331 ns against its 0.185 ns; top setup +0.219 ns against +0.75 ns (+0.358 ns in release 1.1) and hold +0.025 ns against +0.098 ns. The top's power rose from 144.62 to 145.72 mW, 1.1 mW of it in the top's tree cells (5.93 mW). What limits each: the partitions' own trees take 1.81 to 2.03 ns at ss, so the top's mean cannot fall much below 3.8 ns while the partitions stay within 0.3 ns of it, and the slew repeaters between the trunk and the root bring the root to 2.35 ns; the port cannot move nearer, since the north edge holds the front end and the south and east edges lie 1 mm or more from the middle of the partition row; the balance does not reach the same spread on another placement; and the root drives the tree builder's first register buffers over long wires. The hold miss was a scan stitch that global route's hold repair left with 0.05 ns of margin on its own estimate; run top-hold-margin (above) meets the hold target with a 0.25 ns margin.
 - The partition's setup target (+1.5 ns) is met in run dev-1.2b (+1.734 ns); its worst clock transition is not (0.379 ns, an inner tree buffer that drives 243 fF).
 - The bad-input runs of the new measurements were made on release 1.1's build: ``tests/cases/clock_figures_bad/run.sh`` (a missing SPEF, an SDC without a clock) and ``tests/cases/power_split_bad/run.sh`` (a sign-off total raised by 1%, a run without its power step) each failed 2 of 2 cases as they must. CI does not run them, since they need a built hand-off set.

@@ -55,3 +55,12 @@ dev-1.2b,2026-12-22,-,both,own checks,,,,,,,,,"same build; flat timing, scan shi
 top-hold-margin,2026-12-22,-,mocoa_mpx,signoff (record only failed),0.193,0.000,0.064,0,0,106669,10041,,"run dev-1.2b's top from its tree stage with global route's hold margin 0.15 ns instead of 0.05 ns: 19 hold buffers, global-route hold estimate 0.126 ns; every check but record passes; clock skew 0.828 ns; 145.73 mW (estimates)"
 top-hold-margin,2026-12-22,-,mocoa_mpx,signoff,0.268,0.000,0.145,0,0,112409,10657,,"the same with a 0.25 ns margin: 579 hold buffers, global-route hold estimate 0.208 ns; SIGNOFF PASS (30 checks) with --record; worst setup laser_fire into u_seq.shot_index[6]; clock skew 0.779 ns, port skew 0.436 ns; 145.80 mW (estimates)"
 top-hold-margin,2026-12-22,-,both,flat timing,2.410,0.000,0.038,,,,,,"the 0.25 ns build with run dev-1.2b's partition: PASS; the hand-off budget check passes on its figures (least margin 0.777 ns, front end in shift; minimums honoured with 0.052 ns or more)"
+clean-1.2,2026-12-22,789fb5a,mpx_macropixel,signoff,1.734,0.000,0.073,0,0,190067,16549,,"make signoff in a fresh clone, build/ linked to an empty folder; SIGNOFF PASS (29 checks); figures equal run dev-1.2b's"
+clean-1.2,2026-12-22,789fb5a,mocoa_mpx,signoff,0.219,0.000,0.025,0,0,106816,10157,,"same run; SIGNOFF PASS (31 checks); global route's hold margin 0.05 ns, so the top's hold target (+0.098 ns) is missed; 145.72 mW (estimates)"
+clean-1.2,2026-12-22,789fb5a,both,own checks,,,,,,,,,"same run: flat timing (329 s), scan shift, IR sum, floorplan, four-state, feed points, power split, make handoff (53 files) and the views check (244 s) pass; 8,489 s in all"
+clean-1.2b,2026-12-22,3cde219,both,signoff,,,,,,,,,"make signoff in a fresh clone on an earlier build machine: SIGNOFF PASS at both levels (29 and 31 checks, record compared) and every own check; its build folder was lost with that machine before the hand-off set and release runs were read, so run clean-1.2c repeated it"
+clean-1.2c,2026-12-22,3cde219,mpx_macropixel,signoff,1.734,0.000,0.073,0,0,190067,16549,,"make signoff in a fresh clone, build/ linked to an empty folder, empty HOME; SIGNOFF PASS (29 checks); partition of release 1.2"
+clean-1.2c,2026-12-22,3cde219,mocoa_mpx,signoff,0.268,0.000,0.145,0,0,112409,10657,,"same run; SIGNOFF PASS (31 checks); clk_core mean insertion 4.597 ns at ss (1.710 at ff), spread 0.779 ns, worst tree transition 0.478 ns; 145.80 mW (estimates); top of release 1.2"
+clean-1.2c,2026-12-22,3cde219,both,own checks,2.410,,0.038,,,,,,"same run: flat timing (151 s; figures are its worst setup and hold), scan shift, IR sum (0.2706%), floorplan, four-state, feed points, power split, make handoff (53 files; minimums honoured with 0.052 ns or more) and the views check (144 s) pass; 3,722 s in all"
+release-1.2,2026-12-22,3cde219,mpx_macropixel,signoff --release,1.734,0.000,0.073,0,0,190067,16549,,release bars on the databases of run clean-1.2c; SIGNOFF PASS (29 checks; 403 s)
+release-1.2,2026-12-22,3cde219,mocoa_mpx,signoff --release,0.268,0.000,0.145,0,0,112409,10657,,release bars on the databases of run clean-1.2c; SIGNOFF PASS (31 checks; 666 s)
