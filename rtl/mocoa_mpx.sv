@@ -479,7 +479,6 @@ module mocoa_mpx (
     .clk_fabric   (clk_fabric),
     .ahb_hresetn  (ahb_hresetn),
     .clk_core     (clk_core),
-    .rst_core_n   (rst_core_n),
     .core_reset_n (core_reset_n),
     .test_enable  (test_enable),
     .start        (start),

@@ -4,7 +4,6 @@ module mpx_bridge (
   input  logic             clk_fabric,
   input  logic             ahb_hresetn,
   input  logic             clk_core,
-  input  logic             rst_core_n,
   input  logic             core_reset_n,
   input  logic             test_enable,
   input  logic             start,
@@ -33,11 +32,12 @@ module mpx_bridge (
   logic       ack;
   logic       ack_tag;
   logic       fabric_up;
+  logic       core_cleared;
 
   mpx_bridge_fabric u_fabric (
     .clk           (clk_fabric),
     .rst_n         (ahb_hresetn),
-    .rst_core_n    (rst_core_n),
+    .core_reset_n  (core_reset_n),
     .test_enable   (test_enable),
     .start         (start),
     .start_target  (start_target),
@@ -55,13 +55,14 @@ module mpx_bridge (
     .launch_wdata  (launch_wdata),
     .ack           (ack),
     .ack_tag       (ack_tag),
-    .fabric_up     (fabric_up)
+    .fabric_up     (fabric_up),
+    .core_cleared  (core_cleared)
   );
 
   mpx_bridge_core u_core (
     .clk           (clk_core),
     .rst_n         (core_reset_n),
-    .ahb_hresetn   (ahb_hresetn),
+    .core_cleared  (core_cleared),
     .test_enable   (test_enable),
     .req           (req),
     .req_tag       (req_tag),

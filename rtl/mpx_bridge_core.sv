@@ -3,7 +3,7 @@
 module mpx_bridge_core (
   input  logic             clk,
   input  logic             rst_n,
-  input  logic             ahb_hresetn,
+  input  logic             core_cleared,
   input  logic             test_enable,
   input  logic             req,
   input  logic             req_tag,
@@ -28,7 +28,6 @@ module mpx_bridge_core (
   } state_t;
 
   state_t     state;
-  logic [1:0] fabric_stretch;
   logic       clear;
   logic       req_sync;
   logic       tag_sync;
@@ -42,20 +41,12 @@ module mpx_bridge_core (
   logic       capture;
   logic       rdata_clk;
 
-  // Stretch a bus reset pulse of any width over two core edges
-  always_ff @(posedge clk or negedge ahb_hresetn) begin
-    if (!ahb_hresetn) begin
-      fabric_stretch <= '0;
-    end else begin
-      fabric_stretch <= {fabric_stretch[0], 1'b1};
-    end
-  end
-
-  // Clear this half synchronously while the fabric is in reset
+  // Clear this half synchronously while the fabric half's flag is low: from a bus reset that the
+  // fabric half takes until that half has seen this half's clear
   mpx_sync u_fabric_up_sync (
     .clk   (clk),
     .rst_n (rst_n),
-    .d     (fabric_stretch[1]),
+    .d     (core_cleared),
     .q     (fabric_up)
   );
 

@@ -3,7 +3,7 @@
 module mpx_bridge_fabric (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        rst_core_n,
+  input  logic        core_reset_n,
   input  logic        test_enable,
   input  logic        start,
   input  logic [2:0]  start_target,
@@ -21,22 +21,22 @@ module mpx_bridge_fabric (
   output logic [19:0] launch_wdata,
   input  logic        ack,
   input  logic        ack_tag,
-  input  logic        fabric_up
+  input  logic        fabric_up,
+  output logic        core_cleared
 );
 
   logic [1:0] core_stretch;
   logic       fabric_up_sync;
   logic       ack_sync;
   logic       ack_tag_sync;
-  logic       core_cleared;
   logic       busy;
   logic       ready;
   logic       launch;
   logic       launch_clk;
 
-  // Stretch a core reset pulse of any width over two fabric edges
-  always_ff @(posedge clk or negedge rst_core_n) begin
-    if (!rst_core_n) begin
+  // Stretch the core domain's synchronized reset, the one that resets the core half, over two fabric edges
+  always_ff @(posedge clk or negedge core_reset_n) begin
+    if (!core_reset_n) begin
       core_stretch <= '0;
     end else begin
       core_stretch <= {core_stretch[0], 1'b1};
@@ -72,6 +72,7 @@ module mpx_bridge_fabric (
 
   // Launch only after the core half has passed through its clear since the bus reset.
   // An acknowledge still in flight from before the reset then cannot end a new transfer.
+  // The core half clears on this flag low, so the two halves act on the same capture of the bus reset.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       core_cleared <= 1'b0;
