@@ -125,18 +125,18 @@ budget_outputs $fabric [get_ports {scan_out[19]}] $fabric_scan
 
 # Crossings
 # The clocks are asynchronous, and every path between them passes the bridge: request, acknowledge, their tags and
-# the core half's clear into two-stage synchronizers, and the transfer and read data, which are held stable while
-# the handshake crosses. Bound each path to one functional period of the receiving clock, so that held data settles
-# before the receiving half can use it. Hold has no meaning between the clocks. The bus reset reaches the core
-# half's stretcher under the first bound, its 8.0 ns input delay included.
+# each half's clear flag into two-stage synchronizers, the synchronized core reset into the fabric half's stretcher,
+# and the transfer and read data, which are held stable while the handshake crosses. Bound each path to one
+# functional period of the receiving clock, so that held data settles before the receiving half can use it. Hold has
+# no meaning between the clocks.
 set_max_delay 12.0 -ignore_clock_latency -from [get_clocks clk_fabric] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_fabric] -to [get_clocks clk_core]
 set_max_delay 20.0 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_fabric]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_fabric]
 
 # Asynchronous core reset
-# rst_core_n is asserted at any time and released through the core reset synchronizer and the fabric half's
-# stretcher. Bound it to one core period like a crossing, and drop its hold check.
+# rst_core_n is asserted at any time and released through the core reset synchronizer. Bound it to one core period
+# like a crossing, and drop its hold check.
 if {!$shift} {
     set_max_delay 12.0 -ignore_clock_latency -from [get_ports rst_core_n]
     set_false_path -hold -from [get_ports rst_core_n]

@@ -1,10 +1,14 @@
 rtl-freeze: the frozen RTL and the outlines it gives
 ====================================================
 
-The RTL is frozen at commit ba95b53, the last commit that changed a file under ``rtl/``. The first full pass of both levels (placement, scan chains, clock trees, routing, GDS, sign-off of the partition, timing and layout sign-off of the top, flat timing in four contexts) called for no further RTL change: its misses are in the constraints, the flow and the clock trees, and each is listed in ``signoff/pending``. The last RTL changes before the freeze, with their reasons, are in the commits that touched ``rtl/``:
+The RTL is frozen at commit 332a689, the last commit that changed a file under ``rtl/``. It was first frozen at ba95b53, after the first full pass of both levels (placement, scan chains, clock trees, routing, GDS, sign-off of the partition, timing and layout sign-off of the top, flat timing in four contexts) called for no further RTL change. The freeze was declared again at 332a689 for a change to the bridge's reset views alone, which touches four files of the top and none of the partition. The RTL changes around the freezes, with their reasons, are in the commits that touched ``rtl/``:
 
 .. code-block:: text
 
+   332a689  each half of the bridge takes its view of the other domain's reset from the capture that resets
+            that domain: a core reset pulse that set the core reset synchronizer but missed the fabric half's
+            own stretcher left the core half unarmed, and a bus reset pulse that the fabric registers took but
+            the core half's stretcher missed left the fabric half waiting, each hanging the bus for good
    ba95b53  assertions disabled while reset is asserted: from random register starts the FIFO, merge and
             sequencer checks fired during reset in gate-level simulation
    57082b6  the bridge's core half is armed after a core reset only once the fabric half has seen that reset
@@ -16,7 +20,7 @@ The RTL is frozen at commit ba95b53, the last commit that changed a file under `
 Outlines
 --------
 
-From the floorplan stages (``build/mpx_macropixel/logs/floorplan.log`` and ``build/mocoa_mpx/floorplan.log``) at commit ba95b53, the same outlines that the partition's sign-off run (mpx-signoff) and the top's timing and layout run (mocoa-mpx-routed B) measured:
+From the floorplan stages (``build/mpx_macropixel/logs/floorplan.log`` and ``build/mocoa_mpx/floorplan.log``) at commit ba95b53, which the change at 332a689 does not move, the same outlines that the partition's sign-off run (mpx-signoff) and the top's timing and layout run (mocoa-mpx-routed B) measured:
 
 .. list-table::
    :header-rows: 1

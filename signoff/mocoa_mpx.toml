@@ -36,14 +36,14 @@ reason = "the SRAM's Liberty asks 0.04 ns on its address and mask pins, which no
 scheme = "reset"
 from = ["rst_core_n"]
 modes = ["func"]
-reason = "the core reset is asserted at any time and released through the core reset synchronizer on clk_core and the bridge fabric half's two-stage stretcher on clk_fabric"
+reason = "the core reset is asserted at any time and released through the core reset synchronizer on clk_core, whose output alone resets the core domain"
 
 [[crossing]]
 scheme = "reset"
-from = ["ahb_hresetn"]
-to = ["u_bridge.u_core.fabric_stretch"]
+from = ["u_core_reset_sync.q"]
+to = ["u_bridge.u_fabric.core_stretch"]
 modes = ["func"]
-reason = "the bus reset is timed on clk_fabric for the fabric registers and reaches the core domain only through the bridge core half's two-stage stretcher"
+reason = "the synchronized core reset also clears the bridge fabric half's two-stage stretcher asynchronously, so that half sees every core reset that the core domain takes; the stretcher and the mpx_sync behind it release the view on clk_fabric"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -54,6 +54,11 @@ reason = "four-phase request into the core half; its tag is steady before the re
 scheme = "synchroniser"
 from = ["u_bridge.u_core.ack", "u_bridge.u_core.ack_tag"]
 reason = "four-phase acknowledge into the fabric half; its tag is set one core edge before the acknowledge rises and held while it is high"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_bridge.u_fabric.core_cleared"]
+reason = "the fabric half's flag that it has seen the core half's clear since the bus reset, a level, into the core half, which clears while it is low"
 
 [[crossing]]
 scheme = "synchroniser"
