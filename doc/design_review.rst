@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was read against the requirements before design work, and every fault that could be shown with a concrete failing case is listed below as R1 to R11. A second reading of the revised plan found S1 to S3. B1 is a fault that a bench run found in the RTL. Each fault has been fixed in the specification and the design, or the reason for leaving it is given.
+The plan was read against the requirements before design work, and every fault that could be shown with a concrete failing case is listed below as R1 to R11. A second reading of the revised plan found S1 to S3. B1 is a fault that a bench run found in the RTL, and B2 one that a simulation with forced reset captures found. Each fault has been fixed in the specification and the design, or the reason for leaving it is given.
 
 A row is closed only when every test or check named in it has passed. Directed tests are runs of the top-level testbench (``test=``\ *name*), and layout and timing items name the flow stage or check. Every bench run passes on the RTL, with 16 of 16 bench items and both workload figures at 1,000 per mille, in the top's whole sign-off run of the clean sign-off run (run clean-signoff, commit c2c168e), which also ran the bench on the synthesized and routed netlists. Every status below holds for that run. The RTL assertions are checked in every bench run. The Verification document describes the runs and what they leave out.
 
@@ -54,7 +54,7 @@ A row is closed only when every test or check named in it has passed. Directed t
    * - R7
      - The fabric reset rises 1 ns after a ``clk_fabric`` edge and NONSEQ follows at the next edge. Behind a synchronizer the slave is still in reset, and the write completes OKAY without effect.
      - high
-     - ``ahb_hresetn`` is the bus reset, released in step with ``clk_fabric``, drives the fabric registers directly as a timed input and is synchronized only into the core domain. The first served edge is specified for each reset.
+     - ``ahb_hresetn`` is the bus reset, released in step with ``clk_fabric``, drives the fabric registers directly as a timed input and reaches the core domain only through the bridge fabric half's ``core_cleared`` flag. The first served edge is specified for each reset.
      - ``test=fabric_reset``, an access at the first edge after ``ahb_hresetn`` rises, and ``test=core_reset`` and ``test=registers``, accesses at each of the first six fabric edges after ``rst_core_n`` rises, which pass. Recovery and removal on ``ahb_hresetn`` passed in the top's whole sign-off run of run clean-signoff.
      - closed
    * - R8
@@ -90,7 +90,7 @@ A row is closed only when every test or check named in it has passed. Directed t
    * - S2
      - A reset of one domain clears bridge registers asynchronously while live logic in the other domain samples them. A config master or the registers then take request, address or data while they change, which can write a wrong register or hang the k update.
      - high
-     - Each half sees the other domain's reset through a reset stretcher and an ``mpx_sync`` on its own clock, used only as a synchronous clear of that half and as the abort to its neighbours.
+     - Each half sees the other domain's reset through a view on its own clock, used only as a synchronous clear of that half and as the abort to its neighbours: the fabric half through a reset stretcher and an ``mpx_sync``, the core half through an ``mpx_sync`` of the fabric half's ``core_cleared`` flag (B2).
      - ``test=bridge_cut``, ``test=core_reset`` and ``test=fabric_reset``, which pass. The sign-off crossing entries list the bridge's synchronizers and held paths, and sign-off's crossing check passed on the routed top in run clean-signoff (10 of 10 items).
      - closed
    * - S3
@@ -105,3 +105,9 @@ A row is closed only when every test or check named in it has passed. Directed t
      - The core half arms after a core reset only once the fabric half's view of that reset has been seen low and high again and the request has been seen low.
      - ``test=core_reset``, writes at the first four fabric edges after short core pulses, and ``test=bridge_cut``
      - closed
+   * - B2
+     - A 0.2 ns core reset pulse that set the core reset synchronizer and missed the fabric half's own stretcher of ``rst_core_n`` left the core half unarmed for good, and a bus reset pulse that the fabric registers took and the core half's own stretcher of ``ahb_hresetn`` missed left the fabric half waiting for the core half's clear. Every later core or partition access then waited with ``ahb_hreadyout`` low (the bridge capture check, with the captures forced).
+     - high
+     - Each half takes its view of the other domain's reset from the capture that resets that domain: the fabric half's stretcher is cleared by the synchronized core reset, and the core half clears on the fabric half's ``core_cleared`` flag. Two captures of one reset no longer have to agree.
+     - ``make bridge-capture``, each pulse with the other capture missing it, on the RTL and on the top's synthesized and routed netlists, and the pre-change RTL as its failing case
+     - open

@@ -387,8 +387,8 @@ Resets
 
 A reset of one domain alone leaves the other working.
 
-``rst_core_n`` low resets every core register, the partitions included, the core half of the bridge, and the fabric half's view of the core. In it, ``ro_valid`` is low, ``laser_fire`` and the ``fe_*`` inputs are ignored, and core or partition accesses end with ERROR. Fabric registers stay accessible. The core domain leaves reset at the second ``clk_core`` edge after ``rst_core_n`` rises. An AHB access to a core or partition register whose address phase is sampled at one of the first four ``clk_fabric`` edges after ``rst_core_n`` rises ends with ERROR and has no effect, however short the reset was. After a core reset the core half of the bridge takes no request until the fabric half has seen that reset, so a request launched just before the fabric half noticed a short pulse is never performed. One sampled at the fifth edge or later is served, where ``rst_core_n`` rose at least 1 ns before the first of these edges.
+``rst_core_n`` low resets every core register, the partitions included, the core half of the bridge, and the fabric half's view of the core. In it, ``ro_valid`` is low, ``laser_fire`` and the ``fe_*`` inputs are ignored, and core or partition accesses end with ERROR. Fabric registers stay accessible. The core domain leaves reset at the second ``clk_core`` edge after ``rst_core_n`` rises. An AHB access to a core or partition register whose address phase is sampled after ``rst_core_n`` falls and up to the fourth ``clk_fabric`` edge after the core domain leaves reset ends with ERROR and has no effect, however short the reset was. One sampled at the fifth such edge or later is served, where the core domain left reset at least 1 ns before the first of these edges. A pulse too short for the core reset synchronizer to take resets nothing, and accesses go on being served. After a core reset the core half of the bridge takes no request until the fabric half has seen that reset, so a request launched just before the fabric half noticed a short pulse is never performed.
 
 ``ahb_hresetn`` low resets the fabric registers, the AHB slave and the fabric half of the bridge, and clears the core half of the bridge. The core domain keeps capturing, buffering and reading out. An access whose address phase is sampled at the first ``clk_fabric`` edge at which ``ahb_hresetn`` is high is served, core and partition registers included, with wait states until the core half of the bridge has left its clear.
 
-When ``test_mode`` is high, ``rst_core_n`` drives the core registers directly, without the synchronizer.
+When ``test_mode`` is high, ``rst_core_n`` drives the core registers and the fabric half's view directly, without the synchronizer.

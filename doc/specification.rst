@@ -419,23 +419,29 @@ Resets
 
 ``rst_core_n`` is asserted asynchronously and released through a two-stage reset synchronizer at the top, placed beside the clock root. The core domain leaves reset at the second ``clk_core`` edge after ``rst_core_n`` rises. The synchronized reset reaches the four partitions and the top's core registers as a timed signal (5.0 ns budget at the partition, 6.0 ns in the first budgets), and every core register leaves reset in the same cycle.
 
-``ahb_hresetn`` is the AHB-Lite bus reset, released by the system in step with ``clk_fabric``. It drives the fabric registers and the AHB slave directly as a timed input under the 8.0 ns AHB budget, and the slave serves an access at the first edge after its release. It is synchronized only where the core domain uses it.
+``ahb_hresetn`` is the AHB-Lite bus reset, released by the system in step with ``clk_fabric``. It drives the fabric registers and the AHB slave directly as a timed input under the 8.0 ns AHB budget, and the slave serves an access at the first edge after its release. No core register samples it.
 
-Each half of ``mpx_bridge`` is reset by the reset of its domain and sees the other domain's reset through a view clocked by that half. The view is a reset stretcher, set asynchronously by the other reset and released by two clock edges, followed by an ``mpx_sync``. The stretcher holds a reset pulse of any length, even one that falls between two of its clock edges, and the ``mpx_sync`` removes the asynchronous assertion. The view's output is used only as a synchronous clear of that half and as the abort to its neighbours, the AHB slave on the fabric side and the four config masters on the core side. No register that live logic samples is therefore cleared asynchronously by the other domain's reset. The view is not reset by the domain it sits in, which lets a half that leaves reset see the other domain's state at once. The view asserts within two clock edges and releases four edges after the other reset rises.
+Each half of ``mpx_bridge`` is reset by the reset of its domain and learns of the other domain's reset from the capture that resets that domain, never from a capture of its own. A short pulse can be taken by one flip-flop and missed by another, and two captures that disagreed could leave one half waiting for the other for good.
 
-Requests carry a one-bit tag that the acknowledge returns, and the fabric half completes a transfer only on an acknowledge with the current tag. After a core reset the core half arms only when two things have been seen. The fabric half's view of the core reset, synchronized back into the core domain, must have been low and high again, and the request must have been low. A request that the fabric half launched before it noticed a short core pulse is then answered ERROR there and never performed here. An earlier form that waited only for the request low performed such a write although the fabric half answered ERROR, which the bench run ``core_reset`` found. A config master drops a queued bridge request on the abort. A transfer cut by either reset ends with ERROR and has been performed once or not at all.
+The fabric half's view of the core is a reset stretcher, cleared asynchronously by the synchronized core reset and released by two ``clk_fabric`` edges, followed by an ``mpx_sync``. Every pulse that the core reset synchronizer takes reaches the view, because the synchronized reset lasts at least one ``clk_core`` period and the stretcher holds it even when it falls between two ``clk_fabric`` edges. The view falls at the second ``clk_fabric`` edge after ``rst_core_n`` falls and rises at the fourth after the core domain leaves reset. The bus reset does not reset it, which lets the fabric half see the core's state as soon as it leaves reset.
+
+The core half's view of the bus reset is an ``mpx_sync`` of the fabric half's ``core_cleared`` flag. The bus reset clears the flag with the other fabric registers, and the flag sets once the fabric half has seen the core half's view low. The core half therefore clears, the fabric half sees the clear, the core half leaves it, and only then does the fabric half launch, so an acknowledge still in flight from before the bus reset cannot end a new transfer. After a bus reset held over two ``clk_core`` edges or more, the flag sets at the third ``clk_fabric`` edge at which ``ahb_hresetn`` is high, and the core half leaves its clear at the second ``clk_core`` edge after that.
+
+Each view is used only as a synchronous clear of its half and as the abort to its neighbours, the AHB slave on the fabric side and the four config masters on the core side. No register that live logic samples is therefore cleared asynchronously by the other domain's reset.
+
+Requests carry a one-bit tag that the acknowledge returns, and the fabric half completes a transfer only on an acknowledge with the current tag. After a core reset the core half arms only when two things have been seen. The fabric half's view of the core reset, synchronized back into the core domain, must have been low and high again, and the request must have been low. A request that the fabric half launched before it noticed a short core pulse is then answered ERROR there and never performed here. Every core reset brings the view low, so the core half always arms. A config master drops a queued bridge request on the abort. A transfer cut by either reset ends with ERROR and has been performed once or not at all.
 
 .. list-table:: First served access after a reset
    :header-rows: 1
 
    * - Reset released
      - Core or partition register access
-   * - ``rst_core_n`` rises at least 1 ns before ``clk_fabric`` edge 1, the first edge after the rise
-     - ERROR at edges 1 to 4 and served from edge 5, because the fabric half's view takes two stretcher edges and two ``mpx_sync`` edges
+   * - ``rst_core_n``, with the core domain out of reset (the second ``clk_core`` edge after the rise) at least 1 ns before ``clk_fabric`` edge 1, the first edge after it
+     - ERROR at edges 1 to 4 and served from edge 5, because the fabric half's view takes two stretcher edges and two ``mpx_sync`` edges. An access sampled at any edge after ``rst_core_n`` falls and before edge 1 gives ERROR too.
    * - ``ahb_hresetn`` high at a ``clk_fabric`` edge
-     - served from that edge, with wait states until the core half leaves its clear four ``clk_core`` edges later
+     - served from that edge, with wait states until the core half leaves its clear
 
-Fabric registers stay accessible through a core reset. When ``test_mode`` is high, the core synchronizer is bypassed and the reset ports drive the registers directly, the stretchers included.
+Fabric registers stay accessible through a core reset. When ``test_mode`` is high, the core synchronizer is bypassed and ``rst_core_n`` drives the core registers and the fabric half's stretcher directly.
 
 Power grid
 ----------
