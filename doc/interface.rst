@@ -33,7 +33,7 @@ Top-level ports
      - 256 each
      - in
      - ``clk_core``
-     - SPAD pulses of macropixel *m*; bit 64*b* + *s* is SPAD *s* in bin *b*, bin 0 earliest
+     - SPAD pulses of macropixel *m*; bit 64*b* + *s* is SPAD *s* in bin *b*, bin 0 earliest; SPADs 4*g* to 4*g* + 3 must be the 2 x 2 square of group *g*
    * - ``fe_fine0`` to ``fe_fine3``
      - 16 each
      - in
@@ -78,7 +78,7 @@ Top-level ports
      - 1 each
      - in
      - static
-     - scan shift enable, test mode
+     - scan shift enable, test mode; hold both low in functional operation
    * - ``scan_in``, ``scan_out``
      - 20 each
      - in, out
@@ -87,10 +87,12 @@ Top-level ports
 
 ``ahb_hburst`` and ``ahb_hprot`` are accepted and ignored. ``scan_out`` is driven low until the chains are stitched in the netlist.
 
+Hold ``scan_en`` and ``test_mode`` low in functional operation. With either of them high, every clock gate is open and no function is specified.
+
 Shots
 -----
 
-Set ``CTRL.SHOT_ENABLE`` to allow shots. A shot request is a cycle in which ``laser_fire`` is high after a cycle in which it was low, both sampled by ``clk_core``. A ``laser_fire`` that is already high when the core domain leaves reset makes no request until it has been seen low. A request starts a shot when the sequencer is idle: no shot is active, no k update is running and no FIFO holds a pending marker. Otherwise the request is refused and ``MISSED_SHOTS`` counts it. A request while ``SHOT_ENABLE`` is 0 is ignored and not counted.
+Set ``CTRL.SHOT_ENABLE`` to allow shots. A shot request is a cycle in which ``laser_fire`` is high after a cycle in which it was low, both sampled by ``clk_core``. A ``laser_fire`` that is already high when the core domain leaves reset makes no request until it has been seen low. A request starts a shot when the sequencer is idle: no shot is active, no k update is running and no FIFO holds a pending marker. Otherwise the request is refused and ``MISSED_SHOTS`` counts it. A request while ``SHOT_ENABLE`` is 0 is ignored and not counted. ``SHOT_ENABLE`` gates requests only. If you clear it during a shot, that shot runs to its end, with its markers and its k update.
 
 The frame that is on the ``fe_*`` pins in the cycle after the request was sampled is frame 0 of the shot. It carries coarse count 0. The range gate covers frames 0 to ``GATE.LENGTH_M1``, so a shot has 1 to 512 gated frames and the 9-bit coarse count never wraps. Events come only from gated frames.
 
@@ -104,7 +106,7 @@ Macropixel processing
 Each partition treats its 64 SPADs and four bins per cycle in this order.
 
 1. Dead-time. Each SPAD has a hold-off counter. A pulse passes when its SPAD is enabled and the counter is 0, and it then loads the counter with ``HOLDOFF``. In every other bin a non-zero counter counts down by one. A pulse that arrives during hold-off is lost and does not extend it, so with hold-off *H* a SPAD that fires in every bin passes one pulse every *H* + 1 bins. The counters run in every frame, gated or not, and keep running across shots. A disabled SPAD passes nothing, and its counter still counts down.
-2. Groups. Group *g* (0 to 15) is the OR of SPADs 4*g* to 4*g* + 3 after dead-time, bin by bin.
+2. Groups. Group *g* (0 to 15) is the OR of SPADs 4*g* to 4*g* + 3 after dead-time, bin by bin. The front end must number the SPADs so that SPADs 4*g* to 4*g* + 3 are the 2 x 2 square of group *g* in the macropixel's 8 x 8 array. An array numbered row by row would make each group a 1 x 4 strip.
 3. Window. The window that ends at a bin holds that bin and the ``WINDOW_BINS`` - 1 bins before it, across frame boundaries and across the gate. A group is in the window when it fired in any bin of it. The window count (0 to 16) is the number of groups in the window.
 4. Qualification. A bin of a gated frame qualifies when its window count is at least k.
 5. Event. In a frame with at least one qualifying bin, the earliest such bin makes one event. The number of later qualifying bins in the same frame (0 to 3) is carried in the event.
@@ -159,16 +161,18 @@ An event from frame *f* (on the pins in cycle *f*) is on the partition's ``event
 Ambient counts
 ~~~~~~~~~~~~~~
 
-``AMBIENT[s]`` counts the pulses of SPAD *s* that pass dead-time in gated frames of the current shot, and saturates at 1023. The running ambient sum counts every pulse of every SPAD that passes dead-time in a gated frame, and saturates at 65,535. Both are cleared at frame 0 of each shot. At edge *f* + 6 of the last gated frame *f* the sum, the event count and the later-bin count are copied into ``LAST_AMBIENT_SUM``, ``LAST_EVENTS`` and ``LAST_LATER``, which hold until the next shot's copy. ``AMBIENT[s]`` is not copied: it holds its final value until frame 0 of the next shot clears it.
+``AMBIENT[s]`` counts the pulses of SPAD *s* that pass dead-time in gated frames of the current shot, and saturates at 1023. The running ambient sum counts every pulse of every SPAD that passes dead-time in a gated frame, and saturates at 65,535. Both are cleared at frame 0 of each shot. At edge *f* + 6 of the last gated frame *f* the sum, the event count and the later-bin count are copied into ``LAST_AMBIENT_SUM``, ``LAST_EVENTS`` and ``LAST_LATER``, which hold until the next shot's copy. ``AMBIENT[s]`` is not copied. It holds its final value until it restarts with frame 0's passes at edge *r* + 3 of the next shot, so a read whose data the partition registers at edge *r* + 3 or earlier returns the last shot's final count.
 
 FIFOs and markers
 -----------------
 
 Each macropixel writes into its own 512-entry FIFO. The FIFO accepts an event only while at least two entries are free, counting the word in its write register. An event that finds fewer is dropped, and counted for the shot's marker and in ``DROPS[m]``.
 
-The sequencer writes one marker into each FIFO in cycle *g* + 6, where *g* is the cycle of the last gated frame, so the marker's SRAM write is sampled at edge *g* + 8, one edge after the last event's. A marker and an event never reach one FIFO in the same cycle, because frame *g* + 1 is outside the gate. A marker that finds the FIFO full waits in the FIFO's pending register and is written at the first free entry. No shot starts while a marker waits. A marker is never dropped. After the marker the FIFO's per-shot drop count restarts at 0.
+The sequencer writes one marker into each FIFO in cycle *g* + 6, where *g* is the cycle of the last gated frame, so the marker's SRAM write is sampled at edge *g* + 8, one edge after the last event's. A marker and an event never reach one FIFO in the same cycle, because frame *g* + 1 is outside the gate. A marker that finds the FIFO full waits in the FIFO's pending register and is written at the first free entry. No shot starts while a marker waits. When the merge takes a word from the full FIFO at edge *x*, the waiting marker enters the write register at edge *x* + 1. A request sampled at edge *x* + 2 or later can then start a shot, and one sampled earlier is refused and counted. A marker is never dropped. After the marker the FIFO's per-shot drop count restarts at 0.
 
 An entry can be read from the cycle after its write was sampled, so the same address is never on both SRAM ports at one edge.
+
+The merge holds no word of its own. A word leaves ``FIFO_LEVEL`` at the edge at which the merge moves it into the two-entry readout buffer. The readout buffer, the word on ``ro_data`` included, therefore holds at most two words that no ``FIFO_LEVEL`` counts.
 
 Readout order
 -------------
@@ -268,10 +272,10 @@ Responses:
 
 - A fabric register completes with no wait state.
 - A core or partition register completes with wait states while the bridge carries the transfer. Partition registers return their 16 bits in ``ahb_hrdata[15:0]``, with the upper half 0, and take ``ahb_hwdata[15:0]`` on a write.
-- An unmapped address, an ``ahb_hsize`` other than word, or a core or partition access while the core domain is in reset ends with the two-cycle ERROR response and has no effect.
+- An unmapped address, an ``ahb_hsize`` other than word, or a core or partition access while the core domain is in reset ends with the two-cycle ERROR response and has no effect. Every offset of the core window, a hole included, is a core access.
 - An IDLE or BUSY transfer gets a zero-wait OKAY.
 
-Unused address bits within a register read 0 and ignore writes. Unmapped offsets inside the fabric window (0x0008 to 0x00FF) and the core window (0x0100 to 0x01FF) read 0 and ignore writes with OKAY, and so do writes to ``ID`` and ``STATUS``.
+Unused address bits within a register read 0 and ignore writes. Unmapped offsets inside the fabric window (0x0008 to 0x00FF) read 0 and ignore writes with OKAY, and so do writes to ``ID`` and ``STATUS``. Unmapped offsets inside the core window (0x0100 to 0x01FF) read 0 and ignore writes with OKAY only while the core domain is up.
 
 .. list-table:: Fabric registers
    :header-rows: 1
@@ -324,7 +328,7 @@ Unused address bits within a register read 0 and ignore writes. Unmapped offsets
      - ``SHOT_INDEX``
      - R
      - 0x3FF
-     - bits 9:0, index of the current or last shot
+     - bits 9:0, index of the current or last shot, showing a new shot from edge *r*
    * - 0x120 + 4 *m*
      - ``DROPS[m]``
      - R
@@ -344,7 +348,7 @@ Unused address bits within a register read 0 and ignore writes. Unmapped offsets
 Automatic k
 ~~~~~~~~~~~
 
-When ``AUTO_K`` is 1, the sequencer updates every partition's k after each shot, once the markers are written. For each partition it reads ``LAST_AMBIENT_SUM``, selects the highest *j* whose threshold is at most the sum (entry 0 always matches, whatever its threshold), and writes that entry's k - 1 into ``K_NEXT``. Program the thresholds in ascending order. The first read is issued no earlier than cycle *g* + 7, after the copy at edge *g* + 6. ``AUTO_K`` is sampled at edge *g* + 7, and the update starts then even while a marker is pending. The next shot can start only when all four writes are acknowledged, which is the request sampled at edge *g* + 21 at the earliest. With ``AUTO_K`` at 0 and no pending marker it is the request sampled at edge *g* + 8. With ``AUTO_K`` at 0 the sequencer leaves k alone.
+When ``AUTO_K`` is 1, the sequencer updates every partition's k after each shot, from edge *g* + 7. For each partition it reads ``LAST_AMBIENT_SUM``, selects the highest *j* whose threshold is at most the sum (entry 0 always matches, whatever its threshold), and writes that entry's k - 1 into ``K_NEXT``. Program the thresholds in ascending order. The first read is issued no earlier than cycle *g* + 7, after the copy at edge *g* + 6. ``AUTO_K`` is sampled at edge *g* + 7, and the update starts then even while a marker is pending. The next shot can start only when all four writes are acknowledged, which is the request sampled at edge *g* + 21 at the earliest. With ``AUTO_K`` at 0 and no pending marker it is the request sampled at edge *g* + 8. With ``AUTO_K`` at 0 the sequencer leaves k alone.
 
 Clock-domain bridge
 -------------------
@@ -378,7 +382,7 @@ Where requests meet
    * - AHB access to a core or partition register while the core domain is in reset
      - ERROR, with no effect.
    * - Bridge transfer when ``rst_core_n`` is asserted
-     - The transfer ends with ERROR. It has been performed once or not at all.
+     - It completes with OKAY if its acknowledge reached the fabric half before the fabric half's view of the core dropped, and ends with ERROR otherwise, as stated under Resets. It has been performed once or not at all.
    * - Bridge transfer when ``ahb_hresetn`` is asserted
      - The AHB transfer is abandoned by the bus reset. A request waiting in a config master is dropped. It has been performed once or not at all.
 
@@ -387,7 +391,7 @@ Resets
 
 A reset of one domain alone leaves the other working.
 
-``rst_core_n`` low resets every core register, the partitions included, the core half of the bridge, and the fabric half's view of the core. In it, ``ro_valid`` is low, ``laser_fire`` and the ``fe_*`` inputs are ignored, and core or partition accesses end with ERROR. Fabric registers stay accessible. The core domain leaves reset at the second ``clk_core`` edge after ``rst_core_n`` rises. An AHB access to a core or partition register whose address phase is sampled after ``rst_core_n`` falls and up to the fourth ``clk_fabric`` edge after the core domain leaves reset ends with ERROR and has no effect, however short the reset was. One sampled at the fifth such edge or later is served, where the core domain left reset at least 1 ns before the first of these edges. A pulse too short for the core reset synchronizer to take resets nothing, and accesses go on being served. After a core reset the core half of the bridge takes no request until the fabric half has seen that reset, so a request launched just before the fabric half noticed a short pulse is never performed.
+``rst_core_n`` low resets every core register, the partitions included, the core half of the bridge, and the fabric half's view of the core. In it, ``ro_valid`` is low, ``laser_fire`` and the ``fe_*`` inputs are ignored, and core or partition accesses end with ERROR. Fabric registers stay accessible. The fabric half's view of the core drops at the second ``clk_fabric`` edge after ``rst_core_n`` falls. A bridge transfer whose acknowledge has passed the fabric half's synchronizer before then completes with OKAY, at the third edge after the fall at the latest. One still waiting then ends with ERROR. Either way it has been performed once or not at all. The core domain leaves reset at the second ``clk_core`` edge after ``rst_core_n`` rises. An AHB access to a core or partition register whose address phase is sampled after ``rst_core_n`` falls and up to the fourth ``clk_fabric`` edge after the core domain leaves reset ends with ERROR and has no effect, however short the reset was. One sampled at the fifth such edge or later is served, where the core domain left reset at least 1 ns before the first of these edges. A pulse too short for the core reset synchronizer to take resets nothing, and accesses go on being served. After a core reset the core half of the bridge takes no request until the fabric half has seen that reset, so a request launched just before the fabric half noticed a short pulse is never performed.
 
 ``ahb_hresetn`` low resets the fabric registers, the AHB slave and the fabric half of the bridge, and clears the core half of the bridge. The core domain keeps capturing, buffering and reading out. An access whose address phase is sampled at the first ``clk_fabric`` edge at which ``ahb_hresetn`` is high is served, core and partition registers included, with wait states until the core half of the bridge has left its clear.
 

@@ -133,7 +133,7 @@ Each partition writes at most one event per cycle, and one per gated frame under
 
 Each FIFO counts its words in a level register from acceptance until the merge takes them, prefetch registers included. Its room and full flags are decoded from that register and are not registered themselves. The merge's pop then runs into the level register alone and not through a 10-bit compare into a flag register.
 
-In a full 512-cycle gate with all four macropixels saturated, 2,048 events arrive. The merge drains the four FIFOs in turn, one word per cycle, so each FIFO peaks near 512 x 3/4 = 384 entries and a single shot loses nothing. The 1,536 words left at the end of the gate take 1,536 more cycles to drain. A saturated shot that starts before they are gone raises the backlog further, and a FIFO that reaches 511 events drops the rest of that shot. Drops are counted in the shot's marker and in ``DROPS[m]``. Markers are never dropped. A marker that finds its FIFO full waits in the pending register, and shot requests are refused and counted in ``MISSED_SHOTS`` until it is written. The testbench's workload run (``test=workload``) measures both rates, and both come out at 1,000 per mille (Verification, section Figures).
+In a full 512-cycle gate with all four macropixels saturated, 2,048 events arrive. The merge drains the four FIFOs in turn, one word per cycle, so each FIFO peaks near 512 x 3/4 = 384 entries and a single shot loses nothing. The 1,536 words left at the end of the gate take 1,536 more cycles to drain. A saturated shot that starts before they are gone raises the backlog further. A FIFO with fewer than two free entries drops each event that reaches it, and it takes events again once the merge has freed entries, so a shot's events can have gaps. Drops are counted in the shot's marker and in ``DROPS[m]``. Markers are never dropped. A marker that finds its FIFO full waits in the pending register, and shot requests are refused and counted in ``MISSED_SHOTS`` until it is written. The testbench's workload run (``test=workload``) measures both rates, and both come out at 1,000 per mille (Verification, section Figures).
 
 Floorplan
 ---------
@@ -429,7 +429,7 @@ The core half's view of the bus reset is an ``mpx_sync`` of the fabric half's ``
 
 Each view is used only as a synchronous clear of its half and as the abort to its neighbours, the AHB slave on the fabric side and the four config masters on the core side. No register that live logic samples is therefore cleared asynchronously by the other domain's reset.
 
-Requests carry a one-bit tag that the acknowledge returns, and the fabric half completes a transfer only on an acknowledge with the current tag. After a core reset the core half arms only when two things have been seen. The fabric half's view of the core reset, synchronized back into the core domain, must have been low and high again, and the request must have been low. A request that the fabric half launched before it noticed a short core pulse is then answered ERROR there and never performed here. Every core reset brings the view low, so the core half always arms. A config master drops a queued bridge request on the abort. A transfer cut by either reset ends with ERROR and has been performed once or not at all.
+Requests carry a one-bit tag that the acknowledge returns, and the fabric half completes a transfer only on an acknowledge with the current tag. After a core reset the core half arms only when two things have been seen. The fabric half's view of the core reset, synchronized back into the core domain, must have been low and high again, and the request must have been low. A request that the fabric half launched before it noticed a short core pulse is then answered ERROR there and never performed here. Every core reset brings the view low, so the core half always arms. A config master drops a queued bridge request on the abort. A transfer cut by a core reset ends with ERROR unless its acknowledge passed the fabric half's synchronizer before the view fell. A transfer cut by either reset has been performed once or not at all.
 
 .. list-table:: First served access after a reset
    :header-rows: 1
