@@ -48,7 +48,7 @@ A row is closed only when every test or check named in it has passed. Directed t
    * - R6
      - A fabric reset clears the request while the core half still holds it queued, and the next transfer completes on the old acknowledge. A 5 ns core reset between two fabric edges clears the acknowledge, and the write runs twice.
      - high
-     - Tagged requests and acknowledges, a view of the other domain's reset in each half (S2), the core half's arming after a core reset (B1), a config master drops its queued bridge request on the abort, and a cut transfer ends with ERROR, performed once or not at all.
+     - Tagged requests and acknowledges, a view of the other domain's reset in each half (S2), the core half's arming after a core reset (B1), a config master drops its queued bridge request on the abort, and a transfer cut by a core reset ends with ERROR unless its acknowledge has already crossed, performed once or not at all.
      - ``test=bridge_cut``, core-reset pulses of 5, 20 and 50 ns swept in 7.3 ns steps over the longest uncut write and 100 ns more, with each write read back, and ``test=core_reset`` and ``test=fabric_reset`` in mid-traffic
      - closed
    * - R7

@@ -78,7 +78,7 @@ Top-level ports
      - 1 each
      - in
      - static
-     - scan shift enable, test mode; hold both low in functional operation
+     - scan shift enable, test mode
    * - ``scan_in``, ``scan_out``
      - 20 each
      - in, out
