@@ -288,6 +288,18 @@ fourstate:
 fourstate-cases:
 	scripts/fourstate.sh --cases
 
+# Bridge reset-capture simulation on the RTL, the top's synthesized netlist and its routed netlist
+.PHONY: bridge-capture bridge-capture-rtl bridge-capture-bad
+bridge-capture:
+	scripts/bridge_capture.sh --rtl --synth --final
+
+bridge-capture-rtl:
+	scripts/bridge_capture.sh --rtl
+
+# Show that the check hangs in both directions on the bridge before the mend
+bridge-capture-bad:
+	scripts/bridge_capture.sh --cases
+
 # Flat timing and scan shift checks
 -include flow/checks.mk
 
