@@ -242,7 +242,7 @@ views:
 # failure. A failing sign-off run does not stop them, since the top needs only the partition's extracted wires and
 # views; every check runs, and the target fails at the end if any of them failed.
 
-SIGNOFF_CHECKS := flat-timing scan-shift ir-sum check-floorplan fourstate power-sources-check power-split
+SIGNOFF_CHECKS := flat-timing scan-shift ir-sum check-floorplan fourstate bridge-capture power-sources-check power-split
 
 .PHONY: signoff
 signoff:

@@ -94,6 +94,11 @@ step worst-paths-cases make worst-paths-bad
 step fourstate make fourstate
 step fourstate-cases make fourstate-cases
 
+# Bridge reset captures on the RTL and the synthesized top, and the bridge before its mend as the failing case
+step bridge-capture make bridge-capture-rtl
+step bridge-capture-synth scripts/bridge_capture.sh --synth
+step bridge-capture-cases make bridge-capture-bad
+
 # Collect the function checks
 echo "test function: waiting for the sign-off function checks"
 if wait "$function_pid"; then
