@@ -1,0 +1,39 @@
+// Core reset synchronizer
+
+module mpx_reset_sync (
+  input  logic clk,
+  input  logic rst_n,
+  input  logic test_mode,
+  output logic reset
+);
+
+  logic meta;
+  logic q;
+  logic set_q;
+
+  // Take the reset in the first stage alone
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      meta <= 1'b1;
+    end else begin
+      meta <= 1'b0;
+    end
+  end
+
+  // Set the second stage from the first, never from the reset pin. A short pulse that set the second stage
+  // alone would end at the next edge and could reach some of its loads and not others. Once the first stage
+  // has taken a pulse, the output stays high until the edge after the first stage clears. Scan clocks the
+  // second stage as a plain flip-flop.
+  assign set_q = meta & ~test_mode;
+
+  always_ff @(posedge clk or posedge set_q) begin
+    if (set_q) begin
+      q <= 1'b1;
+    end else begin
+      q <= meta;
+    end
+  end
+
+  assign reset = q;
+
+endmodule
