@@ -417,7 +417,7 @@ The offset is judged in flat timing at both corners; the flow reports its own es
 Resets
 ------
 
-``rst_core_n`` is asserted asynchronously and released through a two-stage reset synchronizer at the top, placed beside the clock root. The core domain leaves reset at the second ``clk_core`` edge after ``rst_core_n`` rises. The synchronized reset reaches the four partitions and the top's core registers as a timed signal (5.0 ns budget at the partition, 6.0 ns in the first budgets), and every core register leaves reset in the same cycle.
+``rst_core_n`` is asserted asynchronously and released through a two-stage reset synchronizer at the top (``mpx_reset_sync``), placed beside the clock root. Only its first stage takes ``rst_core_n``, and the second is set from the first, so a short pulse can never set the second stage alone and end at the next edge. Once asserted, the synchronized reset lasts until the edge after the first stage clears, at least one ``clk_core`` period. The core domain leaves reset at the second ``clk_core`` edge after ``rst_core_n`` rises. The synchronized reset reaches the four partitions and the top's core registers as a timed signal (5.0 ns budget at the partition, 6.0 ns in the first budgets), and every core register leaves reset in the same cycle.
 
 ``ahb_hresetn`` is the AHB-Lite bus reset, released by the system in step with ``clk_fabric``. It drives the fabric registers and the AHB slave directly as a timed input under the 8.0 ns AHB budget, and the slave serves an access at the first edge after its release. No core register samples it.
 
