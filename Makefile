@@ -175,12 +175,14 @@ abstract-floorplan: $(MACROPIXEL)/mpx_macropixel_floorplan.lef
 
 # Write placed views, so that the top can be placed before the partition is routed.
 # Their clock pin carries the untimed clock net, so they serve placement, not clock tree work.
+# The typical view is read only by the top's early sign-off, which times every corner.
 PLACED_VIEWS := $(MACROPIXEL)/placed
 $(PLACED_VIEWS)/mpx_macropixel.lef: $(MACROPIXEL)/place.odb $(MACROPIXEL_FLOW)/abstract.tcl
 	@mkdir -p $(@D)
 	$(STAGE_ENV) ABSTRACT_SOURCE=$< ABSTRACT_LEF=$@ $(OPENROAD) $(MACROPIXEL_FLOW)/abstract.tcl
 
 $(PLACED_VIEWS)/mpx_macropixel_ss.lib: VIEW_LIB = $(SLOW_LIB)
+$(PLACED_VIEWS)/mpx_macropixel_tt.lib: VIEW_LIB = $(TYPICAL_LIB)
 $(PLACED_VIEWS)/mpx_macropixel_ff.lib: VIEW_LIB = $(FAST_LIB)
 $(PLACED_VIEWS)/mpx_macropixel_%.lib: $(MACROPIXEL)/place.odb $(MACROPIXEL_FLOW)/timing_view.tcl flow/view_checks.tcl \
     $(MACROPIXEL_SDC)
@@ -189,7 +191,7 @@ $(PLACED_VIEWS)/mpx_macropixel_%.lib: $(MACROPIXEL)/place.odb $(MACROPIXEL_FLOW)
 	  $(OPENROAD) $(MACROPIXEL_FLOW)/timing_view.tcl
 
 .PHONY: abstract-placed
-abstract-placed: $(addprefix $(PLACED_VIEWS)/mpx_macropixel,.lef _ss.lib _ff.lib)
+abstract-placed: $(addprefix $(PLACED_VIEWS)/mpx_macropixel,.lef _ss.lib _tt.lib _ff.lib)
 
 # Outline and pins: the routed partition against the committed list (designs/mpx_macropixel.pins), which
 # make pin-list writes from the routed abstract; pin-check-placed reads the placed abstract, and pin-check-bad

@@ -60,7 +60,7 @@ step partition-flow-cases make flow-cases
 step partition-early verdict PARTIAL signoff run signoff/mpx_macropixel.toml \
     --early build/mpx_macropixel/global_place.odb --out "$out/mpx_macropixel_early"
 
-# Partition placement, scan chains and placed views for the top
+# Partition placement, scan chains and placed views for the top at every corner
 step partition-place make place-macropixel build/mpx_macropixel/stitch.odb abstract-placed
 
 # The placed partition keeps the committed outline and pins, and the check fails on a moved pin
@@ -72,11 +72,24 @@ placed=build/mpx_macropixel/placed
 top_views=(MPX_LEF=$placed/mpx_macropixel.lef MPX_SLOW_LIB=$placed/mpx_macropixel_ss.lib
     MPX_FAST_LIB=$placed/mpx_macropixel_ff.lib MPX_PLACED_DB=build/mpx_macropixel/stitch.odb)
 
-# Top synthesis, early sign-off and placement
+# Top synthesis and placement
 step top-synth make synth-top
-step top-early verdict PARTIAL signoff run signoff/mocoa_mpx.toml \
-    --early build/mocoa_mpx/synth.v --out "$out/mocoa_mpx_early"
 step top-place make place-top "${top_views[@]}"
+
+# Sign off the placed top early on the placed partition views.
+# The early run takes a partition without Liberty for a black box and still passes, so every corner's view must exist.
+top_early() {
+    local view
+    for view in "$placed"/mpx_macropixel_{ss,tt,ff}.lib; do
+        if [[ ! -s $view ]]; then
+            echo "top-early: missing $view"
+            return 1
+        fi
+    done
+    verdict PARTIAL signoff run signoff/mocoa_mpx.toml --early build/mocoa_mpx/place.odb \
+        -D partition_views="$placed" --out "$out/mocoa_mpx_early"
+}
+step top-early top_early
 
 # Floorplan and scan targets of both levels
 step floorplan-check make check-floorplan "${top_views[@]}"

@@ -59,7 +59,7 @@ You need the tools installed on the project's build machine: OpenROAD-flow-scrip
 
 | Command | What it does |
 |---|---|
-| `make test` | the test run that continuous integration calls: the bench, coverage and mutants through `signoff --only`, the partition flow through global placement with its checks, early sign-off of both levels, the placed partition's pins against the committed list, top placement, the floorplan check, the feed-point check, the RTL freeze check, the failing cases of the IR sum and of the hand-off budget table, and the four-state simulation; it ends with a passed and failed count |
+| `make test` | the test run that continuous integration calls: the bench, coverage and mutants through `signoff --only`, the partition flow through global placement with its checks, `signoff run --early` on the partition's `global_place.odb`, partition placement, scan stitching and placed views at ss, tt and ff, the placed partition's pins against the committed list, top placement on those views, `signoff run --early` on the top's `place.odb` with the partitions timed by their placed views, the floorplan check, the feed-point check, the RTL freeze check, the failing cases of the IR sum and of the hand-off budget table, and the four-state simulation; it ends with a passed and failed count |
 | `make signoff` | everything from a clean checkout: both levels from the RTL to GDS, the partition's pin check, `signoff run` on the partition, its timing views, `signoff run` on the top, the project's own checks (flat timing, scan shift, IR sum, floorplan, four-state, feed points), the hand-off set and the check of its views; it fails at the end if any check failed |
 | `make synth-macropixel`, `make place-macropixel` | partition synthesis, and the stages through detailed placement |
 | `make route-macropixel`, `make signoff-macropixel`, `make abstract-macropixel` | partition scan stitching, clock tree, routing and GDS; its whole sign-off run; its abstract and its timing views (one corner a session, on the sign-off run's SPEF, so after that run) |
@@ -131,5 +131,6 @@ Both levels are routed at full size on the designed floorplan, with GDS, and pas
 - The top holds 5,983 synthesized cells of its own against the 9,000 planned before the RTL; the specification gives the as-built estimate and its cause, and nothing was added to reach the plan.
 - Mutants that still survive are listed in `doc/verification.rst` with what was tried; several are argued equivalent without a proof.
 - The floorplan check reads the partition before scan stitching and leaves its chain count unchecked; the scan shift simulation checks every chain of both routed levels.
+- The top's early sign-off in continuous integration times the partitions by views of their placed database, written before scan stitching, whose scan pins have no timing arcs. The top's paths through `scan_in` and `scan_out` 15:0 are therefore not judged there, and neither is any slack. The whole sign-off run judges them on the routed views.
 - The bad-input runs of the clock tables, of the power split and of the views check (`tests/cases/clock_figures_bad/run.sh`, `tests/cases/power_split_bad/run.sh`, `make views-check-bad`) need a built hand-off set; they ran by hand on run clean-1.2c's, and each case failed as it must, but continuous integration does not run them.
-- Continuous integration runs the function checks, the partition's flow through global placement with its pin check, the top's placement and the fast own checks, not the routed stages, the whole sign-off runs or `make views-check-bad`, which needs a built hand-off set. `make signoff` took 1 hour 2 minutes on this machine in run clean-1.2c (2 hours 21 minutes for run clean-1.2 on an earlier, slower build machine).
+- Continuous integration runs the function checks, the partition's flow through global placement with its pin check, the top's placement, the early sign-off of each level on its placed database and the fast own checks, not the routed stages, the whole sign-off runs or `make views-check-bad`, which needs a built hand-off set. `make signoff` took 1 hour 2 minutes on this machine in run clean-1.2c (2 hours 21 minutes for run clean-1.2 on an earlier, slower build machine).
