@@ -582,4 +582,4 @@ What was not run or checked
 - Sign-off's IR check does not judge current density, so the current at each strap end was not checked against the kit's limits.
 - ``make scan-shift`` shifts a known stream through every chain of both routed levels with the kit's functional cell models. It applies no capture cycle, and no test patterns are part of the hand-off. The testbench holds ``scan_en`` and ``test_mode`` at 0, so the test-mode bypass of the core reset synchronizer is not covered by it.
 - The top's own registers spread 0.78 ns at ss. This figure is reported but not judged. Only the registers on port and macro paths are held within 500 ps of the mean.
-- Continuous integration runs the function checks, the partition's flow through global placement, the top's placement and the fast own checks. It does not run the routed stages or the whole sign-off runs.
+- Continuous integration runs the function checks, the partition's flow through global placement with its early sign-off, the top's placement with its early sign-off on the partition's placed views, and the fast own checks, the bridge capture check on the RTL and the synthesized top among them. It does not run the routed stages or the whole sign-off runs.
