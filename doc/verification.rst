@@ -17,7 +17,7 @@ The bus reset normally changes just after a ``clk_fabric`` edge. ``test=bridge_r
 The bench checks these rules at the ports in all runs.
 
 - ``ro_valid`` is low while the core domain is in reset, and ``ro_valid`` and ``ro_data`` hold while ``ro_ready`` is low.
-- A fabric register answers OKAY with no wait state, a core or partition register answers OKAY after at least one wait state, and an unmapped address, a size other than a word, or a bridge access during a core reset or at one of the first four fabric edges after it answers the two-cycle ERROR.
+- A fabric register answers OKAY with no wait state, and a core or partition register answers OKAY after at least one wait state. An unmapped address or a size other than a word answers the two-cycle ERROR. So does a bridge access sampled while ``rst_core_n`` is low or at any ``clk_fabric`` edge up to and including the fourth after the core domain leaves reset, which it does at the second ``clk_core`` edge after ``rst_core_n`` rises. From the fifth edge on the access is served, and at the fifth either answer is accepted when that ``clk_core`` edge came less than 1 ns before the first of these edges.
 - ``ahb_hreadyout`` is high and ``ahb_hresp`` low with no transfer in its data phase and during the bus reset, and no transfer waits more than 400 fabric cycles.
 - A bridge transfer that a core reset cuts may answer OKAY only if the reset fell less than three fabric periods before its end.
 
@@ -141,7 +141,7 @@ The bench has twelve runs, the most that sign-off takes. A run is selected with 
      - 444 us
      - 1.94 s
    * - ``core_reset+reset_release``
-     - ``core_reset``: reset values, a core reset in mid-shot with background reads, accesses at each of the first six fabric edges after the release, a reset with words waiting behind a low ``ro_ready``, writes at the first four fabric edges after short core pulses, and core resets during partition writes. ``reset_release``: six core resets of 1.5 to 61 ns, asserted at six points of a ``clk_core`` cycle in mid-shot with a partition read cut, words waiting or ``ro_ready`` at random, and random frames and ``laser_fire`` while the reset is low; after the release, bright frames from the first edge, the reset values of the registers that a shot changes, and a first shot of 6 to 11 frames
+     - ``core_reset``: reset values, a core reset in mid-shot with background reads, accesses at each of the first six fabric edges after the core domain leaves reset, a reset with words waiting behind a low ``ro_ready``, writes at each of the first four fabric edges after the core domain leaves a short core pulse, and core resets during partition writes. ``reset_release``: six core resets of 1.5 to 61 ns, asserted at six points of a ``clk_core`` cycle in mid-shot with a partition read cut, words waiting or ``ro_ready`` at random, and random frames and ``laser_fire`` while the reset is low; after the release, bright frames from the first edge, the reset values of the registers that a shot changes, and a first shot of 6 to 11 frames
      - 218 us
      - 1.00 s
    * - ``fabric_reset+bridge_reset``
@@ -153,7 +153,7 @@ The bench has twelve runs, the most that sign-off takes. A run is selected with 
      - 102 us
      - 0.41 s
    * - ``registers``
-     - Every read-write field, writes to read-only registers, every offset of the core window and of each partition window, unmapped addresses and sizes, IDLE, BUSY and another slave's transfers, pipelined and single transfers, reads at the first edges after a core reset, requests with ``SHOT_ENABLE`` low, refused requests and ``SEQ_STATUS`` in a shot
+     - Every read-write field, writes to read-only registers, every offset of the core window and of each partition window, unmapped addresses and sizes, IDLE, BUSY and another slave's transfers, pipelined and single transfers, reads at the first six fabric edges after the core domain leaves a core reset and writes from the fifth, requests with ``SHOT_ENABLE`` low, refused requests and ``SEQ_STATUS`` in a shot
      - 646 us
      - 2.60 s
    * - ``random``

@@ -52,6 +52,8 @@ module mocoa_mpx_tb;
     int done_cycle;
     int accept_edge;
     int done_edge;
+    int release_edges;
+    bit release_margin;
     ahb_expect_t expected;
   } ahb_result_t;
 
@@ -173,6 +175,9 @@ module mocoa_mpx_tb;
   bit core_reset_acted = 1'b0;
   realtime core_fall_time = 0;
   realtime core_rise_time = 0;
+  realtime core_edge_time = -1.0;
+  bit core_released = 1'b0;
+  realtime core_release_time = 0;
 
   // Workload records
   bit record_words = 1'b0;
@@ -182,9 +187,10 @@ module mocoa_mpx_tb;
 
   // Fabric-side state
   int fabric_edge = 0;
+  realtime fabric_edge_time = 0;
   int core_fabric_edges = 0;
   bit core_fell_fabric = 1'b0;
-  bit core_rise_margin = 1'b1;
+  bit core_release_margin = 1'b1;
   int fabric_reset_edges = 0;
   int fabric_reset_from = -1;
   int fabric_reset_until = -1;
@@ -203,6 +209,8 @@ module mocoa_mpx_tb;
   ahb_expect_t dp_expect = EXPECT_ANY;
   int dp_accept_edge = 0;
   int dp_issue_cycle = 0;
+  int dp_release_edges = 0;
+  bit dp_release_margin = 1'b1;
   bit foreign_active = 1'b0;
   int foreign_left = 0;
   logic foreign_phase = 1'b0;
@@ -230,12 +238,47 @@ module mocoa_mpx_tb;
   always @(negedge rst_core_n) begin
     core_reset_seen = 1'b1;
     core_fell_fabric = 1'b1;
+    core_released = 1'b0;
     core_falls++;
     core_fall_time = $realtime;
     if (model != null) model.reset();
   end
 
-  always @(posedge rst_core_n) core_rise_time = $realtime;
+  // Take the rise; test mode bypasses the core reset synchronizer, so the core domain leaves reset with it
+  always @(posedge rst_core_n) begin
+    core_rise_time = $realtime;
+    if (core_edge_time == $realtime) model.fail("rst_core_n rose at a clk_core edge");
+    if (test_mode) release_core();
+  end
+
+  function automatic void release_core();
+    if (core_released) return;
+    core_released = 1'b1;
+    core_release_time = $realtime;
+  endfunction
+
+  // Keep the rise of the core reset off clk_core edges.
+  // The bench counts the synchronizer's two edges from the rise, and a rise at an edge would leave
+  // that count to the simulator's order of events.
+  always @(posedge clk_core) begin
+    core_edge_time = $realtime;
+    if (rst_core_n && core_rise_time == $realtime) model.fail("rst_core_n rose at a clk_core edge");
+  end
+
+  // First clk_core edge after a time
+  function automatic realtime core_edge_after(realtime when);
+    return core_edge_time + core_period * ($floor((when - core_edge_time) / core_period) + 1.0);
+  endfunction
+
+  // Number of the first clk_fabric edge after a time
+  function automatic int fabric_edge_after(realtime when);
+    return fabric_edge + int'($floor((when - fabric_edge_time) / FABRIC_PERIOD)) + 1;
+  endfunction
+
+  // First clk_fabric edge after the core domain leaves reset, for a core reset released at rise_time
+  function automatic int release_fabric_edge(realtime rise_time);
+    return fabric_edge_after(core_edge_after(core_edge_after(rise_time)));
+  endfunction
 
   // Frame of one macropixel
   function automatic bit [255:0] next_frame(int m);
@@ -265,11 +308,12 @@ module mocoa_mpx_tb;
     ready = ready_now;
     cycle++;
 
-    // Count edges since the core reset rose
+    // Count edges since the core reset rose; the second releases the core domain
     if (!rst_core_n) core_edges = 0;
     else if (core_reset_seen) core_edges = 1;
     else if (core_edges < 1000000) core_edges++;
     core_reset_seen = 1'b0;
+    if (core_edges == 2) release_core();
     running = core_edges >= 3;
 
     // Check the readout port
@@ -386,7 +430,7 @@ module mocoa_mpx_tb;
     bridge = (address < 'h200) || (address >= 'h1000 && address < 'h2000);
     if (!bridge) return EXPECT_ERROR;
     if (!rst_core_n || core_fabric_edges <= 4) return EXPECT_ERROR;
-    if (core_fabric_edges == 5 && !core_rise_margin) return EXPECT_ANY;
+    if (core_fabric_edges == 5 && !core_release_margin) return EXPECT_ANY;
     return EXPECT_BRIDGE;
   endfunction
 
@@ -429,11 +473,12 @@ module mocoa_mpx_tb;
     ready = ahb_hready;
     start_write = 1'b0;
     fabric_edge++;
+    fabric_edge_time = $realtime;
 
-    // Follow the core reset as the bridge sees it
-    if (!rst_core_n || core_fell_fabric) core_fabric_edges = 0;
+    // Count edges since the core domain left reset, which the bridge's view follows
+    if (!rst_core_n || core_fell_fabric || !core_released) core_fabric_edges = 0;
     else begin
-      if (core_fabric_edges == 0) core_rise_margin = ($realtime - core_rise_time) >= 1.0;
+      if (core_fabric_edges == 0) core_release_margin = ($realtime - core_release_time) >= 1.0;
       if (core_fabric_edges < 1000000) core_fabric_edges++;
     end
     core_fell_fabric = 1'b0;
@@ -502,6 +547,8 @@ module mocoa_mpx_tb;
           dp_expect = expect_for(ap);
           dp_accept_edge = fabric_edge;
           dp_issue_cycle = cycle;
+          dp_release_edges = core_fabric_edges;
+          dp_release_margin = core_release_margin;
           start_write = ap.write;
         end
       end
@@ -552,6 +599,8 @@ module mocoa_mpx_tb;
     result.done_cycle = cycle;
     result.accept_edge = fabric_edge;
     result.done_edge = fabric_edge;
+    result.release_edges = 0;
+    result.release_margin = 1'b1;
     result.expected = EXPECT_ANY;
     return result;
   endfunction
@@ -595,6 +644,8 @@ module mocoa_mpx_tb;
     result.done_cycle = cycle;
     result.accept_edge = dp_accept_edge;
     result.done_edge = fabric_edge;
+    result.release_edges = dp_release_edges;
+    result.release_margin = dp_release_margin;
     result.expected = dp_expect;
     cut = core_falls != dp_falls;
     result.cut = cut;
@@ -966,8 +1017,12 @@ module mocoa_mpx_tb;
     while (!(rst_core_n && core_fabric_edges >= 6 && core_edges >= 8)) @(negedge clk_fabric);
   endtask
 
+  // Pulse the core reset, moving a rise that would meet a clk_core edge 0.1 ns later
   task automatic core_reset_pulse(real width);
+    realtime rise_time;
     rst_core_n = 1'b0;
+    rise_time = $realtime + width;
+    if (core_edge_after(rise_time - 0.05) < rise_time + 0.05) width += 0.1;
     #(width);
     rst_core_n = 1'b1;
   endtask
@@ -1728,14 +1783,18 @@ module mocoa_mpx_tb;
     check_counters();
   endtask
 
-  // Access to a core register at fabric edges after the core reset rises
+  // Release the core reset with accesses to core registers from a fabric edge counted from the core domain's release
   task automatic release_with_accesses(int first, bit [31:0] addresses [3], bit writes [3], bit [31:0] data [3]);
     int base;
+    int rise_edge;
+    int release_edge;
     int ids [3];
     ahb_result_t result;
     @(negedge clk_fabric);
     base = fabric_edge;
-    ahb_issue(writes[0], addresses[0], data[0], ids[0], 3'd2, 2'b10, base + first);
+    rise_edge = base + 2;
+    release_edge = release_fabric_edge($realtime + FABRIC_PERIOD + 2.7);
+    ahb_issue(writes[0], addresses[0], data[0], ids[0], 3'd2, 2'b10, release_edge + first - 2);
     ahb_issue(writes[1], addresses[1], data[1], ids[1]);
     ahb_issue(writes[2], addresses[2], data[2], ids[2]);
     while (fabric_edge < base + 1) @(negedge clk_fabric);
@@ -1744,12 +1803,16 @@ module mocoa_mpx_tb;
     for (int i = 0; i < 3; i++) begin
       int edge_number;
       ahb_wait(ids[i], result);
-      edge_number = result.accept_edge - base - 1;
-      $display("release: %s of %04h sampled at fabric edge %0d after the core reset rose: %s",
-               writes[i] ? "write" : "read", addresses[i][13:0], edge_number, result.error ? "ERROR" : "OKAY");
-      if (i == 0) model.check(edge_number == first, $sformatf("first access sampled at edge %0d", edge_number));
-      model.check(result.error == (edge_number <= 4), $sformatf("access at edge %0d after release answered %s",
-                                                               edge_number, result.error ? "ERROR" : "OKAY"));
+      edge_number = result.release_edges;
+      $display("release: %s of %04h sampled at fabric edge %0d after the core domain left reset (%0d after the rise): %s",
+               writes[i] ? "write" : "read", addresses[i][13:0], edge_number, result.accept_edge - rise_edge + 1,
+               result.error ? "ERROR" : "OKAY");
+      if (i == 0) model.check(edge_number == first && result.accept_edge == release_edge + first - 1,
+                              $sformatf("first access sampled at edge %0d after the release, %0d expected", edge_number,
+                                        first));
+      if (edge_number != 5 || result.release_margin)
+        model.check(result.error == (edge_number <= 4), $sformatf("access at edge %0d after the release answered %s",
+                                                                 edge_number, result.error ? "ERROR" : "OKAY"));
       if (!result.error && !writes[i]) begin
         bit [31:0] care;
         bit [31:0] expected;
@@ -1881,11 +1944,12 @@ module mocoa_mpx_tb;
     drain();
     check_shot_totals();
 
-    $display("core_reset: writes at the first four edges after a short core reset");
+    $display("core_reset: writes at the four edges after the core domain leaves a short core reset");
     for (int i = 0; i < 8; i++) begin
       real gap;
       real width;
       int base;
+      int release_edge;
       int id;
       bit [31:0] value;
       bit [31:0] care;
@@ -1894,16 +1958,19 @@ module mocoa_mpx_tb;
       width = 3.0 + 0.7 * i;
       @(negedge clk_fabric);
       base = fabric_edge;
-      ahb_issue(1'b1, partition_address(i % 4, REGISTER_HOLDOFF), 20 + i, id, 3'd2, 2'b10, base + 1 + i % 4);
+      release_edge = release_fabric_edge($realtime + 1.5 * FABRIC_PERIOD - gap);
+      ahb_issue(1'b1, partition_address(i % 4, REGISTER_HOLDOFF), 20 + i, id, 3'd2, 2'b10, release_edge + i % 4 - 1);
       #(1.5 * FABRIC_PERIOD - gap - width);
       core_reset_pulse(width);
       ahb_wait(id, result);
       wait_served();
       value = model_value(partition_address(i % 4, REGISTER_HOLDOFF), care);
       read_check(partition_address(i % 4, REGISTER_HOLDOFF));
-      $display("core_reset: %0.1f ns pulse ending %0.1f ns ahead of edge 1, write to HOLDOFF[%0d] at edge %0d: %s",
-               width, gap, i % 4, result.accept_edge - base - 1, result.error ? "ERROR" : "OKAY");
-      model.check(result.error, "write at one of the first four edges after a core reset answered OKAY");
+      $display("core_reset: %0.1f ns pulse ending %0.1f ns ahead of edge 1, write to HOLDOFF[%0d] at release edge %0d (edge %0d): %s",
+               width, gap, i % 4, result.release_edges, result.accept_edge - base - 1, result.error ? "ERROR" : "OKAY");
+      model.check(result.release_edges == 1 + i % 4, $sformatf("write sampled at edge %0d after the release, %0d expected",
+                                                               result.release_edges, 1 + i % 4));
+      model.check(result.error, "write at one of the first four edges after the core domain left reset answered OKAY");
     end
 
     $display("core_reset: core reset during partition writes");
@@ -2277,7 +2344,7 @@ module mocoa_mpx_tb;
     end
     ahb_pipeline = 1'b1;
 
-    $display("registers: reads at the first edges after a core reset, a write from edge 5");
+    $display("registers: reads at the first edges after the core domain leaves reset, a write from edge 5");
     for (int pass = 0; pass < 3; pass++) begin
       bit [31:0] addresses [3];
       bit writes [3];
