@@ -11,7 +11,7 @@ final_netlist=${BRIDGE_CAPTURE_FINAL:-build/mocoa_mpx/signoff/layout/final.v}
 final_database=build/mocoa_mpx/final.odb
 run_limit=60
 end_pattern='^bridge_capture_tb: end of run, [0-9]+ cases, [0-9]+ failed, [0-9]+ hung transfers$'
-pass_marker='bridge_capture_tb: end of run, 5 cases, 0 failed, 0 hung transfers'
+pass_marker='bridge_capture_tb: end of run, 6 cases, 0 failed, 0 hung transfers'
 vcd=0
 mode=levels
 case_name=""
@@ -56,16 +56,123 @@ check_inputs() {
   echo "bridge_capture: $(iverilog -V 2>&1 | head -1)"
 }
 
+# Name the module of the core reset synchronizer and its port on rst_core_n, as "module port"
+sync_instance() {
+  sed 's://.*$::' "$1" | tr '\n' ' ' | awk '
+    {
+      if (!match($0, /[ \t]u_core_reset_sync[ \t]*\(/)) exit
+      count = split(substr($0, 1, RSTART), statements, ";")
+      statement = statements[count]
+      sub(/^[ \t]+/, "", statement)
+      split(statement, words, /[ \t#(]+/)
+      rest = substr($0, RSTART + RLENGTH)
+      rest = substr(rest, 1, index(rest, ");"))
+      port = ""
+      while (match(rest, /\.[A-Za-z_0-9]+[ \t]*\([ \t]*rst_core_n[ \t]*\)/)) {
+        port = substr(rest, RSTART + 1, RLENGTH - 1)
+        sub(/[ \t]*\(.*/, "", port)
+        rest = substr(rest, RSTART + RLENGTH)
+      }
+      print words[1], port
+    }'
+}
+
+# List a module's registers in source order, each with "reset" where its always_ff block has negedge PORT
+module_registers() {
+  local file=$1 module=$2 port=$3
+  awk -v module="$module" -v port="$port" '
+    $1 == "module" { name = $2; sub(/[#(].*/, "", name); inside = (name == module); next }
+    inside && $1 == "endmodule" { inside = 0 }
+    inside && /always_ff/ { sensitivity = $0 }
+    inside && $2 == "<=" {
+      register = $1
+      sub(/\[.*/, "", register)
+      if (!(register in seen)) {
+        seen[register] = 1
+        taken = (sensitivity ~ ("negedge[ \t]+" port "([^A-Za-z_0-9]|$)")) ? "reset" : "clocked"
+        print register, taken
+      }
+    }' "$file"
+}
+
+# Write a stage macro as nested conditions on the stage index
+stage_select() {
+  local macro=$1 text=$2 index
+  shift 2
+  for ((index = $# - 1; index >= 0; index--)); do
+    text="(i) == $index ? ${*:index+1:1} : $text"
+  done
+  echo "\`define $macro(i) ($text)"
+}
+
+# Write a stage macro as a case statement on the stage index
+stage_case() {
+  local macro=$1 text="" index=0 item
+  shift
+  for item in "$@"; do
+    text+="$index: begin $item end "
+    index=$((index + 1))
+  done
+  echo "\`define $macro(i) case (i) ${text}default: ; endcase"
+}
+
 # Write the forces for an RTL folder
 write_rtl_forces() {
   local rtl=$1 file=$2
-  grep -q 'u_core_reset_sync' "$rtl/mocoa_mpx.sv" || fail "$rtl has no u_core_reset_sync"
-  grep -q 'meta' "$rtl/mpx_sync.sv" || fail "$rtl/mpx_sync.sv has no meta flop"
+  local module port source register taken stretch_reset
+  local all_names="" reached_names="" take="" free="" stage_names=() stage_takes=() stage_frees=() stage_values=()
+
+  # Core reset synchronizer and the stages that rst_core_n sets
+  read -r module port < <(sync_instance "$rtl/mocoa_mpx.sv")
+  [ -n "${module:-}" ] || fail "$rtl/mocoa_mpx.sv has no instance u_core_reset_sync"
+  [ -n "${port:-}" ] || fail "$rtl/mocoa_mpx.sv: u_core_reset_sync has no port on rst_core_n"
+  source=$(grep -l -E "^module $module([ #(]|$)" "$rtl"/*.sv | head -1)
+  [ -n "$source" ] || fail "$rtl has no module $module for u_core_reset_sync"
+  while read -r register taken; do
+    all_names+="${all_names:+ and }u_core_reset_sync.$register"
+    take+="force dut.u_core_reset_sync.$register = 1'b1; "
+    free+="release dut.u_core_reset_sync.$register; "
+    [ "$taken" = reset ] || continue
+    reached_names+=" u_core_reset_sync.$register"
+    stage_names+=("stage_text = \"u_core_reset_sync.$register\";")
+    stage_takes+=("force dut.u_core_reset_sync.$register = 1'b1;")
+    stage_frees+=("release dut.u_core_reset_sync.$register;")
+    stage_values+=("dut.u_core_reset_sync.$register")
+  done < <(module_registers "$source" "$module" "$port")
+  [ -n "$all_names" ] || fail "$source: $module has no registers"
+  [ ${#stage_names[@]} -gt 0 ] || fail "$source: no register of $module is reset by $port, the port on rst_core_n"
+  echo "bridge_capture: RTL synchronizer $module in $source, all stages: $all_names"
+  echo "bridge_capture: RTL stages set by rst_core_n through $port:${reached_names}"
+
+  # Fabric half's stretcher, which the bench holds out of short pulses
+  grep -q -E '^ *logic \[1:0\] core_stretch;' "$rtl/mpx_bridge_fabric.sv" \
+    || fail "$rtl/mpx_bridge_fabric.sv has no two-bit core_stretch"
+  grep -q -F "core_stretch <= {core_stretch[0], 1'b1};" "$rtl/mpx_bridge_fabric.sv" \
+    || fail "$rtl/mpx_bridge_fabric.sv: core_stretch does not shift in ones, as the bench's hold assumes"
+  stretch_reset=$(awk '/always_ff/ { sensitivity = $0 } $1 == "core_stretch" && $2 == "<=" { print sensitivity; exit }' \
+    "$rtl/mpx_bridge_fabric.sv" | sed -n 's/.*negedge[[:space:]]*\([A-Za-z_0-9]*\).*/\1/p')
+  [ -n "$stretch_reset" ] || fail "$rtl/mpx_bridge_fabric.sv: core_stretch has no asynchronous reset"
+
   {
     echo "\`define CAPTURE_LEVEL \"RTL of $rtl\""
-    echo '`define CORE_CAPTURE_NAME "u_core_reset_sync.meta and .q"'
-    echo '`define CORE_CAPTURE_TAKE force dut.u_core_reset_sync.meta = 1'"'"'b1; force dut.u_core_reset_sync.q = 1'"'"'b1;'
-    echo '`define CORE_CAPTURE_FREE release dut.u_core_reset_sync.meta; release dut.u_core_reset_sync.q;'
+    echo "\`define CORE_CAPTURE_NAME \"$all_names\""
+    echo "\`define CORE_CAPTURE_TAKE $take"
+    echo "\`define CORE_CAPTURE_FREE $free"
+    echo "\`define CORE_STAGES ${#stage_names[@]}"
+    stage_case CORE_STAGE_NAME "${stage_names[@]}"
+    stage_select CORE_STAGE_VALUE "1'bx" "${stage_values[@]}"
+    stage_case CORE_STAGE_TAKE "${stage_takes[@]}"
+    stage_case CORE_STAGE_FREE "${stage_frees[@]}"
+
+    # The RTL has no net of the stretcher's own reset, so the bench holds the register itself
+    echo '`define STRETCH_NAME "u_bridge.u_fabric.core_stretch (register held, reset '"$stretch_reset"')"'
+    echo "\`define STRETCH_RESET_N dut.u_bridge.u_fabric.$stretch_reset"
+    echo '`define STRETCH_VALUE dut.u_bridge.u_fabric.core_stretch'
+    echo '`define STRETCH_ATTACH'
+    echo '`define STRETCH_HOLD stretch_held = dut.u_bridge.u_fabric.core_stretch; force dut.u_bridge.u_fabric.core_stretch = stretch_held;'
+    echo '`define STRETCH_CLOCK stretch_held <= {stretch_held[0], 1'"'"'b1};'
+    echo '`define STRETCH_TAKE force dut.u_bridge.u_fabric.core_stretch = 2'"'"'b00;'
+    echo '`define STRETCH_FREE release dut.u_bridge.u_fabric.core_stretch;'
 
     # Hold the core half's own capture of the bus reset, where there is one
     if grep -q 'fabric_stretch' "$rtl/mpx_bridge_core.sv"; then
@@ -85,7 +192,7 @@ write_rtl_forces() {
   if [ "$bus_capture" = none ] && grep -q 'ahb_hresetn' "$rtl/mpx_bridge_core.sv"; then
     fail "$rtl/mpx_bridge_core.sv reads ahb_hresetn without fabric_stretch, a capture this check cannot hold"
   fi
-  echo "bridge_capture: RTL forces: u_core_reset_sync.meta and .q, bus capture in the core domain: $bus_capture"
+  echo "bridge_capture: RTL stretcher u_bridge.u_fabric.core_stretch on $stretch_reset, bus capture in the core domain: $bus_capture"
 }
 
 # List the flops of a netlist whose names begin with a register's name, as "cell name" lines.
@@ -114,25 +221,176 @@ control_net() {
   esac
 }
 
+# List the flops of a netlist whose names begin with an instance path, as "cell name" lines
+netlist_flops_in() {
+  local netlist=$1 prefix=$2
+  awk -v prefix="$prefix" '
+    $1 ~ /^sky130_fd_sc_hd__(s|e|se)?df/ && NF >= 2 {
+      name = $2
+      sub(/^\\/, "", name)
+      sub(/\($/, "", name)
+      if (index(name, prefix) == 1) print $1, $2
+    }' "$netlist"
+}
+
+# Write every cell of a netlist as one tab-separated line: cell, name, then PIN=net.
+# An assign is written as a buffer, so that it is followed like one.
+netlist_cells() {
+  awk '
+    function emit(statement,   cell, name, rest, pin, net, closing, line) {
+      sub(/^[ \t]+/, "", statement)
+      cell = statement
+      sub(/[ \t].*/, "", cell)
+      rest = substr(statement, length(cell) + 1)
+      sub(/^[ \t]+/, "", rest)
+      name = rest
+      if (substr(name, 1, 1) == "\\") sub(/[ \t].*/, "", name)
+      else sub(/[ \t(].*/, "", name)
+      rest = substr(rest, length(name) + 1)
+      line = cell "\t" name
+      while (match(rest, /\.[A-Za-z_0-9]+[ \t]*\(/)) {
+        pin = substr(rest, RSTART + 1, RLENGTH - 1)
+        sub(/[ \t]*\($/, "", pin)
+        rest = substr(rest, RSTART + RLENGTH)
+        closing = index(rest, ")")
+        net = substr(rest, 1, closing - 1)
+        gsub(/^[ \t]+|[ \t]+$/, "", net)
+        rest = substr(rest, closing + 1)
+        line = line "\t" pin "=" net
+      }
+      print line
+    }
+    /^[ \t]*assign[ \t]/ {
+      statement = $0
+      sub(/^[ \t]*assign[ \t]+/, "", statement)
+      sub(/;.*/, "", statement)
+      split(statement, sides, "=")
+      gsub(/^[ \t]+|[ \t]+$/, "", sides[1])
+      gsub(/^[ \t]+|[ \t]+$/, "", sides[2])
+      print "assign\t-\tX=" sides[1] "\tA=" sides[2]
+      next
+    }
+    !collecting && $1 ~ /^sky130_/ { collecting = 1; statement = "" }
+    collecting {
+      statement = statement " " $0
+      if ($0 ~ /\);[ \t]*$/) {
+        emit(statement)
+        collecting = 0
+      }
+    }' "$1"
+}
+
+# Follow the asynchronous pin of each named flop back through buffers and inverters.
+# Prints "name reached CELLS INVERTERS" where the path ends on the port, else "name not NET".
+netlist_trace() {
+  local cells=$1 port=$2
+  shift 2
+  printf '%s\n' "$@" | awk -F '\t' -v port="$port" '
+    function pin_net(line, pin,   count, fields, i) {
+      count = split(line, fields, "\t")
+      for (i = 3; i <= count; i++) if (index(fields[i], pin "=") == 1) return substr(fields[i], length(pin) + 2)
+      return ""
+    }
+    FNR == NR {
+      cell = $1
+      if (cell == "assign" || cell ~ /^sky130_fd_sc_hd__(buf|clkbuf|bufbuf|clkdlybuf4s[0-9]+|dlygate4sd[0-9]|dlymetal6s[0-9]s|probe_p|probec_p)_[0-9]+$/) {
+        source[pin_net($0, "X")] = pin_net($0, "A")
+        inverting[pin_net($0, "X")] = 0
+      } else if (cell ~ /^sky130_fd_sc_hd__(inv|clkinv|clkinvlp|bufinv)_[0-9]+$/) {
+        source[pin_net($0, "Y")] = pin_net($0, "A")
+        inverting[pin_net($0, "Y")] = 1
+      }
+      line_of[$2] = $0
+      next
+    }
+    {
+      flop = $0
+      if (!(flop in line_of)) { print flop, "not", "missing"; next }
+      net = pin_net(line_of[flop], "SET_B")
+      if (net == "") net = pin_net(line_of[flop], "RESET_B")
+      inversions = 0
+      for (step = 0; step < 100 && net != port && (net in source); step++) {
+        inversions += inverting[net]
+        net = source[net]
+      }
+      if (net == port) print flop, "reached", step, inversions
+      else print flop, "not", net
+    }' "$cells" -
+}
+
 # Write the forces for a netlist, from its flops' names and cells
 write_netlist_forces() {
   local netlist=$1 level=$2 rtl=$3 file=$4
-  local register count cell name net path take="" free="" hold="" release="" core_names="" bus_names=""
-  local line
+  local module port source register taken stages=0 count cell name net path take="" free="" hold="" release=""
+  local core_names="" bus_names="" stretch_names="" stretch_reset_n="" stretch_value="" attach="" cells state detail
+  local path_cells inverters
+  local stage_names=() stage_takes=() stage_frees=() stage_values=() flops=() cell_of=()
 
-  # Core reset synchronizer: set each flop through its own asynchronous control
-  for register in u_core_reset_sync.meta u_core_reset_sync.q; do
-    count=$(netlist_flops "$netlist" "$register" | wc -l)
-    [ "$count" -eq 1 ] || fail "$level netlist: expected one flop named $register, found $count"
-    read -r cell name < <(netlist_flops "$netlist" "$register")
+  # Stages of the synchronizer in the RTL that the netlist was made from
+  read -r module port < <(sync_instance "$rtl/mocoa_mpx.sv")
+  [ -n "${module:-}" ] && [ -n "${port:-}" ] || fail "$rtl/mocoa_mpx.sv has no u_core_reset_sync on rst_core_n"
+  source=$(grep -l -E "^module $module([ #(]|$)" "$rtl"/*.sv | head -1)
+  [ -n "$source" ] || fail "$rtl has no module $module for u_core_reset_sync"
+  while read -r register taken; do
+    stages=$((stages + 1))
+  done < <(module_registers "$source" "$module" "$port")
+  [ "$stages" -gt 0 ] || fail "$source: $module has no registers"
+
+  # Core reset synchronizer: every flop, set through its own asynchronous control
+  count=$(netlist_flops_in "$netlist" u_core_reset_sync. | wc -l)
+  [ "$count" -eq "$stages" ] || fail "$level netlist: expected $stages flops in u_core_reset_sync as $module has, found $count"
+  while read -r cell name; do
     net=$(control_net "$cell")
     [ -n "$net" ] || fail "$level netlist: $name is a $cell, a cell without a single asynchronous set or reset"
     path="dut.${name} .$net"
     take+="force $path = 1'b1; "
     free+="release $path; "
     core_names+="${core_names:+ and }${name#\\} ($cell, $net)"
+    flops+=("$name")
+    cell_of+=("$cell")
     echo "bridge_capture: $level: core synchronizer flop ${name#\\}, $cell, forcing $net"
-  done
+  done < <(netlist_flops_in "$netlist" u_core_reset_sync.)
+
+  # Stages that rst_core_n reaches through buffers and inverters only
+  cells=$build/$level/cells.tsv
+  netlist_cells "$netlist" > "$cells" || fail "$level netlist: cannot list its cells"
+  [ -s "$cells" ] || fail "$level netlist: no cells read from $netlist"
+  while read -r name state detail; do
+    [ -n "$name" ] || continue
+    if [ "$state" != reached ]; then
+      echo "bridge_capture: $level: ${name#\\} is not set by rst_core_n directly, its control net is $detail"
+      continue
+    fi
+    for ((count = 0; count < ${#flops[@]}; count++)); do
+      [ "${flops[count]}" = "$name" ] && cell=${cell_of[count]}
+    done
+    net=$(control_net "$cell")
+    path="dut.${name} .$net"
+    stage_names+=("stage_text = \"${name#\\}\";")
+    stage_takes+=("force $path = 1'b1;")
+    stage_frees+=("release $path;")
+    stage_values+=("dut.${name} .Q")
+    read -r path_cells inverters <<< "$detail"
+    if [ "$path_cells" -eq 0 ]; then
+      echo "bridge_capture: $level: ${name#\\} is set by rst_core_n directly"
+    else
+      echo "bridge_capture: $level: ${name#\\} is set by rst_core_n through $path_cells buffers and inverters, $inverters of them inverting"
+    fi
+  done < <(netlist_trace "$cells" rst_core_n "${flops[@]}")
+  [ ${#stage_names[@]} -gt 0 ] || fail "$level netlist: no flop of u_core_reset_sync is set by rst_core_n through buffers and inverters"
+
+  # Fabric half's stretcher: its reset net follows the bench's model for the whole run
+  count=$(netlist_flops "$netlist" u_bridge.u_fabric.core_stretch | wc -l)
+  [ "$count" -eq 2 ] || fail "$level netlist: expected two flops named u_bridge.u_fabric.core_stretch, found $count"
+  while read -r cell name; do
+    net=$(control_net "$cell")
+    [ "$net" = RESET ] || fail "$level netlist: stretcher flop $name is a $cell, not a flop with a single asynchronous reset"
+    attach+="force dut.${name} .RESET = stretch_active; "
+    stretch_reset_n+="${stretch_reset_n:+ & }dut.${name} .RESET_B"
+    stretch_value="dut.${name} .Q${stretch_value:+, }$stretch_value"
+    stretch_names+="${stretch_names:+ and }${name#\\} ($cell, RESET)"
+    echo "bridge_capture: $level: stretcher flop ${name#\\}, $cell, RESET follows the model"
+  done < <(netlist_flops "$netlist" u_bridge.u_fabric.core_stretch | sort -k 2)
 
   # Core half's own capture of the bus reset, held out of the pulse where the RTL has one
   count=$(netlist_flops "$netlist" u_bridge.u_core.fabric_stretch | wc -l)
@@ -159,6 +417,19 @@ write_netlist_forces() {
     echo "\`define CORE_CAPTURE_NAME \"${core_names//\\/}\""
     echo "\`define CORE_CAPTURE_TAKE $take"
     echo "\`define CORE_CAPTURE_FREE $free"
+    echo "\`define CORE_STAGES ${#stage_names[@]}"
+    stage_case CORE_STAGE_NAME "${stage_names[@]//\\/}"
+    stage_select CORE_STAGE_VALUE "1'bx" "${stage_values[@]}"
+    stage_case CORE_STAGE_TAKE "${stage_takes[@]}"
+    stage_case CORE_STAGE_FREE "${stage_frees[@]}"
+    echo "\`define STRETCH_NAME \"${stretch_names//\\/}\""
+    echo "\`define STRETCH_RESET_N ($stretch_reset_n)"
+    echo "\`define STRETCH_VALUE {$stretch_value}"
+    echo "\`define STRETCH_ATTACH $attach"
+    echo '`define STRETCH_HOLD'
+    echo '`define STRETCH_CLOCK'
+    echo '`define STRETCH_TAKE'
+    echo '`define STRETCH_FREE'
     echo "\`define BUS_CAPTURE_NAME \"${bus_names//\\/}\""
     echo "\`define BUS_CAPTURE_HOLD $hold"
     echo "\`define BUS_CAPTURE_FREE $release"
@@ -287,7 +558,7 @@ case $mode in
       name=$(basename "$patch_file" .patch)
       mapfile -t expected < <(sed -n 's/^expect: //p' "$patch_file")
       [ ${#expected[@]} -gt 0 ] || fail "bad case $name states no expected failure"
-      echo "bridge_capture: case $name, expecting ${#expected[@]} failures"
+      echo "bridge_capture: case $name, expecting ${#expected[@]} lines"
       mkdir -p "$build"
       (prepare_case "$name" && run_level "bad_$name" "$build/bad_$name"/rtl/*.sv) 2>&1 | tee "$build/case_$name.log"
       result=$(tail -1 "$build/case_$name.log")

@@ -16,6 +16,14 @@ module bridge_capture_tb;
   // so the pulse is at least 1.4 ns from either clock.
   localparam real CORE_PULSE_DELAY = 1.5;
 
+  // Place a pulse into one synchronizer stage 0.5 ns before a core edge, where a stage that rst_core_n sets
+  // alone gives the shortest synchronized reset
+  localparam real STAGE_PULSE_LEAD = 0.5;
+
+  // The fabric half's stretcher takes a low pulse of the synchronized core reset only if it lasts this long.
+  // This is a model of a far load, not a measured width.
+  localparam real STRETCH_MIN_WIDTH = 2.0;
+
   localparam int TRANSFER_LIMIT = 400;
   localparam int ERROR_EDGES = 4;
   localparam int RETRY_LIMIT = 4;
@@ -138,6 +146,7 @@ module bridge_capture_tb;
   // Case bookkeeping
 
   string case_name = "start";
+  string case_detail = "";
   int case_errors = 0;
   int cases_run = 0;
   int cases_failed = 0;
@@ -147,7 +156,7 @@ module bridge_capture_tb;
 
   function automatic void fail(string message);
     case_errors++;
-    $display("bridge_capture_tb: FAIL %s: %s", case_name, message);
+    $display("bridge_capture_tb: FAIL %s: %s%s", case_name, message, case_detail);
   endfunction
 
   function automatic void note(string message);
@@ -156,6 +165,7 @@ module bridge_capture_tb;
 
   task automatic begin_case(string name, string purpose);
     case_name = name;
+    case_detail = "";
     case_errors = 0;
     hung = 1'b0;
     cases_run++;
@@ -174,7 +184,72 @@ module bridge_capture_tb;
   endtask
 
   // ----------------------------------------------------------------------
+  // Fabric half's stretcher as a far load of the synchronized core reset
+
+  // The stretcher's reset stays inactive when its pin falls and acts only if the pin is still low
+  // STRETCH_MIN_WIDTH later, until the pin rises. Netlists drive the flops' internal reset from
+  // stretch_active. The RTL has no such net, so the register is held, and clocked here while held.
+  wire stretch_reset_n = `STRETCH_RESET_N;
+  logic stretch_active = 1'b0;
+  logic [1:0] stretch_held = 2'b00;
+  bit stretch_holding = 1'b0;
+  int stretch_falls = 0;
+
+  initial begin
+    `STRETCH_ATTACH
+  end
+
+  always @(posedge clk_fabric) begin
+    if (stretch_holding) begin
+      `STRETCH_CLOCK
+    end
+  end
+
+  initial begin : far_load
+    realtime fall_time;
+    logic [1:0] value_at_fall;
+    forever begin
+      wait (stretch_reset_n === 1'b1);
+      wait (stretch_reset_n !== 1'b1);
+      fall_time = $realtime;
+      stretch_falls++;
+      value_at_fall = `STRETCH_VALUE;
+      `STRETCH_HOLD
+      stretch_holding = 1'b1;
+
+      // Wait for the minimum width or the rise, whichever comes first
+      fork
+        #(STRETCH_MIN_WIDTH);
+        wait (stretch_reset_n === 1'b1);
+      join_any
+      disable fork;
+      stretch_holding = 1'b0;
+
+      if (stretch_reset_n !== 1'b1) begin
+        if (value_at_fall === 2'b11 && `STRETCH_VALUE !== 2'b11)
+          fail($sformatf("stretcher left 11 while its reset was held inactive, now %b", `STRETCH_VALUE));
+        `STRETCH_TAKE
+        stretch_active = 1'b1;
+        #0.001;
+        if (`STRETCH_VALUE !== 2'b00) fail($sformatf("stretcher reads %b with its reset active", `STRETCH_VALUE));
+        wait (stretch_reset_n === 1'b1);
+        stretch_active = 1'b0;
+        `STRETCH_FREE
+        note($sformatf("stretcher's reset pin low from %0.1f ns for %0.1f ns, reset taken from %0.1f ns", fall_time,
+                       $realtime - fall_time, fall_time + STRETCH_MIN_WIDTH));
+      end else begin
+        `STRETCH_FREE
+        note($sformatf("%0.1f ns low pulse on the stretcher's reset pin at %0.1f ns, stretcher held out of it",
+                       $realtime - fall_time, fall_time));
+      end
+    end
+  end
+
+  // ----------------------------------------------------------------------
   // Resets and forced captures
+
+  // Reset state of each synchronizer stage that rst_core_n sets, as the bench last saw it
+  logic stage_reset_state [`CORE_STAGES];
 
   // Assert both resets over running clocks and release the bus reset just after a fabric edge
   task automatic reset_both();
@@ -183,17 +258,20 @@ module bridge_capture_tb;
     rst_core_n = 1'b0;
     ahb_hresetn = 1'b0;
     repeat (5) @(posedge clk_fabric);
+    for (int stage = 0; stage < `CORE_STAGES; stage++) stage_reset_state[stage] = `CORE_STAGE_VALUE(stage);
     #1.0;
     ahb_hresetn = 1'b1;
     #7.5;
     rst_core_n = 1'b1;
   endtask
 
-  // Set both synchronizer flops for a moment, with rst_core_n left high.
+  // Set every synchronizer flop for a moment, with rst_core_n left high.
   // Released flops keep their value until the next clock edge.
   task automatic core_pulse();
+    int falls;
     @(posedge clk_core);
     #(CORE_PULSE_DELAY);
+    falls = stretch_falls;
     `CORE_CAPTURE_TAKE
     core_reset_on = 1'b1;
     #(PULSE_WIDTH);
@@ -202,6 +280,38 @@ module bridge_capture_tb;
     core_edges_after = 0;
     note($sformatf("%0.1f ns pulse forced into %s at %0.1f ns", PULSE_WIDTH, `CORE_CAPTURE_NAME,
                    $realtime - PULSE_WIDTH));
+    if (stretch_falls == falls) fail("the stretcher's reset did not fall with the pulse");
+  endtask
+
+  function automatic string stage_name(int stage);
+    string stage_text;
+    stage_text = "";
+    `CORE_STAGE_NAME(stage)
+    return stage_text;
+  endfunction
+
+  // Set one synchronizer stage alone for a moment just before a core edge, with rst_core_n left high.
+  // A first stage passes the pulse on at the edge, so the stretcher's reset is looked at just after it.
+  task automatic stage_pulse(int stage);
+    int falls;
+    @(posedge clk_core);
+    #(2.0 * CORE_HALF - STAGE_PULSE_LEAD);
+    falls = stretch_falls;
+    `CORE_STAGE_TAKE(stage)
+    core_reset_on = 1'b1;
+    #(PULSE_WIDTH / 2.0);
+    if (`CORE_STAGE_VALUE(stage) !== stage_reset_state[stage])
+      fail($sformatf("%s reads %b when forced, its reset state is %b", stage_name(stage),
+                     `CORE_STAGE_VALUE(stage), stage_reset_state[stage]));
+    #(PULSE_WIDTH / 2.0);
+    `CORE_STAGE_FREE(stage)
+    core_reset_on = 1'b0;
+    core_edges_after = 0;
+    note($sformatf("%0.1f ns pulse forced into %s alone at %0.1f ns, %0.1f ns before a clk_core edge", PULSE_WIDTH,
+                   stage_name(stage), $realtime - PULSE_WIDTH, STAGE_PULSE_LEAD));
+    @(posedge clk_core);
+    #0.1;
+    if (stretch_falls == falls) fail("the stretcher's reset did not fall by the clk_core edge after the pulse");
   endtask
 
   // Pulse the bus reset low between fabric edges, with the core half's own capture, if any, held out of it
@@ -410,6 +520,30 @@ module bridge_capture_tb;
     end_case();
   endtask
 
+  // Each stage that rst_core_n sets, pulsed alone, then access as after a core pulse
+  task automatic case_core_stage_alone();
+    logic [31:0] holdoff;
+    holdoff = partition_address(3, PART_HOLDOFF);
+    start_case("core_stage_alone", "pulse into each synchronizer stage that rst_core_n sets, one at a time");
+    for (int stage = 0; stage < `CORE_STAGES && !hung; stage++) begin
+      case_detail = "";
+      write_check("GATE", ADDRESS_GATE, 32'h60 + 32'(stage));
+      write_check("HOLDOFF[3]", holdoff, 32'h18 + 32'(stage));
+      read_check("HOLDOFF[3]", holdoff, 32'h18 + 32'(stage));
+      stage_pulse(stage);
+      case_detail = $sformatf(", after the pulse into %s", stage_name(stage));
+      fabric_align();
+      read_either("STATUS", ADDRESS_STATUS, 32'd0, 32'd1);
+      read_served("GATE", ADDRESS_GATE, GATE_RESET);
+      read_check("HOLDOFF[3]", holdoff, HOLDOFF_RESET);
+      write_check("HOLDOFF[3]", holdoff, 32'h2C);
+      read_check("HOLDOFF[3]", holdoff, 32'h2C);
+      read_check("STATUS", ADDRESS_STATUS, 32'd1);
+    end
+    case_detail = "";
+    end_case();
+  endtask
+
   // A GATE write at each of the first five fabric edges after the core domain leaves reset
   task automatic case_core_pulse_edges();
     logic [31:0] rdata;
@@ -486,12 +620,15 @@ module bridge_capture_tb;
 
   initial begin : run
     $display("bridge_capture_tb: level %s, transfer limit %0d fabric cycles", `CAPTURE_LEVEL, TRANSFER_LIMIT);
+    $display("bridge_capture_tb: stretcher %s, held out of synchronized core reset pulses under %0.1f ns",
+             `STRETCH_NAME, STRETCH_MIN_WIDTH);
     #20.0;
     case_baseline();
     case_core_pulse();
     case_core_pulse_edges();
     case_bus_pulse();
     case_core_then_bus_reset();
+    case_core_stage_alone();
     $display("bridge_capture_tb: end of run, %0d cases, %0d failed, %0d hung transfers", cases_run, cases_failed,
              hung_transfers);
     $finish;
