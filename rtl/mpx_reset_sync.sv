@@ -8,8 +8,7 @@ module mpx_reset_sync (
 );
 
   logic meta;
-  logic q;
-  logic set_q;
+  logic set_second;
 
   // Take the reset in the first stage alone
   always_ff @(posedge clk or negedge rst_n) begin
@@ -24,16 +23,14 @@ module mpx_reset_sync (
   // alone would end at the next edge and could reach some of its loads and not others. Once the first stage
   // has taken a pulse, the output stays high until the edge after the first stage clears. Scan clocks the
   // second stage as a plain flip-flop.
-  assign set_q = meta & ~test_mode;
+  assign set_second = meta & ~test_mode;
 
-  always_ff @(posedge clk or posedge set_q) begin
-    if (set_q) begin
-      q <= 1'b1;
+  always_ff @(posedge clk or posedge set_second) begin
+    if (set_second) begin
+      reset <= 1'b1;
     end else begin
-      q <= meta;
+      reset <= meta;
     end
   end
-
-  assign reset = q;
 
 endmodule
