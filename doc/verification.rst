@@ -360,6 +360,7 @@ What the bench does not check
 - ``scan_out`` and ``scan_en``, which the bench holds at 0, and ``test_mode`` beyond ``test=test_mode``, which checks only the open clock gates and the core reset without its synchronizer.
 - Fabric register offsets other than ``ID`` and ``STATUS``.
 - ``ahb_hrdata`` during writes, and ``ro_data`` while ``ro_valid`` is low.
+- A bus reset pulse that is not low across a ``clk_fabric`` edge. The bus reset drives every fabric register without a synchronizer, so such a pulse can reset the AHB slave and not the bridge's fabric half, or the reverse, and leave the slave waiting for good. The integration guide asks for a pulse low across an edge. The bridge itself stays live, which the bridge capture check shows.
 
 A bad input
 -----------
@@ -370,6 +371,13 @@ Four-state simulation
 ---------------------
 
 ``scripts/fourstate.sh`` builds the RTL in Icarus Verilog 13.0 with the kit's cell models and starts all registers unknown. It runs twice, once with both resets asserted after a power-up with both high and once with both resets low from time zero. Each run then resets each domain alone during bus transfers and shots. It fails on an unknown control output, held readout word or completed read, and on a wrong register value. In the project test run at commit 3417c94 both runs passed with no unknown value over 4,727 clock edges, 36 readout words and 83 read data phases, and each shot gave two events per macropixel, as its one coincidence in bin 1 must at ``WINDOW_BINS`` = 6. Four bad inputs, each of which drops one reset (``ro_valid``, ``ahb_hresp``, the marker drop count and ``MISSED_SHOTS``), each failed the check.
+
+Bridge reset captures
+---------------------
+
+A reset pulse at the edge of the cells' minimum width can be taken by one flip-flop and missed by another, which a zero-delay bench never shows. ``scripts/bridge_capture.sh`` (``make bridge-capture``) therefore forces a 0.2 ns pulse into one capture of a reset alone and checks that every later bus access is answered within 400 fabric cycles by the rules of the Interface's Resets section, with the reset values after a core reset and the written values after a bus reset. It forces the core reset synchronizer's stages that ``rst_core_n`` sets, together and each alone 0.5 ns before a ``clk_core`` edge, and pulses ``ahb_hresetn`` while holding any capture of it in the core domain out of the pulse. A model keeps the fabric half's stretcher out of any low pulse of the synchronized reset shorter than 2.0 ns, to stand for a far load that a narrow pulse does not reach. The bench reaches inside the design to force these captures, so it is the project's own Icarus bench in ``tests/bridge_capture`` and not a run of the sign-off bench. It runs on the RTL, the top's synthesized netlist and its routed netlist, with the partitions as RTL. Its README gives the cases, the forced nets and what it leaves out (real pulse widths, metastability, and a first stage set inside its setup window).
+
+Two bad inputs show it failing. The bridge with a capture of the other domain's raw reset in each half, as before the change to the bridge's reset views, hangs in every pulse case with ``ahb_hreadyout`` low. The synchronizer with both stages set by ``rst_core_n`` hangs when its second stage alone takes the pulse, because the synchronized reset then lasts 0.5 ns and the stretcher misses it.
 
 Sign-off runs and the project's own checks
 ------------------------------------------
