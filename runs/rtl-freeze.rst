@@ -1,10 +1,15 @@
 rtl-freeze: the frozen RTL and the outlines it gives
 ====================================================
 
-The RTL is frozen at commit 332a689, the last commit that changed a file under ``rtl/``. It was first frozen at ba95b53, after the first full pass of both levels (placement, scan chains, clock trees, routing, GDS, sign-off of the partition, timing and layout sign-off of the top, flat timing in four contexts) called for no further RTL change. The freeze was declared again at 332a689 for a change to the bridge's reset views alone, which touches four files of the top and none of the partition. The RTL changes around the freezes, with their reasons, are in the commits that touched ``rtl/``:
+The RTL is frozen at commit 20f9ed4, the last commit that changed a file under ``rtl/``. It was first frozen at ba95b53, after the first full pass of both levels (placement, scan chains, clock trees, routing, GDS, sign-off of the partition, timing and layout sign-off of the top, flat timing in four contexts) called for no further RTL change. The freeze was declared again at 20f9ed4 for a change to the bridge's reset views and to the core reset synchronizer, which touches four files of the top, adds ``mpx_reset_sync.sv`` and leaves the partition as it was. The RTL changes around the freezes, with their reasons, are in the commits that touched ``rtl/``:
 
 .. code-block:: text
 
+   20f9ed4  the synchronizer's second stage is named after its output, so that the RTL, the netlists and the
+            crossing entry use one name
+   28bc542  only the first stage of the core reset synchronizer takes rst_core_n, and the second is set from
+            the first: a pulse that set the second stage alone just before an edge gave a synchronized reset
+            shorter than a period, which the fabric half's stretcher could miss
    332a689  each half of the bridge takes its view of the other domain's reset from the capture that resets
             that domain: a core reset pulse that set the core reset synchronizer but missed the fabric half's
             own stretcher left the core half unarmed, and a bus reset pulse that the fabric registers took but
@@ -15,12 +20,12 @@ The RTL is frozen at commit 332a689, the last commit that changed a file under `
             fall and rise (bench runs core_reset and bridge_cut)
    0c39cfc  the FIFO's room and full flags are decoded from the level register (bench run backpressure)
 
-``runs/rtl-freeze.sha256`` (written by ``scripts/rtl_freeze.sh --write``) holds the checksum of each of the 24 files under ``rtl/``; ``make rtl-freeze`` fails on any change, on a file added or removed, and on its own three failing cases (``tests/cases/rtl_freeze_bad``). It runs in CI. From here the RTL changes only with a record in this file.
+``runs/rtl-freeze.sha256`` (written by ``scripts/rtl_freeze.sh --write``) holds the checksum of each of the 25 files under ``rtl/``; ``make rtl-freeze`` fails on any change, on a file added or removed, and on its own three failing cases (``tests/cases/rtl_freeze_bad``). It runs in CI. From here the RTL changes only with a record in this file.
 
 Outlines
 --------
 
-From the floorplan stages (``build/mpx_macropixel/logs/floorplan.log`` and ``build/mocoa_mpx/floorplan.log``) at commit ba95b53, which the change at 332a689 does not move, the same outlines that the partition's sign-off run (mpx-signoff) and the top's timing and layout run (mocoa-mpx-routed B) measured:
+From the floorplan stages (``build/mpx_macropixel/logs/floorplan.log`` and ``build/mocoa_mpx/floorplan.log``) at commit ba95b53, which the changes from 332a689 to 20f9ed4 do not move, the same outlines that the partition's sign-off run (mpx-signoff) and the top's timing and layout run (mocoa-mpx-routed B) measured:
 
 .. list-table::
    :header-rows: 1
