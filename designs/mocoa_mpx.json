@@ -13,7 +13,6 @@
     "rtl/mpx_partition_regs.sv",
     "rtl/mpx_macropixel.sv",
     "rtl/mpx_sync.sv",
-    "rtl/mpx_reset_sync.sv",
     "rtl/mpx_fifo_ram.sv",
     "rtl/mpx_event_fifo.sv",
     "rtl/mpx_config_master.sv",

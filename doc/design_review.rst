@@ -106,8 +106,8 @@ A row is closed only when every test or check named in it has passed. Directed t
      - ``test=core_reset``, writes at the first four fabric edges after short core pulses, and ``test=bridge_cut``
      - closed
    * - B2
-     - A 0.2 ns core reset pulse that set the core reset synchronizer and missed the fabric half's own stretcher of ``rst_core_n`` left the core half unarmed for good, and a bus reset pulse that the fabric registers took and the core half's own stretcher of ``ahb_hresetn`` missed left the fabric half waiting for the core half's clear. Every later core or partition access then waited with ``ahb_hreadyout`` low (the bridge capture check, with the captures forced). A pulse that set the synchronizer's second stage alone just before a ``clk_core`` edge gave a synchronized reset shorter than a period, which the fabric half's stretcher could miss in the same way.
+     - A 0.2 ns core reset pulse that set the core reset synchronizer and missed the fabric half's own stretcher of ``rst_core_n`` left the core half unarmed for good, and a bus reset pulse that the fabric registers took and the core half's own stretcher of ``ahb_hresetn`` missed left the fabric half waiting for the core half's clear. Every later core or partition access then waited with ``ahb_hreadyout`` low (the bridge capture check, with the captures forced).
      - high
-     - Each half takes its view of the other domain's reset from the capture that resets that domain: the fabric half's stretcher is cleared by the synchronized core reset, and the core half clears on the fabric half's ``core_cleared`` flag. Only the first stage of the core reset synchronizer takes ``rst_core_n``, and the second is set from the first, so the synchronized reset is never shorter than one ``clk_core`` period. Two captures of one reset no longer have to agree.
+     - Each half takes its view of the other domain's reset from the capture that resets that domain: the fabric half's stretcher is cleared by the synchronized core reset, and the core half clears on the fabric half's ``core_cleared`` flag. Two captures of one reset no longer have to agree.
      - ``make bridge-capture``, each pulse with the other capture missing it, on the RTL and on the top's synthesized and routed netlists, and the pre-change RTL as its failing case
      - open

@@ -391,7 +391,7 @@ Resets
 
 A reset of one domain alone leaves the other working.
 
-``rst_core_n`` low resets every core register, the partitions included, the core half of the bridge, and the fabric half's view of the core. In it, ``ro_valid`` is low, ``laser_fire`` and the ``fe_*`` inputs are ignored, and core or partition accesses end with ERROR. Fabric registers stay accessible. The fabric half's view of the core drops at the second ``clk_fabric`` edge after ``rst_core_n`` falls. A bridge transfer whose acknowledge has passed the fabric half's synchronizer before then completes with OKAY, at the third edge after the fall at the latest. One still waiting then ends with ERROR. Either way it has been performed once or not at all. The core domain leaves reset at the second ``clk_core`` edge after ``rst_core_n`` rises. An AHB access to a core or partition register whose address phase is sampled after ``rst_core_n`` falls and up to the fourth ``clk_fabric`` edge after the core domain leaves reset ends with ERROR and has no effect, however short the reset was. One sampled at the fifth such edge or later is served, where the core domain left reset at least 1 ns before the first of these edges. A pulse too short for the core reset synchronizer to take resets nothing, and accesses go on being served. After a core reset the core half of the bridge takes no request until the fabric half has seen that reset, so a request launched just before the fabric half noticed a short pulse is never performed.
+``rst_core_n`` low resets every core register, the partitions included, the core half of the bridge, and the fabric half's view of the core. In it, ``ro_valid`` is low, ``laser_fire`` and the ``fe_*`` inputs are ignored, and core or partition accesses end with ERROR. Fabric registers stay accessible. The fabric half's view of the core drops at the second ``clk_fabric`` edge after ``rst_core_n`` falls. A bridge transfer whose acknowledge has passed the fabric half's synchronizer before then completes with OKAY, at the third edge after the fall at the latest. One still waiting then ends with ERROR. Either way it has been performed once or not at all. The core domain leaves reset at the second ``clk_core`` edge after ``rst_core_n`` rises. An AHB access to a core or partition register whose address phase is sampled after ``rst_core_n`` falls and up to the fourth ``clk_fabric`` edge after the core domain leaves reset ends with ERROR and has no effect, however short the reset was. One sampled at the fifth such edge or later is served, where the core domain left reset at least 1 ns before the first of these edges. A pulse too short for the core reset synchronizer to take resets nothing, and accesses go on being served. The one exception is a pulse at the edge of the synchronizer's minimum width that sets only its second stage just before a ``clk_core`` edge, which can leave core and partition accesses waiting until the next core reset (specification, Resets). After a core reset the core half of the bridge takes no request until the fabric half has seen that reset, so a request launched just before the fabric half noticed a short pulse is never performed.
 
 ``ahb_hresetn`` low resets the fabric registers, the AHB slave and the fabric half of the bridge, and clears the core half of the bridge. The core domain keeps capturing, buffering and reading out. An access whose address phase is sampled at the first ``clk_fabric`` edge at which ``ahb_hresetn`` is high is served, core and partition registers included, with wait states until the core half of the bridge has left its clear.
 

@@ -417,15 +417,17 @@ The offset is judged in flat timing at both corners; the flow reports its own es
 Resets
 ------
 
-``rst_core_n`` is asserted asynchronously and released through a two-stage reset synchronizer at the top (``mpx_reset_sync``), placed beside the clock root. Only its first stage takes ``rst_core_n``, and the second is set from the first, so a short pulse can never set the second stage alone and end at the next edge. Once asserted, the synchronized reset lasts until the edge after the first stage clears, at least one ``clk_core`` period. The core domain leaves reset at the second ``clk_core`` edge after ``rst_core_n`` rises. The synchronized reset reaches the four partitions and the top's core registers as a timed signal (5.0 ns budget at the partition, 6.0 ns in the first budgets), and every core register leaves reset in the same cycle.
+``rst_core_n`` is asserted asynchronously and released through a two-stage reset synchronizer at the top, placed beside the clock root. The core domain leaves reset at the second ``clk_core`` edge after ``rst_core_n`` rises. The synchronized reset reaches the four partitions and the top's core registers as a timed signal (5.0 ns budget at the partition, 6.0 ns in the first budgets), and every core register leaves reset in the same cycle.
 
 ``ahb_hresetn`` is the AHB-Lite bus reset, released by the system in step with ``clk_fabric``. It drives the fabric registers and the AHB slave directly as a timed input under the 8.0 ns AHB budget, and the slave serves an access at the first edge after its release. No core register samples it.
 
 Each half of ``mpx_bridge`` is reset by the reset of its domain and learns of the other domain's reset from the capture that resets that domain, never from a capture of its own. A short pulse can be taken by one flip-flop and missed by another, and two captures that disagreed could leave one half waiting for the other for good.
 
-The fabric half's view of the core is a reset stretcher, cleared asynchronously by the synchronized core reset and released by two ``clk_fabric`` edges, followed by an ``mpx_sync``. Every pulse that the core reset synchronizer takes reaches the view, because the synchronized reset lasts at least one ``clk_core`` period and the stretcher holds it even when it falls between two ``clk_fabric`` edges. The view falls at the second ``clk_fabric`` edge after ``rst_core_n`` falls and rises at the fourth after the core domain leaves reset. The bus reset does not reset it, which lets the fabric half see the core's state as soon as it leaves reset.
+The fabric half's view of the core is a reset stretcher, cleared asynchronously by the synchronized core reset and released by two ``clk_fabric`` edges, followed by an ``mpx_sync``. A pulse that the synchronizer's first stage takes gives a synchronized reset of at least one ``clk_core`` period, which reaches the view because the stretcher holds it even when it falls between two ``clk_fabric`` edges. The view falls at the second ``clk_fabric`` edge after ``rst_core_n`` falls and rises at the fourth after the core domain leaves reset. The bus reset does not reset it, which lets the fabric half see the core's state as soon as it leaves reset.
 
 The core half's view of the bus reset is an ``mpx_sync`` of the fabric half's ``core_cleared`` flag. The bus reset clears the flag with the other fabric registers, and the flag sets once the fabric half has seen the core half's view low. The core half therefore clears, the fabric half sees the clear, the core half leaves it, and only then does the fabric half launch, so an acknowledge still in flight from before the bus reset cannot end a new transfer. After a bus reset held over two ``clk_core`` edges or more, the flag sets at the third ``clk_fabric`` edge at which ``ahb_hresetn`` is high, and the core half leaves its clear at the second ``clk_core`` edge after that.
+
+A pulse at the very edge of the synchronizer flip-flops' minimum width can still set the second stage and miss the first just before a ``clk_core`` edge. The synchronized reset then ends at that edge, and a far load such as the stretcher can miss it while the core half takes it, which leaves the core half unarmed until the next core reset. Setting the second stage from the first would close this window, but a first stage that goes metastable as ``rst_core_n`` is released would then drive the second stage's set directly, so the first stage feeds nothing but the second stage's data input. Like metastability, the window is left to the margins of the synchronizer, whose two flip-flops sit side by side on one net.
 
 Each view is used only as a synchronous clear of its half and as the abort to its neighbours, the AHB slave on the fabric side and the four config masters on the core side. No register that live logic samples is therefore cleared asynchronously by the other domain's reset.
 

@@ -109,11 +109,13 @@ module mocoa_mpx (
   // Synchronize the core reset release, bypassed in test mode.
   // The synchronizer holds the active-high reset, so that its output falls at the first
   // clock edge or reset edge even in a two-state simulation that starts from zero.
-  mpx_reset_sync u_core_reset_sync (
-    .clk       (clk_core),
-    .rst_n     (rst_core_n),
-    .test_mode (test_mode),
-    .reset     (core_reset_sync)
+  mpx_sync #(
+    .RESET_VALUE (1'b1)
+  ) u_core_reset_sync (
+    .clk   (clk_core),
+    .rst_n (rst_core_n),
+    .d     (1'b0),
+    .q     (core_reset_sync)
   );
 
   assign core_reset_n = test_mode ? rst_core_n : ~core_reset_sync;

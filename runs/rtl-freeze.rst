@@ -1,12 +1,12 @@
 rtl-freeze: the frozen RTL and the outlines it gives
 ====================================================
 
-The RTL is frozen at commit 20f9ed4, the last commit that changed a file under ``rtl/``. It was first frozen at ba95b53, after the first full pass of both levels (placement, scan chains, clock trees, routing, GDS, sign-off of the partition, timing and layout sign-off of the top, flat timing in four contexts) called for no further RTL change. The freeze was declared again at 20f9ed4 for a change to the bridge's reset views and to the core reset synchronizer, which touches four files of the top, adds ``mpx_reset_sync.sv`` and leaves the partition as it was. The RTL changes around the freezes, with their reasons, are in the commits that touched ``rtl/``:
+The RTL is frozen with the content it had at commit 332a689. It was first frozen at ba95b53, after the first full pass of both levels (placement, scan chains, clock trees, routing, GDS, sign-off of the partition, timing and layout sign-off of the top, flat timing in four contexts) called for no further RTL change. The freeze was declared again at 332a689 for a change to the bridge's reset views, which touches four files of the top and none of the partition. Commits 28bc542 and 20f9ed4 then replaced the core reset synchronizer with one whose second stage was set from its first, and the commit that follows them took that back, because the sign-off crossing check requires the first stage to feed only the second stage's data input (the specification's Resets section gives the window that this leaves). The RTL changes around the freezes, with their reasons, are in the commits that touched ``rtl/``:
 
 .. code-block:: text
 
-   20f9ed4  the synchronizer's second stage is named after its output, so that the RTL, the netlists and the
-            crossing entry use one name
+   (next)   the two-stage mpx_sync synchronizer again, with both stages on rst_core_n
+   20f9ed4  the synchronizer's second stage is named after its output
    28bc542  only the first stage of the core reset synchronizer takes rst_core_n, and the second is set from
             the first: a pulse that set the second stage alone just before an edge gave a synchronized reset
             shorter than a period, which the fabric half's stretcher could miss
@@ -20,12 +20,12 @@ The RTL is frozen at commit 20f9ed4, the last commit that changed a file under `
             fall and rise (bench runs core_reset and bridge_cut)
    0c39cfc  the FIFO's room and full flags are decoded from the level register (bench run backpressure)
 
-``runs/rtl-freeze.sha256`` (written by ``scripts/rtl_freeze.sh --write``) holds the checksum of each of the 25 files under ``rtl/``; ``make rtl-freeze`` fails on any change, on a file added or removed, and on its own three failing cases (``tests/cases/rtl_freeze_bad``). It runs in CI. From here the RTL changes only with a record in this file.
+``runs/rtl-freeze.sha256`` (written by ``scripts/rtl_freeze.sh --write``) holds the checksum of each of the 24 files under ``rtl/``; ``make rtl-freeze`` fails on any change, on a file added or removed, and on its own three failing cases (``tests/cases/rtl_freeze_bad``). It runs in CI. From here the RTL changes only with a record in this file.
 
 Outlines
 --------
 
-From the floorplan stages (``build/mpx_macropixel/logs/floorplan.log`` and ``build/mocoa_mpx/floorplan.log``) at commit ba95b53, which the changes from 332a689 to 20f9ed4 do not move, the same outlines that the partition's sign-off run (mpx-signoff) and the top's timing and layout run (mocoa-mpx-routed B) measured:
+From the floorplan stages (``build/mpx_macropixel/logs/floorplan.log`` and ``build/mocoa_mpx/floorplan.log``) at commit ba95b53, which the change at 332a689 does not move, the same outlines that the partition's sign-off run (mpx-signoff) and the top's timing and layout run (mocoa-mpx-routed B) measured:
 
 .. list-table::
    :header-rows: 1

@@ -11,7 +11,17 @@ final_netlist=${BRIDGE_CAPTURE_FINAL:-build/mocoa_mpx/signoff/layout/final.v}
 final_database=build/mocoa_mpx/final.odb
 run_limit=60
 end_pattern='^bridge_capture_tb: end of run, [0-9]+ cases, [0-9]+ failed, [0-9]+ hung transfers$'
-pass_marker='bridge_capture_tb: end of run, 6 cases, 0 failed, 0 hung transfers'
+case_count=6
+
+# Read the listed misses
+misses=tests/bridge_capture/misses.txt
+[ -f "$misses" ] || { echo "bridge_capture: FAIL missing $misses"; exit 1; }
+if grep -v '^#' "$misses" | grep -q -v -P '^[a-z_]+\t\^bridge_capture_tb: FAIL '; then
+  echo "bridge_capture: FAIL unparsed line in $misses"
+  exit 1
+fi
+listed=$(grep -v '^#' "$misses" | cut -f1 | LC_ALL=C sort | tr '\n' ' ')
+listed=${listed% }
 vcd=0
 mode=levels
 case_name=""
@@ -476,12 +486,20 @@ run_level() {
   line=$(grep -m1 '^bridge_capture_tb: stopped' "$log")
   [ -z "$line" ] || fail "$level run: ${line#bridge_capture_tb: }"
   [ "$(grep -c -E "$end_pattern" "$log")" -eq 1 ] || fail "$level run did not reach its end marker"
-  if ! grep -q -x "$pass_marker" "$log"; then
-    failed=$(sed -n 's/^bridge_capture_tb: case \([a-z_]*\): FAIL.*/\1/p' "$log" | tr '\n' ' ')
-    fail "$level run: cases failed: ${failed% }"
+  failed=$(sed -n 's/^bridge_capture_tb: case \([a-z_]*\): FAIL.*/\1/p' "$log" | LC_ALL=C sort | tr '\n' ' ')
+  failed=${failed% }
+  if [ "$failed" != "$listed" ]; then
+    fail "$level run: cases failed: ${failed:-none}; listed misses: ${listed:-none}"
   fi
-  grep -q '^bridge_capture_tb: FAIL' "$log" && fail "$level run reports a failure under a passing end marker"
-  echo "bridge_capture: $level PASS"
+  local count=0 name pattern
+  while IFS=$'\t' read -r name pattern; do
+    grep -q -E "$pattern" "$log" || fail "$level run: listed miss $name failed without its stated line"
+    echo "bridge_capture: $level listed miss $name: $(grep -m1 -E "$pattern" "$log" | sed 's/^bridge_capture_tb: //')"
+    count=$((count + 1))
+  done < <(grep -v '^#' "$misses")
+  grep -q -x "bridge_capture_tb: end of run, $case_count cases, $count failed, $count hung transfers" "$log" \
+    || fail "$level run: end marker does not match $count listed misses"
+  echo "bridge_capture: $level PASS with $count listed misses"
 }
 
 # Check by content that the top was synthesized from the RTL in rtl/

@@ -40,7 +40,7 @@ reason = "the core reset is asserted at any time and released through the core r
 
 [[crossing]]
 scheme = "reset"
-from = ["u_core_reset_sync.reset"]
+from = ["u_core_reset_sync.q"]
 to = ["u_bridge.u_fabric.core_stretch"]
 modes = ["func"]
 reason = "the synchronized core reset also clears the bridge fabric half's two-stage stretcher asynchronously, so that half sees every core reset that the core domain takes; the stretcher and the mpx_sync behind it release the view on clk_fabric"

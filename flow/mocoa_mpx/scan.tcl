@@ -53,40 +53,6 @@ proc sole_d_load {net} {
   return [expr {[is_scan_flop $inst] ? $inst : "NULL"}]
 }
 
-# Next stage of a synchronizer: the one flop whose D pin a stage's net loads, where every other load is a pin of
-# that flop or a gate that drives only its set or reset. The core reset synchronizer sets its second stage from
-# its first.
-proc next_stage {net} {
-  if {$net eq "NULL"} {
-    return NULL
-  }
-  set next NULL
-  foreach iterm [input_pins $net] {
-    if {[[$iterm getMTerm] getName] eq "D" && [is_scan_flop [$iterm getInst]]} {
-      if {$next ne "NULL"} {
-        return NULL
-      }
-      set next [$iterm getInst]
-    }
-  }
-  if {$next eq "NULL"} {
-    return NULL
-  }
-  foreach iterm [input_pins $net] {
-    set gate [$iterm getInst]
-    if {$gate eq $next} continue
-    foreach output [$gate getITerms] {
-      if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
-      foreach load [input_pins [$output getNet]] {
-        if {[$load getInst] ne $next || [[$load getMTerm] getName] ni {SET_B RESET_B}} {
-          return NULL
-        }
-      }
-    }
-  }
-  return $next
-}
-
 # Flop that drives a net through Q, else NULL
 proc q_driver {net} {
   if {$net eq "NULL"} {
@@ -112,7 +78,7 @@ proc synchronizer_groups {flops} {
   foreach inst $flops {
     if {![string match *_sync.meta* [$inst getName]] || [dict exists $grouped [$inst getName]]} continue
     set group [list $inst]
-    set next [next_stage [[$inst findITerm Q] getNet]]
+    set next [sole_d_load [[$inst findITerm Q] getNet]]
     if {$next eq "NULL" || ![dict exists $members [$next getName]]} {
       fail "synchronizer stage [$inst getName] feeds no single second stage in its domain"
     }
@@ -308,8 +274,8 @@ dict for {bit flops} $chains {
 }
 foreach inst [concat $core_flops $fabric_flops] {
   if {![string match *_sync.meta* [$inst getName]]} continue
-  if {[next_stage [[$inst findITerm Q] getNet]] eq "NULL"} {
-    set loads [lmap iterm [input_pins [[$inst findITerm Q] getNet]] {[$iterm getInst] getName}]
+  set loads [lmap iterm [input_pins [[$inst findITerm Q] getNet]] {[$iterm getInst] getName}]
+  if {[llength [lsort -unique $loads]] != 1} {
     fail "synchronizer first stage [$inst getName] feeds [lsort -unique $loads]"
   }
 }
