@@ -1,11 +1,11 @@
 rtl-freeze: the frozen RTL and the outlines it gives
 ====================================================
 
-The RTL is frozen with the content it had at commit 332a689. It was first frozen at ba95b53, after the first full pass of both levels (placement, scan chains, clock trees, routing, GDS, sign-off of the partition, timing and layout sign-off of the top, flat timing in four contexts) called for no further RTL change. The freeze was declared again at 332a689 for a change to the bridge's reset views, which touches four files of the top and none of the partition. Commits 28bc542 and 20f9ed4 then replaced the core reset synchronizer with one whose second stage was set from its first, and the commit that follows them took that back, because the sign-off crossing check requires the first stage to feed only the second stage's data input (the specification's Resets section gives the window that this leaves). The RTL changes around the freezes, with their reasons, are in the commits that touched ``rtl/``:
+The RTL is frozen with the content it had at commit 332a689. It was first frozen at ba95b53, after the first full pass of both levels (placement, scan chains, clock trees, routing, GDS, sign-off of the partition, timing and layout sign-off of the top, flat timing in four contexts) called for no further RTL change. The freeze was declared again at 332a689 for a change to the bridge's reset views, which touches four files of the top and none of the partition. Commits 28bc542 and 20f9ed4 then replaced the core reset synchronizer with one whose second stage was set from its first, and commit ca76aad took that back, because the sign-off crossing check requires the first stage to feed only the second stage's data input (the specification's Resets section gives the window that this leaves). The RTL changes around the freezes, with their reasons, are in the commits that touched ``rtl/``:
 
 .. code-block:: text
 
-   (next)   the two-stage mpx_sync synchronizer again, with both stages on rst_core_n
+   ca76aad  the two-stage mpx_sync synchronizer again, with both stages on rst_core_n
    20f9ed4  the synchronizer's second stage is named after its output
    28bc542  only the first stage of the core reset synchronizer takes rst_core_n, and the second is set from
             the first: a pulse that set the second stage alone just before an edge gave a synchronized reset
