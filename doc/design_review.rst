@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was read against the requirements before design work, and every fault that could be shown with a concrete failing case is listed below as R1 to R11. A second reading of the revised plan found S1 to S3. B1 is a fault that a bench run found in the RTL, and B2 one that a simulation with forced reset captures found. Each fault has been fixed in the specification and the design, or the reason for leaving it is given.
+The plan was read against the requirements before design work, and every fault that could be shown with a concrete failing case is listed below as R1 to R11. A second reading of the revised plan found S1 to S3. B1 is a fault that a bench run found in the RTL, and B2 and B3 faults that a simulation with forced reset captures found. Each fault has been fixed in the specification and the design, or the reason for leaving it is given.
 
 A row is closed only when every test or check named in it has passed. Directed tests are runs of the top-level testbench (``test=``\ *name*), and layout and timing items name the flow stage or check. Every bench run passes on the RTL, with 16 of 16 bench items and both workload figures at 1,000 per mille, in the top's whole sign-off run of the clean sign-off run (run clean-signoff, commit c2c168e), which also ran the bench on the synthesized and routed netlists. Every status below holds for that run. The RTL assertions are checked in every bench run. The Verification document describes the runs and what they leave out.
 
@@ -108,6 +108,12 @@ A row is closed only when every test or check named in it has passed. Directed t
    * - B2
      - A 0.2 ns core reset pulse that set the core reset synchronizer and missed the fabric half's own stretcher of ``rst_core_n`` left the core half unarmed for good, and a bus reset pulse that the fabric registers took and the core half's own stretcher of ``ahb_hresetn`` missed left the fabric half waiting for the core half's clear. Every later core or partition access then waited with ``ahb_hreadyout`` low (the bridge capture check, with the captures forced).
      - high
-     - Each half takes its view of the other domain's reset from the capture that resets that domain: the fabric half's stretcher is cleared by the synchronized core reset, and the core half clears on the fabric half's ``core_cleared`` flag. Two captures of one reset no longer have to agree.
+     - Each half takes its view of the other domain's reset from the capture that resets that domain: the fabric half's stretcher is cleared by the synchronized core reset, and the core half clears on the fabric half's ``core_cleared`` flag. The bridge no longer needs two captures of one reset to agree.
      - ``make bridge-capture``, each pulse with the other capture missing it, on the RTL and on the top's synthesized and routed netlists, and the pre-change RTL as its failing case
+     - open
+   * - B3
+     - A pulse at the edge of the core reset synchronizer's minimum width that sets its second stage and misses its first, 0.5 ns before a ``clk_core`` edge, gives a synchronized reset that ends at that edge. A far load such as the fabric half's stretcher can miss it while the core half takes it, and the core half then stays unarmed (``core_stage_alone`` of the bridge capture check, with the stretcher modelled to miss pulses under 2.0 ns).
+     - low
+     - Not fixed. Setting the second stage from the first closes the window, but lets a first stage that goes metastable as ``rst_core_n`` is released drive the second stage's set, and the sign-off crossing check rejects it. The two flip-flops sit side by side on one net, so the window is one of their own margins, like metastability. The specification states it.
+     - ``core_stage_alone``, kept as a listed miss of the bridge capture check, which fails if it ever passes
      - open

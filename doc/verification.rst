@@ -377,7 +377,7 @@ Bridge reset captures
 
 A reset pulse at the edge of the cells' minimum width can be taken by one flip-flop and missed by another, which a zero-delay bench never shows. ``scripts/bridge_capture.sh`` (``make bridge-capture``) therefore forces a 0.2 ns pulse into one capture of a reset alone and checks that every later bus access is answered within 400 fabric cycles by the rules of the Interface's Resets section, with the reset values after a core reset and the written values after a bus reset. It forces the core reset synchronizer's stages that ``rst_core_n`` sets, together and each alone 0.5 ns before a ``clk_core`` edge, and pulses ``ahb_hresetn`` while holding any capture of it in the core domain out of the pulse. A model keeps the fabric half's stretcher out of any low pulse of the synchronized reset shorter than 2.0 ns, to stand for a far load that a narrow pulse does not reach. The bench reaches inside the design to force these captures, so it is the project's own Icarus bench in ``tests/bridge_capture`` and not a run of the sign-off bench. It runs on the RTL, the top's synthesized netlist and its routed netlist, with the partitions as RTL. Its README gives the cases, the forced nets and what it leaves out (real pulse widths, metastability, and a first stage set inside its setup window).
 
-Two bad inputs show it failing. The bridge with a capture of the other domain's raw reset in each half, as before the change to the bridge's reset views, hangs in every pulse case with ``ahb_hreadyout`` low. The synchronizer with both stages set by ``rst_core_n`` hangs when its second stage alone takes the pulse, because the synchronized reset then lasts 0.5 ns and the stretcher misses it.
+A bad input shows it failing: the bridge with a capture of the other domain's raw reset in each half, as before the change to the bridge's reset views, hangs in every pulse case with ``ahb_hreadyout`` low. One case fails on the design and stays in as a listed miss. When the synchronizer's second stage alone takes the pulse, the synchronized reset lasts 0.5 ns, the modelled stretcher misses it and the core half stays unarmed (specification, Resets). The check passes only with exactly that failure and fails if the case ever passes.
 
 Sign-off runs and the project's own checks
 ------------------------------------------
