@@ -4,7 +4,7 @@ mocoa_mpx,bench_event_permille,1000
 mocoa_mpx,cell_area_um2,112409
 mocoa_mpx,core_area_um2,4.06477e+06
 mocoa_mpx,die_area_um2,4.06477e+06
-mocoa_mpx,excepted_endpoints,1410
+mocoa_mpx,excepted_endpoints,1406
 mocoa_mpx,exceptions,12
 mocoa_mpx,hold_slack_ns,0.145353
 mocoa_mpx,max_delays_ns,32
