@@ -91,7 +91,7 @@ A row is closed only when every test or check named in it has passed. Directed t
      - A reset of one domain clears bridge registers asynchronously while live logic in the other domain samples them. A config master or the registers then take request, address or data while they change, which can write a wrong register or hang the k update.
      - high
      - Each half sees the other domain's reset through a view on its own clock, used only as a synchronous clear of that half and as the abort to its neighbours: the fabric half through a reset stretcher and an ``mpx_sync``, the core half through an ``mpx_sync`` of the fabric half's ``core_cleared`` flag (B2).
-     - ``test=bridge_cut``, ``test=core_reset`` and ``test=fabric_reset``, which pass. The sign-off crossing entries list the bridge's synchronizers and held paths, and sign-off's crossing check passed on the routed top in run clean-signoff (10 of 10 items).
+     - ``test=bridge_cut``, ``test=core_reset`` and ``test=fabric_reset``, which pass. The sign-off crossing entries list the bridge's synchronizers and held paths, and sign-off's crossing check passed on the routed top in run clean-signoff (10 of 10 items) and, with the bridge of release 1.3, in run clean-1.3 (11 of 11).
      - closed
    * - S3
      - The 16-bit ambient sum has no overflow rule. A full 512-cycle gate at hold-off 1 passes 65,536 pulses, which wraps to 0 and selects the lowest k in the brightest light.
@@ -109,8 +109,8 @@ A row is closed only when every test or check named in it has passed. Directed t
      - A 0.2 ns core reset pulse that set the core reset synchronizer and missed the fabric half's own stretcher of ``rst_core_n`` left the core half unarmed for good, and a bus reset pulse that the fabric registers took and the core half's own stretcher of ``ahb_hresetn`` missed left the fabric half waiting for the core half's clear. Every later core or partition access then waited with ``ahb_hreadyout`` low (the bridge capture check, with the captures forced).
      - high
      - Each half takes its view of the other domain's reset from the capture that resets that domain: the fabric half's stretcher is cleared by the synchronized core reset, and the core half clears on the fabric half's ``core_cleared`` flag. The bridge no longer needs two captures of one reset to agree.
-     - ``make bridge-capture``, each pulse with the other capture missing it, on the RTL and on the top's synthesized and routed netlists, and the pre-change RTL as its failing case
-     - open
+     - ``make bridge-capture``, each pulse with the other capture missing it, on the RTL and on the top's synthesized and routed netlists, which passed in run clean-1.3 with only B3's listed miss, and the pre-change RTL as its failing case
+     - closed
    * - B3
      - A pulse at the edge of the core reset synchronizer's minimum width that sets its second stage and misses its first, 0.5 ns before a ``clk_core`` edge, gives a synchronized reset that ends at that edge. A far load such as the fabric half's stretcher can miss it while the core half takes it, and the core half then stays unarmed (``core_stage_alone`` of the bridge capture check, with the stretcher modelled to miss pulses under 2.0 ns).
      - low

@@ -3,7 +3,7 @@ Integration
 
 ``mocoa_mpx`` is the photon coincidence and timestamp cluster of the dToF SPAD sensor, hardened in sky130 with sky130hd cells. It takes the bins and fine codes of four macropixels of 64 SPADs on its north edge, writes each macropixel's events into its own SRAM FIFO and sends them in timestamp order on a 34-bit readout stream. It runs on ``clk_core`` at 83.3 MHz and is configured over an AHB-Lite slave on the 50 MHz ``clk_fabric``. You place it as one hard macro. It holds four instances of the partition ``mpx_macropixel`` and four ``sky130_sram_2kbyte_1rw1r_32x512_8`` macros. The partition is described here for reference, because its views are part of the hand-off set and its figures enter those of the top.
 
-Ports, registers and cycle timing are given in the Interface document, and the floorplan, clocking and budgets are derived in the specification. Figures in this guide come from run clean-1.2c of release 1.2, whose databases pass sign-off at the release bars at both levels and whose flat timing of both levels passes. Against release 1.1, release 1.2 moves no pin and no outline of either level; it changes the partition's minimum budgets (Constraints) and the clock insertion and spread inside the block (Clocks).
+Ports, registers and cycle timing are given in the Interface document, and the floorplan, clocking and budgets are derived in the specification. Figures in this guide come from run clean-1.3 of release 1.3, whose databases pass sign-off at the release bars at both levels and whose flat timing of both levels passes. Against release 1.2, release 1.3 moves no pin and no outline of either level; it changes how the two halves of the clock-domain bridge see each other's reset, which moves the first served access after a core reset (Resets), and the top's placement and clock tree moved with it.
 
 The block
 ---------
@@ -238,7 +238,7 @@ The specification limits static IR drop to 3% of the supply per rail and shares 
      - 1.5%
      - the 264 strap ends
      - 0.257% (estimate)
-     - 145.8 mW (estimate)
+     - 145.5 mW (estimate)
    * - ``mpx_macropixel``
      - 1.5%
      - its own met4 pins
@@ -276,7 +276,7 @@ Clocks
 
 The two clocks are asynchronous in both modes. Only ``mpx_sync`` instances and the bridge cross between them. The constraints carry 360 ps of setup and 50 ps of hold uncertainty on both clocks.
 
-Each clock port is one sink of your clock tree. Release 1.2 rebuilt the tree inside the block, and no pin of the top moved with it. Inside the block, ``clk_core`` is buffered by a ``clkbuf_16`` at its pin and runs along the band below the partitions through a repeater and a trunk buffer, about 500 um each, to the root at the middle of the partition row. The four partition clock pins hang on the repeater and the trunk through half buffers, a delay chain chosen by the flow for each half and a ``clkbuf_16`` at each pin, so that they are the earliest sinks and each partition's own tree comes on top. The top's registers are clocked from a ``buf_16`` root beside the trunk through a tree whose clock gates, leaves and SRAM clock pins the flow balances against each other. ``clk_fabric`` has a tree of its own behind a ``clkbuf_16`` at its pin.
+Each clock port is one sink of your clock tree. Release 1.2 rebuilt the tree inside the block, and no pin of the top moved with it; release 1.3 rebuilt it with the same flow on the moved placement. Inside the block, ``clk_core`` is buffered by a ``clkbuf_16`` at its pin and runs along the band below the partitions through a repeater and a trunk buffer, about 500 um each, to the root at the middle of the partition row. The four partition clock pins hang on the repeater and the trunk through half buffers, a delay chain chosen by the flow for each half and a ``clkbuf_16`` at each pin, so that they are the earliest sinks and each partition's own tree comes on top. The top's registers are clocked from a ``buf_16`` root beside the trunk through a tree whose clock gates, leaves and SRAM clock pins the flow balances against each other. ``clk_fabric`` has a tree of its own behind a ``clkbuf_16`` at its pin.
 
 Every port budget of the top counts from the clock's mean arrival at the top's own registers, not from the clock port. The insertion delay below, that mean, is therefore the offset between the edge at the port and the reference of every budget in the Constraints section. The spread is that of the midway arrivals over every register and SRAM clock pin, partitions included. Both come from ``mocoa_mpx/mocoa_mpx_clocks_ss.tsv`` and ``_ff.tsv`` in the hand-off set (rows ``top`` and ``all``), which time both levels flat. The earliest and latest columns of those files add the 5% derates. The partition's own insertion delay is the shortest and longest clock tree path of its timing views.
 
@@ -304,7 +304,7 @@ Every port budget of the top counts from the clock's mean arrival at the top's o
      - 0.66 to 0.74
      -
 
-The partitions' registers must be clocked within 300 ps of the top registers' mean. Flat timing measured their means 0.078 to 0.146 ns before it at ss and 0.014 to 0.039 ns before it at ff. The top's Liberty view gives the earliest and latest arrival over every sink as the clock pin's insertion: for ``clk_core`` 3.90 to 5.13 ns at ss and 1.45 to 1.91 ns at ff on the rising edge, with the 5% derates applied as your timing applies them.
+The partitions' registers must be clocked within 300 ps of the top registers' mean. Flat timing measured their means from 0.034 ns before it to 0.016 ns after it at ss and from 0.006 ns before it to 0.014 ns after it at ff. The top's Liberty view gives the earliest and latest arrival over every sink as the clock pin's insertion: for ``clk_core`` 3.94 to 5.04 ns at ss and 1.50 to 1.90 ns at ff on the rising edge, with the 5% derates applied as your timing applies them.
 
 Resets
 ------
@@ -406,7 +406,7 @@ Three corrections follow ``write_timing_model`` in the same session, because the
 
 The SRAM has a typical view only (TT, 1.8 V, 25 °C). It is used at every corner with a 10% derate, and its run-time copy drops the view's 0.04 ns slew limit on the address and mask pins, which no cell meets at ss, so the constraints' 0.75 ns applies there. The top's slacks, power and IR drop, and every arc of the top's views that passes through an SRAM, are therefore estimates. The top's sign-off also times each partition through its Liberty view. Flat timing links both levels' netlists and SPEF instead and times each partition in all four places, at ss and ff, in ``func`` and ``shift``, with each partition's clock moved by -0.3, 0 and +0.3 ns. Its reports are in ``flat_timing/`` of the hand-off set. To time the block flat yourself, link both netlists and read the partition's SPEF once for each instance (``read_spef -path u_mpx``\ *m*).
 
-.. list-table:: Figures of run clean-1.2c
+.. list-table:: Figures of run clean-1.3
    :header-rows: 1
 
    * - Figure
@@ -414,15 +414,15 @@ The SRAM has a typical view only (TT, 1.8 V, 25 °C). It is used at every corner
      - ``mocoa_mpx``
    * - setup slack at ss, ``func``
      - +1.734 ns
-     - +0.268 ns (estimate)
+     - +0.109 ns (estimate)
    * - hold slack at ff, ``func``
      - +0.073 ns
-     - +0.145 ns (estimate)
+     - +0.206 ns (estimate)
    * - registers on port and macro paths from the mean, at most 500 ps
      - 0.119 ns
-     - 0.436 ns
+     - 0.241 ns
    * - flat timing, worst setup and hold over all contexts
-     - +2.410 ns and +0.038 ns
+     - +2.527 ns and +0.103 ns
      -
 
 Views check
@@ -436,7 +436,7 @@ Views check
 
 The view's delay arcs and insertion are scaled by the 5% derates that a parent applies to them. An arc agrees within 20 ps plus 2% of the netlist's figure, because a view's arcs are tables over slew and load that are read by interpolation and its clock tree is reduced to one insertion per edge. Every port or arc on one side only is a disagreement. ``make views-check-bad`` shows the check failing on a setup moved by 0.3 ns, a renamed port, an unparsed line and a missing view.
 
-In run clean-1.2c the check passed at both levels and all three corners: 614 setup and 614 hold checks, 216 clock-to-output arcs and the insertion at the partition, 2,311 setup and 2,303 hold checks, 332 clock-to-output arcs and the insertion at the top. The largest difference was 52 ps, on the partition's ``event_data[11]`` clock-to-output at ss, and every check agreed within 7 ps.
+In run clean-1.3 the check passed at both levels and all three corners: 614 setup and 614 hold checks, 216 clock-to-output arcs and the insertion at the partition, 2,310 setup and 2,303 hold checks, 332 clock-to-output arcs and the insertion at the top. The largest difference was 52 ps, on the partition's ``event_data[11]`` clock-to-output at ss, and every check agreed within 7 ps.
 
 Constraints
 -----------
@@ -513,7 +513,7 @@ A budget is the delay outside the block. An input may arrive at most the maximum
 
 In ``shift`` every top port that is not held by case analysis has 10 ns, a quarter of the tester's period, with the same minimum of 0.0 ns.
 
-The partition keeps one constraint set for all four instances. Its budgets count from the partition's own mean clock arrival. Each minimum is what the top delivers at ff, with the partition clocked at the top registers' mean, less the 0.3 ns by which a partition may be clocked away from that mean and 0.05 ns of margin, rounded down to 0.05 ns (the specification's Partition budgets section gives the figures). The minimums changed with release 1.2; release 1.1's hand-off set had -0.35 ns for every minimum. The first budgets were set from the plan. The second, in use, were set from the first flat timing run of both routed levels and closed again with the outline and pins unchanged, except for the ports that the top wires straight from its own pins (pass-through). Those take the top port's budget in the mode, plus the worst delay between the top pin and the partition pin over the four instances at ss, plus at least 1 ns, rounded up to the half nanosecond (runs record passthrough-rebudget). The delays between the pins were 0.36 ns on the front end, 2.22 ns on ``scan_in`` and 2.73 ns on ``scan_out`` in release 1.0's top. The top of release 1.1 takes 0.36, 2.27 and 3.05 ns, so the ``scan_out`` budget in ``func`` was raised to the rule's 7.5 ns (runs record release-1.1). The top of release 1.2 takes 0.35, 2.21 and 3.41 ns, which the same budgets cover.
+The partition keeps one constraint set for all four instances. Its budgets count from the partition's own mean clock arrival. Each minimum is what the top delivers at ff, with the partition clocked at the top registers' mean, less the 0.3 ns by which a partition may be clocked away from that mean and 0.05 ns of margin, rounded down to 0.05 ns (the specification's Partition budgets section gives the figures). The minimums changed with release 1.2; release 1.1's hand-off set had -0.35 ns for every minimum. The first budgets were set from the plan. The second, in use, were set from the first flat timing run of both routed levels and closed again with the outline and pins unchanged, except for the ports that the top wires straight from its own pins (pass-through). Those take the top port's budget in the mode, plus the worst delay between the top pin and the partition pin over the four instances at ss, plus at least 1 ns, rounded up to the half nanosecond (runs record passthrough-rebudget). The delays between the pins were 0.36 ns on the front end, 2.22 ns on ``scan_in`` and 2.73 ns on ``scan_out`` in release 1.0's top. The top of release 1.1 takes 0.36, 2.27 and 3.05 ns, so the ``scan_out`` budget in ``func`` was raised to the rule's 7.5 ns (runs record release-1.1). The top of release 1.2 takes 0.35, 2.21 and 3.41 ns, which the same budgets cover, and so does the top of release 1.3 (the hand-off budget tables give its figures).
 
 .. list-table:: Partition budgets
    :header-rows: 1
@@ -567,7 +567,7 @@ The partition keeps one constraint set for all four instances. Its budgets count
      - 10.0 ns
      - as in ``func``
 
-The scan outputs in ``shift`` keep the 16.0 ns that the first flat run's 14.87 ns gave, which is 2.0 ns over the pass-through rule. The partition's flow now closes the layout on the budgets in use, as sign-off does. The flow's constraints differ from sign-off's only in leaving ``scan_en`` and ``test_mode`` free, with the scan inputs' maximum and a -0.35 ns minimum, so that the shift paths get hold repair. Every group of both modes covers what the top delivers, with at least 0.777 ns of margin in run clean-1.2c (the front end in ``shift``), every pass-through group meets its rule, and the budget tables of the hand-off set show each margin.
+The scan outputs in ``shift`` keep the 16.0 ns that the first flat run's 14.87 ns gave, which is 2.0 ns over the pass-through rule. The partition's flow now closes the layout on the budgets in use, as sign-off does. The flow's constraints differ from sign-off's only in leaving ``scan_en`` and ``test_mode`` free, with the scan inputs' maximum and a -0.35 ns minimum, so that the shift paths get hold repair. Every group of both modes covers what the top delivers, with at least 0.868 ns of margin in run clean-1.3 (the scan outputs in ``func``), every pass-through group meets its rule, and the budget tables of the hand-off set show each margin.
 
 What was not run or checked
 ---------------------------

@@ -412,7 +412,7 @@ Every net of the tree is then held to 0.27 ns of slew at ss on placement estimat
 
 The tree builder balances no branch below a clock gate against the rest of the tree, and its own leaves came out 0.9 ns apart. A balance step therefore follows (``flow/mocoa_mpx/balance.tcl``). It treats each clock gate, each leaf buffer that drives only registers, and each SRAM clock pin as a unit, whose registers follow the arrival at its input. In each round every unit more than 0.12 ns from the units' mean, weighted by their registers (an SRAM pin counts as eight), is fed from the tree net below the root that brings it nearest that mean: straight from the net's driver within 80 um, otherwise through a ``clkbuf_16`` beside the driver, which gives the net one short stub. A round is kept only where it lowers the registers' summed distance beyond 0.1 ns from the mean without raising the mean by more than 0.1 ns, and is taken back otherwise. Three passes of up to six rounds each alternate with a slew repair that only grows cells. The same step then tries delay chains of 0 to 5 buffers on each half of the partition row and keeps on each the chain that brings its partitions' registers, at the insertion delay of their routed timing views, nearest the top registers' mean at ss and ff.
 
-The offset is judged in flat timing at both corners; the flow reports its own estimate after the tree, after global route and on extracted wires in the final stage. The first top tree, balanced against partition views from the partition's clock-tree stage (insertion 2.16 to 2.37 ns at ss against 1.64 to 1.83 ns once routed), left the partitions' registers 0.49 to 0.56 ns early at ss in flat timing (run flat-timing). The balanced tree on the routed views, with two ``clkbuf_4`` on each partition branch, puts them +0.08 to +0.18 ns after the top registers' mean at ss and +0.02 to +0.08 ns at ff, and every top register on a port or macro path within 0.364 ns of the mean at ss (run clean-signoff). The top's registers then see ``clk_core`` 4.48 ns after the port at ss, and the partitions set that figure: their own trees take 1.65 to 1.86 ns from their pins, which are the earliest sinks of the top tree. The rebuilt tree of run dev-1.2 clocked the top's registers at 4.47 ns on average at ss within 0.585 ns, against 0.965 ns before. Its west half's partitions came out 0.29 and 0.30 ns early at ss, the first 3 ps beyond the limit, because the flow judges a partition by the midpoint of its view's shortest and longest insertion rather than by its registers' mean (runs record dev-1.2). With chains of up to five buffers, the tree of release 1.2 (run clean-1.2c) puts the four partitions 0.078 to 0.146 ns before the top registers' mean at ss and 0.014 to 0.039 ns before it at ff, with the top's registers at 4.597 ns on average at ss and spread over 0.779 ns with the SRAM clock pins (runs records dev-1.2 and release-1.2).
+The offset is judged in flat timing at both corners; the flow reports its own estimate after the tree, after global route and on extracted wires in the final stage. The first top tree, balanced against partition views from the partition's clock-tree stage (insertion 2.16 to 2.37 ns at ss against 1.64 to 1.83 ns once routed), left the partitions' registers 0.49 to 0.56 ns early at ss in flat timing (run flat-timing). The balanced tree on the routed views, with two ``clkbuf_4`` on each partition branch, puts them +0.08 to +0.18 ns after the top registers' mean at ss and +0.02 to +0.08 ns at ff, and every top register on a port or macro path within 0.364 ns of the mean at ss (run clean-signoff). The top's registers then see ``clk_core`` 4.48 ns after the port at ss, and the partitions set that figure: their own trees take 1.65 to 1.86 ns from their pins, which are the earliest sinks of the top tree. The rebuilt tree of run dev-1.2 clocked the top's registers at 4.47 ns on average at ss within 0.585 ns, against 0.965 ns before. Its west half's partitions came out 0.29 and 0.30 ns early at ss, the first 3 ps beyond the limit, because the flow judges a partition by the midpoint of its view's shortest and longest insertion rather than by its registers' mean (runs record dev-1.2). With chains of up to five buffers, the tree of release 1.2 (run clean-1.2c) puts the four partitions 0.078 to 0.146 ns before the top registers' mean at ss and 0.014 to 0.039 ns before it at ff, with the top's registers at 4.597 ns on average at ss and spread over 0.779 ns with the SRAM clock pins (runs records dev-1.2 and release-1.2). The same flow on the top of release 1.3 (run clean-1.3) puts the partitions 0.034 ns before to 0.016 ns after the mean at ss and 0.006 ns before to 0.014 ns after it at ff, with the top's registers at 4.499 ns on average at ss and spread over 0.657 ns (runs record release-1.3).
 
 Resets
 ------
