@@ -1,19 +1,19 @@
 name,figure,value
 mocoa_mpx,bench_drain_permille,1000
 mocoa_mpx,bench_event_permille,1000
-mocoa_mpx,cell_area_um2,112409
+mocoa_mpx,cell_area_um2,111630
 mocoa_mpx,core_area_um2,4.06477e+06
 mocoa_mpx,die_area_um2,4.06477e+06
 mocoa_mpx,excepted_endpoints,1406
 mocoa_mpx,exceptions,12
-mocoa_mpx,hold_slack_ns,0.145353
+mocoa_mpx,hold_slack_ns,0.205687
 mocoa_mpx,max_delays_ns,32
 mocoa_mpx,period_ns,12
-mocoa_mpx,power_mw,145.796
-mocoa_mpx,setup_slack_ns,0.267699
+mocoa_mpx,power_mw,145.501
+mocoa_mpx,setup_slack_ns,0.109054
 mocoa_mpx,synth_cells,5983
-mocoa_mpx,timed_endpoints,8887
-mocoa_mpx,wire_length_um,841263
+mocoa_mpx,timed_endpoints,8877
+mocoa_mpx,wire_length_um,831086
 mpx_macropixel,bench_drain_permille,1000
 mpx_macropixel,bench_event_permille,1000
 mpx_macropixel,cell_area_um2,190067
