@@ -68,7 +68,28 @@ Runs clean-1.3a and clean-1.3
 
 Run clean-1.3a, one ``make signoff`` in a fresh clone of commit 1352c07 with an empty ``HOME`` and four threads, ran from 01:53:46 to 02:53:22 UTC on 23 December 2026 (3,576 s). The partition passed sign-off, and the top passed every check but its record: the changed bridge has 1,406 excepted endpoints where ``runs/signoff.csv`` held 1,410. Commit 61d6c40 recorded the new count, and run clean-1.3 repeated the whole build at that commit.
 
-«CLEAN13»
+Run clean-1.3 ran ``/usr/bin/make signoff`` in a fresh clone of commit 61d6c40 (``build/`` linked to an empty folder under ``/var/cache``), in an environment with only ``PATH``, ``PDK_ROOT``, ``PDK``, ``FLOW_HOME`` and ``PYTHON_EXE`` set and an empty ``HOME``, with the thread count pinned at four. It ran from 02:47:13 to 03:55:51 UTC on 23 December 2026, 4,118 s, without a stop and with exit 0; other runs shared the machine for part of it. The verdict lines of its log:
+
+.. code-block:: text
+
+   start 2026-12-23T02:47:13 commit 61d6c40
+   pin_list: PASS: build/mpx_macropixel/mpx_macropixel.lef: outline 463.68 x 696.32 um and 364 pins (410 shapes) equal designs/mpx_macropixel.pins
+   SIGNOFF PASS mpx_macropixel: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
+   SIGNOFF PASS mocoa_mpx: 31 passed; not applicable: frozen, rebuilt, faults
+   flat_timing: PASS in 168 s
+   scan_shift: PASS, partition top in 169 s
+   ir_sum: PASS
+   fourstate: PASS
+   bridge_capture: final listed miss core_stage_alone: FAIL core_stage_alone: read of GATE (00000104) did not end within 400 fabric cycles, ahb_hreadyout 0, after the pulse into u_core_reset_sync.q$_DFF_PN1_
+   bridge_capture: PASS rtl synth final
+   handoff_budgets: func: every group covers its flat timing figure and the pass-through rule, and the top honours every minimum
+   handoff_budgets: shift: every group covers its flat timing figure and the pass-through rule, and the top honours every minimum
+   handoff: 53 files in build/handoff, listed in build/handoff/MANIFEST.tsv
+   views_check: PASS, every view agrees with its netlist at ss tt ff (192 s)
+   signoff: both levels built and signed off; project checks passed; hand-off views in build/handoff
+   end 2026-12-23T03:55:51 rc 0
+
+Both levels' sign-off figures, the flat timing summary, the clock tables and the budget tables of run clean-1.3 are the same as run clean-1.3a's. Commit 3a8f842 then wrote the top's figures of this layout into ``runs/signoff.csv`` with ``signoff run --record`` on run clean-1.3a's database, since the top's setup, hold, power and area had moved within the record check's 2%.
 
 Figures
 -------
@@ -164,7 +185,19 @@ The top's tree is built by the same flow on a placement that the bridge change m
 
 The hand-off budget check passed in both modes: every group covers its flat timing figure with at least 0.868 ns (``scan_out`` in ``func``), every pass-through group meets its rule, and every minimum is honoured with 0.057 to 0.221 ns beyond the 0.3 ns clock offset. ``make views-check`` passed at ss, tt and ff: the largest difference is 52 ps on the partition's ``event_data[11]`` clock-to-output at ss and 16 ps on the top's ``ro_data[33]``, and every setup and hold check agrees within 7 ps. The top's view gives ``clk_core`` an insertion of 3.94 to 5.04 ns at ss and 1.50 to 1.90 ns at ff on the rising edge.
 
-«RELEASE13»
+Release runs
+------------
+
+The release bars, in the same clean environment, from a clone of commit 3a8f842 with ``build/`` linked to run clean-1.3's build folder, the partition's first and then the top's, four threads each:
+
+.. code-block:: text
+
+   signoff run signoff/mpx_macropixel.toml --release -j 4 --out build/release/mpx_macropixel
+   SIGNOFF PASS mpx_macropixel: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults   (404 s)
+   signoff run signoff/mocoa_mpx.toml --release -j 4 --out build/release/mocoa_mpx
+   SIGNOFF PASS mocoa_mpx: 31 passed; not applicable: frozen, rebuilt, faults   (787 s)
+
+Both record checks passed against the figures that 3a8f842 holds.
 
 What failed or was not checked
 ------------------------------

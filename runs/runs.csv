@@ -64,3 +64,11 @@ clean-1.2c,2026-12-22,3cde219,mocoa_mpx,signoff,0.268,0.000,0.145,0,0,112409,106
 clean-1.2c,2026-12-22,3cde219,both,own checks,2.410,,0.038,,,,,,"same run: flat timing (151 s; figures are its worst setup and hold), scan shift, IR sum (0.2706%), floorplan, four-state, feed points, power split, make handoff (53 files; minimums honoured with 0.052 ns or more) and the views check (144 s) pass; 3,722 s in all"
 release-1.2,2026-12-22,3cde219,mpx_macropixel,signoff --release,1.734,0.000,0.073,0,0,190067,16549,,release bars on the databases of run clean-1.2c; SIGNOFF PASS (29 checks; 403 s)
 release-1.2,2026-12-22,3cde219,mocoa_mpx,signoff --release,0.268,0.000,0.145,0,0,112409,10657,,release bars on the databases of run clean-1.2c; SIGNOFF PASS (31 checks; 666 s)
+clean-1.3a,2026-12-23,1352c07,mpx_macropixel,signoff,1.734,0.000,0.073,0,0,190067,16549,,"make signoff in a fresh clone, build/ linked to an empty folder, empty HOME; SIGNOFF PASS (29 checks); same partition as release 1.2"
+clean-1.3a,2026-12-23,1352c07,mocoa_mpx,signoff,0.109,0.000,0.206,0,0,111630,10541,,"same run, bridge of release 1.3; SIGNOFF FAIL on the record check alone (1,406 excepted endpoints against 1,410 recorded), 30 other checks pass; 145.50 mW (estimate); recorded at 61d6c40 and after"
+clean-1.3a,2026-12-23,1352c07,both,own checks,2.527,,0.103,,,,,,"same run: flat timing, scan shift, IR sum (0.2707%), floorplan, four-state, bridge capture (RTL, synth and routed netlists, one listed miss), feed points, power split, make handoff (53 files) and the views check pass; 3,576 s in all"
+clean-1.3,2026-12-23,61d6c40,mpx_macropixel,signoff,1.734,0.000,0.073,0,0,190067,16549,,"make signoff in a fresh clone, build/ linked to an empty folder, empty HOME; SIGNOFF PASS (29 checks); partition of release 1.3, same as release 1.2's"
+clean-1.3,2026-12-23,61d6c40,mocoa_mpx,signoff,0.109,0.000,0.206,0,0,111630,10541,,"same run; SIGNOFF PASS (31 checks); clk_core mean insertion 4.499 ns at ss (1.684 at ff), spread 0.657 ns, worst tree transition 0.588 ns; 145.50 mW (estimates); top of release 1.3"
+clean-1.3,2026-12-23,61d6c40,both,own checks,2.527,,0.103,,,,,,"same run: flat timing (168 s), scan shift, IR sum (0.2707%), floorplan, four-state, bridge capture (RTL, synth and routed netlists, one listed miss), feed points, power split, make handoff (53 files; minimums honoured with 0.057 ns or more) and the views check (192 s) pass; 4,118 s in all"
+release-1.3,2026-12-23,3a8f842,mpx_macropixel,signoff --release,1.734,0.000,0.073,0,0,190067,16549,,release bars on the databases of run clean-1.3; SIGNOFF PASS (29 checks; 404 s)
+release-1.3,2026-12-23,3a8f842,mocoa_mpx,signoff --release,0.109,0.000,0.206,0,0,111630,10541,,release bars on the databases of run clean-1.3; SIGNOFF PASS (31 checks; 787 s)

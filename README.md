@@ -4,7 +4,7 @@ mocoa-mpx is the photon coincidence and timestamp cluster of an automotive dToF 
 
 ![Top level after detailed routing: four partitions along the north edge, the SRAM block in the south-west, the keep-out in the south-east](doc/images/mocoa_mpx_routed.png)
 
-Release 1.3 is built by run clean-1.3 (`runs/release-1.3.rst`): one `make signoff` in a fresh clone of commit 61d6c40, with `build/` linked to an empty folder, which built both levels from the RTL to GDS and ran every sign-off run and own check without a stop. Its sign-off runs of the partition `mpx_macropixel` and of the top `mocoa_mpx` both end **SIGNOFF PASS**, with `signoff/pending` empty, and so do the release runs (`signoff run --release`) on its databases. The project's own checks pass, among them flat timing, the hand-off's budget check, the check of the timing views against their layouts and the bridge capture check, which passes with one listed miss. Release 1.3 changes the clock-domain bridge so that neither half waits on a reset pulse that only the other domain's logic took; the partition is that of release 1.2. The clock targets, the top's setup target and its power of release 1.2 are still not met, and stand under Status with what limits each.
+Release 1.3 is built by run clean-1.3 (`runs/release-1.3.rst`): one `make signoff` in a fresh clone of commit 61d6c40, with `build/` linked to an empty folder, which built both levels from the RTL to GDS and ran every sign-off run and own check without a stop, in 1 hour 8 minutes. Its sign-off runs of the partition `mpx_macropixel` and of the top `mocoa_mpx` both end **SIGNOFF PASS**, with `signoff/pending` empty, and so do the release runs (`signoff run --release`) on its databases. The project's own checks pass, among them flat timing, the hand-off's budget check, the check of the timing views against their layouts and the bridge capture check, which passes with one listed miss. Release 1.3 changes the clock-domain bridge so that neither half waits on a reset pulse that only the other domain's logic took; the partition is that of release 1.2. The clock targets, the top's setup target and its power of release 1.2 are still not met, and stand under Status with what limits each.
 
 ## Targets and results
 
@@ -37,7 +37,7 @@ Every figure is from run clean-1.3 (commit 61d6c40), read from sign-off's own re
 | Partition budgets cover the top's delays in both modes, and the top honours each minimum | every group, and every pass-through group meets its rule; least margin 0.868 ns (scan outputs in `func`), 0.895 ns in `shift`; every minimum honoured with 0.057 ns or more beyond the 0.3 ns clock offset | | clean-1.3 (`make handoff`) |
 | Timing views agree with their layouts at ss, tt and ff | every port and arc within tolerance at ss, tt and ff; worst 52 ps (clock-to-output), checks within 7 ps | every port and arc within tolerance at ss, tt and ff; worst 16 ps, checks within 1 ps; `clk_core` insertion 3.94 to 5.04 ns at ss | clean-1.3 (`make views-check`) |
 | Sign-off verdict in the run | SIGNOFF PASS (29 checks) | SIGNOFF PASS (31 checks) | clean-1.3 |
-| Release bars (`signoff run --release`) | «RELP» | «RELT» | clean-1.3 |
+| Release bars (`signoff run --release`) | SIGNOFF PASS (29 checks, 404 s) | SIGNOFF PASS (31 checks, 787 s) | clean-1.3 |
 
 The targets of release 1.2, which release 1.3 did not work on, against release 1.1 (run clean-1.1-whole) and release 1.2 (run clean-1.2c). Clock figures time both levels flat on sign-off's extracted wires (the hand-off set's clock tables); the top's are estimates.
 
@@ -143,4 +143,4 @@ Both levels are routed at full size on the designed floorplan, with GDS, and pas
 - The floorplan check reads the partition before scan stitching and leaves its chain count unchecked; the scan shift simulation checks every chain of both routed levels.
 - The top's early sign-off in continuous integration times the partitions by views of their placed database, written before scan stitching, whose scan pins have no timing arcs. The top's paths through `scan_in` and `scan_out` 15:0 are therefore not judged there, and neither is any slack. The whole sign-off run judges them on the routed views.
 - The bad-input runs of the clock tables, of the power split and of the views check (`tests/cases/clock_figures_bad/run.sh`, `tests/cases/power_split_bad/run.sh`, `make views-check-bad`) need a built hand-off set; they ran by hand on run clean-1.2c's, and each case failed as it must, were not run again on run clean-1.3's, and continuous integration does not run them.
-- Continuous integration runs the function checks, the partition's flow through global placement with its pin check, the top's placement, the early sign-off of each level on its placed database and the fast own checks, the bridge capture check on the RTL and the synthesized top among them, not the routed stages, the whole sign-off runs or `make views-check-bad`, which needs a built hand-off set. `make signoff` took «TIME» on this machine in run clean-1.3.
+- Continuous integration runs the function checks, the partition's flow through global placement with its pin check, the top's placement, the early sign-off of each level on its placed database and the fast own checks, the bridge capture check on the RTL and the synthesized top among them, not the routed stages, the whole sign-off runs or `make views-check-bad`, which needs a built hand-off set. `make signoff` took 1 hour 8 minutes on this machine in run clean-1.3, with other runs sharing the machine for part of it (run clean-1.3a took 1 hour).
