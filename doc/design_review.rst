@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was read against the requirements before design work, and every fault that could be shown with a concrete failing case is listed below as R1 to R11. A second reading of the revised plan found S1 to S3. B1 is a fault that a bench run found in the RTL, and B2 and B3 faults that a simulation with forced reset captures found. Each fault has been fixed in the specification and the design, or the reason for leaving it is given.
+The plan was read against the requirements before design work, and every fault that could be shown with a concrete failing case is listed below as R1 to R11. A second reading of the revised plan found S1 to S3. B1 is a fault that a bench run found in the RTL, and B2 and B3 faults that a simulation with forced reset captures found. Each fault has been fixed in the specification and the design, closed by a stated limit on an input, or the reason for leaving it is given.
 
 A row is closed only when every test or check named in it has passed. Directed tests are runs of the top-level testbench (``test=``\ *name*), and layout and timing items name the flow stage or check. Every bench run passes on the RTL, with 16 of 16 bench items and both workload figures at 1,000 per mille, in the top's whole sign-off run of the clean sign-off run (run clean-signoff, commit c2c168e), which also ran the bench on the synthesized and routed netlists. Every status below holds for that run. The RTL assertions are checked in every bench run. The Verification document describes the runs and what they leave out.
 
@@ -114,6 +114,6 @@ A row is closed only when every test or check named in it has passed. Directed t
    * - B3
      - A pulse at the edge of the core reset synchronizer's minimum width that sets its second stage and misses its first, 0.5 ns before a ``clk_core`` edge, gives a synchronized reset that ends at that edge. A far load such as the fabric half's stretcher can miss it while the core half takes it, and the core half then stays unarmed (``core_stage_alone`` of the bridge capture check, with the stretcher modelled to miss pulses under 2.0 ns).
      - low
-     - Not fixed. Setting the second stage from the first closes the window, but lets a first stage that goes metastable as ``rst_core_n`` is released drive the second stage's set, and the sign-off crossing check rejects it. The two flip-flops sit side by side on one net, so the window is one of their own margins, like metastability. The specification states it.
-     - ``core_stage_alone``, kept as a listed miss of the bridge capture check, which fails if it ever passes
-     - open
+     - Closed by a limit on the input, not by a change to the design. The Interface requires ``rst_core_n`` low for at least 1.5 ns and allows no shorter pulse. A pulse of that width sets both stages, which sit side by side on one net, so the synchronized reset lasts at least one ``clk_core`` period and every load takes it (specification, Resets, with the figures of run reset-pulse-width on run clean-1.3's layout). Only a shorter pulse can set one stage alone, and what it can do is stated as the outcome of a pulse that is not allowed. Setting the second stage from the first would close the window even for such a pulse, but would let a first stage that goes metastable as ``rst_core_n`` is released drive the second stage's set, and the sign-off crossing check rejects it.
+     - ``core_stage_alone``, kept as a listed miss of the bridge capture check, which fails if it ever passes; it stands for a pulse shorter than the minimum. The 1.5 ns figure rests on a reading of the layout's reset paths and a transistor-level simulation of the two worst function-mode paths, not on a check in the flow.
+     - closed by the input limit

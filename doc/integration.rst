@@ -321,16 +321,16 @@ Each reset acts on its own domain, and a reset of one domain alone leaves the ot
      - First served access
    * - ``rst_core_n``
      - west, met3
-     - asynchronous, at any time
+     - asynchronously, at any time, low for at least 1.5 ns. A shorter pulse is not allowed.
      - at any time, through a two-stage synchronizer beside the clock root. The core domain leaves reset at the second ``clk_core`` edge after the rise.
      - An AHB access to a core or partition register whose address phase is sampled at one of the first four ``clk_fabric`` edges after the core domain leaves reset, or earlier in the reset, ends with ERROR and has no effect. It is served from the fifth edge on, where the core domain left reset at least 1 ns before the first of these edges.
    * - ``ahb_hresetn``
      - east, met3
-     - by the system's bus reset, low across at least one ``clk_fabric`` edge
+     - by the system's bus reset, low for at least 1.5 ns and across at least one ``clk_fabric`` edge. A shorter pulse, or one that falls and rises between two edges, is not allowed.
      - in step with ``clk_fabric``, as a timed input under the 8.0 ns AHB budget
      - An access sampled at the first ``clk_fabric`` edge at which ``ahb_hresetn`` is high is served, core and partition registers included, with wait states until the core half of the bridge leaves its clear, at the second ``clk_core`` edge after the third ``clk_fabric`` edge.
 
-While ``rst_core_n`` is low, ``ro_valid`` is low, ``laser_fire`` and the ``fe_*`` inputs are ignored, and fabric registers stay accessible. A ``laser_fire`` that is already high when the core domain leaves reset makes no request until it has been seen low. While ``ahb_hresetn`` is low the core domain keeps capturing, buffering and reading out. The bus reset drives every fabric register directly, with no synchronizer, so that the first edge after it is served. A pulse that is not low across a ``clk_fabric`` edge can therefore reach some fabric registers and not others, and can leave the AHB slave waiting for good on a transfer that the bridge has dropped. The bridge itself stays live under such a pulse, because its core half clears only on a fabric register that the pulse has reset. When ``test_mode`` is high, ``rst_core_n`` drives the core registers directly, without the synchronizer.
+While ``rst_core_n`` is low, ``ro_valid`` is low, ``laser_fire`` and the ``fe_*`` inputs are ignored, and fabric registers stay accessible. A ``laser_fire`` that is already high when the core domain leaves reset makes no request until it has been seen low. While ``ahb_hresetn`` is low the core domain keeps capturing, buffering and reading out. The bus reset drives every fabric register directly, with no synchronizer, so that the first edge after it is served. A pulse of 1.5 ns or longer reaches every one of them. A shorter pulse can reach some fabric registers and not others, and can leave the AHB slave waiting for good on a transfer that the bridge has dropped, though the bridge itself stays live, because its core half clears only on a fabric register that the pulse has reset. The bus reset must also be low at a ``clk_fabric`` edge, because a bus master samples it there, and a pulse that falls and rises between two edges would reset the slave under a transfer that the master has not seen reset. The minimum low times are derived in the specification's Resets section, and that of ``rst_core_n`` holds whether ``test_mode`` is high or low. When ``test_mode`` is high, ``rst_core_n`` drives the core registers directly, without the synchronizer.
 
 The partition's ``rst_core_n`` pin receives the top's synchronized core reset as a timed signal.
 

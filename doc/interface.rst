@@ -23,7 +23,7 @@ Top-level ports
      - 1
      - in
      - async
-     - core reset, active low, asserted asynchronously, released through a two-stage synchronizer
+     - core reset, active low, asserted asynchronously and held low for at least 1.5 ns, released through a two-stage synchronizer
    * - ``clk_fabric``
      - 1
      - in
@@ -68,7 +68,7 @@ Top-level ports
      - 1
      - in
      - ``clk_fabric``
-     - AHB-Lite bus reset, active low, released in step with ``clk_fabric``
+     - AHB-Lite bus reset, active low, held low for at least 1.5 ns and across at least one ``clk_fabric`` edge, released in step with ``clk_fabric``
    * - ``ahb_hrdata`` (32), ``ahb_hreadyout``, ``ahb_hresp``
      -
      - out
@@ -389,10 +389,14 @@ Where requests meet
 Resets
 ------
 
-A reset of one domain alone leaves the other working.
+A reset of one domain alone leaves the other working. Each reset port has a minimum low time, which the specification's Resets section derives from the kit's minimum pulse widths and the reset paths of the layout.
 
-``rst_core_n`` low resets every core register, the partitions included, the core half of the bridge, and the fabric half's view of the core. In it, ``ro_valid`` is low, ``laser_fire`` and the ``fe_*`` inputs are ignored, and core or partition accesses end with ERROR. Fabric registers stay accessible. The fabric half's view of the core drops at the second ``clk_fabric`` edge after ``rst_core_n`` falls. A bridge transfer whose acknowledge has passed the fabric half's synchronizer before then completes with OKAY, at the third edge after the fall at the latest. One still waiting then ends with ERROR. Either way it has been performed once or not at all. The core domain leaves reset at the second ``clk_core`` edge after ``rst_core_n`` rises. An AHB access to a core or partition register whose address phase is sampled after ``rst_core_n`` falls and up to the fourth ``clk_fabric`` edge after the core domain leaves reset ends with ERROR and has no effect, however short the reset was. One sampled at the fifth such edge or later is served, where the core domain left reset at least 1 ns before the first of these edges. A pulse too short for the core reset synchronizer to take resets nothing, and accesses go on being served. The one exception is a pulse at the edge of the synchronizer's minimum width that sets only its second stage just before a ``clk_core`` edge, which can leave core and partition accesses waiting until the next core reset (specification, Resets). After a core reset the core half of the bridge takes no request until the fabric half has seen that reset, so a request launched just before the fabric half noticed a short pulse is never performed.
+Hold ``rst_core_n`` low for at least 1.5 ns. A shorter pulse is not allowed.
+
+``rst_core_n`` low resets every core register, the partitions included, the core half of the bridge, and the fabric half's view of the core. In it, ``ro_valid`` is low, ``laser_fire`` and the ``fe_*`` inputs are ignored, and core or partition accesses end with ERROR. Fabric registers stay accessible. The fabric half's view of the core drops at the second ``clk_fabric`` edge after ``rst_core_n`` falls. A bridge transfer whose acknowledge has passed the fabric half's synchronizer before then completes with OKAY, at the third edge after the fall at the latest. One still waiting then ends with ERROR. Either way it has been performed once or not at all. The core domain leaves reset at the second ``clk_core`` edge after ``rst_core_n`` rises. An AHB access to a core or partition register whose address phase is sampled after ``rst_core_n`` falls and up to the fourth ``clk_fabric`` edge after the core domain leaves reset ends with ERROR and has no effect, however short the reset was, down to the 1.5 ns minimum. One sampled at the fifth such edge or later is served, where the core domain left reset at least 1 ns before the first of these edges. A pulse shorter than 1.5 ns can set one stage of the core reset synchronizer and miss the other, and can then leave core and partition accesses waiting until the next core reset (specification, Resets). After a core reset the core half of the bridge takes no request until the fabric half has seen that reset, so a request launched just before the fabric half noticed a short pulse is never performed.
+
+Hold ``ahb_hresetn`` low for at least 1.5 ns and across at least one ``clk_fabric`` edge. A shorter pulse, or one that falls and rises between two edges, is not allowed. The integration guide's Resets section says what such a pulse can do.
 
 ``ahb_hresetn`` low resets the fabric registers, the AHB slave and the fabric half of the bridge, and clears the core half of the bridge. The core domain keeps capturing, buffering and reading out. An access whose address phase is sampled at the first ``clk_fabric`` edge at which ``ahb_hresetn`` is high is served, core and partition registers included, with wait states until the core half of the bridge has left its clear.
 
-When ``test_mode`` is high, ``rst_core_n`` drives the core registers and the fabric half's view directly, without the synchronizer.
+When ``test_mode`` is high, ``rst_core_n`` drives the core registers and the fabric half's view directly, without the synchronizer. The same 1.5 ns minimum holds.

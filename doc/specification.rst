@@ -417,9 +417,9 @@ The offset is judged in flat timing at both corners; the flow reports its own es
 Resets
 ------
 
-``rst_core_n`` is asserted asynchronously and released through a two-stage reset synchronizer at the top, placed beside the clock root. The core domain leaves reset at the second ``clk_core`` edge after ``rst_core_n`` rises. The synchronized reset reaches the four partitions and the top's core registers as a timed signal (5.0 ns budget at the partition, 6.0 ns in the first budgets), and every core register leaves reset in the same cycle.
+``rst_core_n`` is asserted asynchronously, held low for at least 1.5 ns, and released through a two-stage reset synchronizer at the top, placed beside the clock root. The core domain leaves reset at the second ``clk_core`` edge after ``rst_core_n`` rises. The synchronized reset reaches the four partitions and the top's core registers as a timed signal (5.0 ns budget at the partition, 6.0 ns in the first budgets), and every core register leaves reset in the same cycle.
 
-``ahb_hresetn`` is the AHB-Lite bus reset, released by the system in step with ``clk_fabric``. It drives the fabric registers and the AHB slave directly as a timed input under the 8.0 ns AHB budget, and the slave serves an access at the first edge after its release. No core register samples it.
+``ahb_hresetn`` is the AHB-Lite bus reset, held low by the system for at least 1.5 ns and across at least one ``clk_fabric`` edge and released in step with ``clk_fabric``. It drives the fabric registers and the AHB slave directly as a timed input under the 8.0 ns AHB budget, and the slave serves an access at the first edge after its release. No core register samples it.
 
 Each half of ``mpx_bridge`` is reset by the reset of its domain and learns of the other domain's reset from the capture that resets that domain, never from a capture of its own. A short pulse can be taken by one flip-flop and missed by another, and two captures that disagreed could leave one half waiting for the other for good.
 
@@ -427,7 +427,55 @@ The fabric half's view of the core is a reset stretcher, cleared asynchronously 
 
 The core half's view of the bus reset is an ``mpx_sync`` of the fabric half's ``core_cleared`` flag. The bus reset clears the flag with the other fabric registers, and the flag sets once the fabric half has seen the core half's view low. The core half therefore clears, the fabric half sees the clear, the core half leaves it, and only then does the fabric half launch, so an acknowledge still in flight from before the bus reset cannot end a new transfer. After a bus reset held over two ``clk_core`` edges or more, the flag sets at the third ``clk_fabric`` edge at which ``ahb_hresetn`` is high, and the core half leaves its clear at the second ``clk_core`` edge after that.
 
-A pulse at the very edge of the synchronizer flip-flops' minimum width can still set the second stage and miss the first just before a ``clk_core`` edge. The synchronized reset then ends at that edge, and a far load such as the stretcher can miss it while the core half takes it, which leaves the core half unarmed until the next core reset. Setting the second stage from the first would close this window, but a first stage that goes metastable as ``rst_core_n`` is released would then drive the second stage's set directly, so the first stage feeds nothing but the second stage's data input. Like metastability, the window is left to the margins of the synchronizer, whose two flip-flops sit side by side on one net.
+Both reset ports have a minimum low time of 1.5 ns, which the Interface's Resets section states, and the bus reset must also be low across at least one ``clk_fabric`` edge. The figure is the widest pulse that any asynchronous reset load needs at the port, over the loads that each port reaches. At each load it is the kit's minimum low pulse width of the pin plus what the path from the port takes off the pulse:
+
+- The minimum pulse width is the Liberty table of the pin's cell for a low pulse. It is indexed by the pin's own transition and read at the larger of its rising and falling transitions. The sky130hd flip-flops with a set or reset pin need 0.34 to 0.68 ns at a 0.01 ns transition and 4.17 ns at 2.5 ns, so the transition that the reset tree gives a pin counts.
+- The narrowing is the latest arrival of the falling edge, under the constraints' 5% late derate, less the earliest arrival of the rising edge, under the 5% early derate. It is counted only where it is positive.
+
+The figures were read on the routed databases of run clean-1.3 with sign-off's extraction at ss (1.60 V, 100 C), the ports driven by ``buf_4`` as the constraints drive them. The reading is an OpenSTA session outside the flow (run reset-pulse-width), and no check repeats it.
+
+.. list-table:: Minimum low time of the reset ports at ss, run reset-pulse-width on run clean-1.3's layout
+   :header-rows: 1
+
+   * - Port and mode
+     - Loads
+     - Load that needs most
+     - Its transition (ns)
+     - Kit minimum there (ns)
+     - Narrowing (ns)
+     - Needed at the port (ns)
+   * - ``rst_core_n``, ``test_mode`` low
+     - the synchronizer's two stages
+     - ``u_core_reset_sync`` ``q`` and ``meta``, ``sdfstp_1`` ``SET_B``
+     - 0.37
+     - 0.91
+     - 0.00
+     - 0.91
+   * - ``rst_core_n``, ``test_mode`` high
+     - 544 top registers and the four partition pins
+     - ``u_cfg0.cfg_req``, ``sdfrbp_1`` ``RESET_B``
+     - 0.47
+     - 1.16
+     - 0.12
+     - 1.28
+   * - the same pulse inside each partition
+     - 2,107 registers from the partition pin
+     - ``u_regs`` ``holdoff_after``, ``sdfrtp_4`` ``RESET_B``
+     - 0.31
+     - 1.09
+     - none, since the partition's tree widens the pulse by more than the 0.04 ns that the top takes off
+     - 1.09
+   * - ``ahb_hresetn``
+     - 36 fabric registers
+     - ``u_bridge.u_fabric.req``, ``sdfrbp_2`` ``RESET_B``
+     - 0.34
+     - 1.04
+     - 0.35
+     - 1.39
+
+The partitions were read on their own routed database with the transitions that the top gives their pin, 0.36 ns rising and 0.20 ns falling, and the top's narrowing on the way to that pin is counted with the partition tree's own. At tt and ff every load needs less: 0.61 ns at most at tt and 0.46 ns at ff. The 1.5 ns minimum leaves 0.11 ns over the bus reset's need and 0.22 ns over the core reset's need in test mode. The tables climb linearly from their 0.01 ns entry to 4.17 ns at 2.5 ns, so this reading is a cautious one. A transistor-level simulation of the two worst function-mode paths at ss, in the same run, had the flip-flops take a pulse of 0.6 ns at the port on the bus reset path and 0.5 ns on the core reset path. It also keeps allowed every reset pulse that the project's bench drives, from 1.5 ns up, except the 0.5 ns pulse of the bench's start-up sequence, which the Verification document explains under Sign-off runs and the project's own checks.
+
+A pulse of 1.5 ns sets both stages of the core reset synchronizer. The two flip-flops sit side by side on one net, and each edge of ``rst_core_n`` reaches them within 0.001 ns of each other. The synchronized reset then lasts at least one ``clk_core`` period, and every load of it takes it, the fabric half's stretcher included. A shorter pulse is not allowed. At the edge of the flip-flops' minimum width it can set the second stage and miss the first just before a ``clk_core`` edge. The synchronized reset then ends at that edge, and a far load such as the stretcher can miss it while the core half takes it, which leaves the core half unarmed and core and partition accesses waiting until the next core reset. Setting the second stage from the first would close that window even for such a pulse, but a first stage that goes metastable as ``rst_core_n`` is released would then drive the second stage's set directly. The first stage therefore feeds nothing but the second stage's data input.
 
 Each view is used only as a synchronous clear of its half and as the abort to its neighbours, the AHB slave on the fabric side and the four config masters on the core side. No register that live logic samples is therefore cleared asynchronously by the other domain's reset.
 

@@ -360,7 +360,7 @@ What the bench does not check
 - ``scan_out`` and ``scan_en``, which the bench holds at 0, and ``test_mode`` beyond ``test=test_mode``, which checks only the open clock gates and the core reset without its synchronizer.
 - Fabric register offsets other than ``ID`` and ``STATUS``.
 - ``ahb_hrdata`` during writes, and ``ro_data`` while ``ro_valid`` is low.
-- A bus reset pulse that is not low across a ``clk_fabric`` edge. The bus reset drives every fabric register without a synchronizer, so such a pulse can reset the AHB slave and not the bridge's fabric half, or the reverse, and leave the slave waiting for good. The integration guide asks for a pulse low across an edge. The bridge itself stays live, which the bridge capture check shows.
+- A reset pulse shorter than the 1.5 ns minimum low time of the Interface's Resets section, or a bus reset pulse that is not low across a ``clk_fabric`` edge. Neither is allowed. The bench drives no such pulse except its 0.5 ns start-up pulse, whose outcome it does not check (Sign-off runs and the project's own checks, the gate-level simulation item). The minimum was read from the layout's reset paths and the kit's pulse widths (specification, Resets), and only the two worst function-mode paths were simulated at transistor level (run reset-pulse-width).
 
 A bad input
 -----------
@@ -375,16 +375,16 @@ Four-state simulation
 Bridge reset captures
 ---------------------
 
-A reset pulse at the edge of the cells' minimum width can be taken by one flip-flop and missed by another, which a zero-delay bench never shows. ``scripts/bridge_capture.sh`` (``make bridge-capture``) therefore forces a 0.2 ns pulse into one capture of a reset alone and checks that every later bus access is answered within 400 fabric cycles by the rules of the Interface's Resets section, with the reset values after a core reset and the written values after a bus reset. It forces the core reset synchronizer's stages that ``rst_core_n`` sets, together and each alone 0.5 ns before a ``clk_core`` edge, and pulses ``ahb_hresetn`` while holding any capture of it in the core domain out of the pulse. A model keeps the fabric half's stretcher out of any low pulse of the synchronized reset shorter than 2.0 ns, to stand for a far load that a narrow pulse does not reach. The bench reaches inside the design to force these captures, so it is the project's own Icarus bench in ``tests/bridge_capture`` and not a run of the sign-off bench. It runs on the RTL, the top's synthesized netlist and its routed netlist, with the partitions as RTL. Its README gives the cases, the forced nets and what it leaves out (real pulse widths, metastability, and a first stage set inside its setup window).
+A reset pulse at the edge of the cells' minimum width can be taken by one flip-flop and missed by another, which a zero-delay bench never shows. ``scripts/bridge_capture.sh`` (``make bridge-capture``) therefore forces a 0.2 ns pulse into one capture of a reset alone and checks that every later bus access is answered within 400 fabric cycles by the rules of the Interface's Resets section, with the reset values after a core reset and the written values after a bus reset. It forces the core reset synchronizer's stages that ``rst_core_n`` sets, together and each alone 0.5 ns before a ``clk_core`` edge, and pulses ``ahb_hresetn`` while holding any capture of it in the core domain out of the pulse. A model keeps the fabric half's stretcher out of any low pulse of the synchronized reset shorter than 2.0 ns, to stand for a far load that a narrow pulse does not reach. The bench reaches inside the design to force these captures, so it is the project's own Icarus bench in ``tests/bridge_capture`` and not a run of the sign-off bench. It runs on the RTL, the top's synthesized netlist and its routed netlist, with the partitions as RTL. Its README gives the cases, the forced nets and what it leaves out (real pulse widths, metastability, and a first stage set inside its setup window). Such a pulse is shorter than the 1.5 ns minimum low time of the Interface's Resets section and is not allowed, so the check shows what a forbidden pulse can do to the bridge.
 
-A bad input shows it failing: the bridge with a capture of the other domain's raw reset in each half, as before the change to the bridge's reset views, hangs in every pulse case with ``ahb_hreadyout`` low. One case fails on the design and stays in as a listed miss. When the synchronizer's second stage alone takes the pulse, the synchronized reset lasts 0.5 ns, the modelled stretcher misses it and the core half stays unarmed (specification, Resets). The check passes only with exactly that failure and fails if the case ever passes.
+A bad input shows it failing: the bridge with a capture of the other domain's raw reset in each half, as before the change to the bridge's reset views, hangs in every pulse case with ``ahb_hreadyout`` low. One case fails on the design and stays in as a listed miss. When the synchronizer's second stage alone takes the pulse, the synchronized reset lasts 0.5 ns, the modelled stretcher misses it and the core half stays unarmed (specification, Resets). Only a pulse shorter than the minimum low time can set one stage alone. The check passes only with exactly that failure and fails if the case ever passes.
 
 Sign-off runs and the project's own checks
 ------------------------------------------
 
 The figures below come from one ``make signoff`` from a clean checkout of commit c2c168e (run clean-signoff).
 
-- Gate-level simulation first stopped at 6 ns, the first core edge, from random register starts: the RTL assertions were evaluated while the core reset was held, and the bench judged ``ro_valid`` before the reset had acted on the netlist. The assertions are now disabled while their reset is low, and the bench gives ``rst_core_n`` a short pulse at start-up so that the reset has a real falling edge inside the netlist. Sign-off's ``gatesim`` passed every run at both levels on the synthesized and routed netlists, from three random starts and from all ones.
+- Gate-level simulation first stopped at 6 ns, the first core edge, from random register starts: the RTL assertions were evaluated while the core reset was held, and the bench judged ``ro_valid`` before the reset had acted on the netlist. The assertions are now disabled while their reset is low, and the bench gives ``rst_core_n`` a 0.5 ns pulse at start-up so that the reset has a real falling edge inside the netlist. That pulse is shorter than the Interface's 1.5 ns minimum. It only brings a synchronizer that starts from random values to a known state, nothing checks its outcome, and the bench's full reset of both domains follows it. Sign-off's ``gatesim`` passed every run at both levels on the synthesized and routed netlists, from three random starts and from all ones.
 - Both whole runs also ran coverage, mutants and the clock-domain crossing check: the partition 100% of lines and 97.8% of branches, mutants 100% and control mutants 95%; the top 100% and 98.9%, mutants 93.3% and control mutants 100%; crossings passed at both levels.
 - ``make pin-check`` compared the routed partition's abstract with ``designs/mpx_macropixel.pins``, which ``scripts/pin_list.py`` writes: the outline (463.68 x 696.32 um) and all 364 pins, 410 shapes, were unchanged after the partition was closed again on the completed second budgets. In CI it checks the placed partition, and ``make pin-check-bad`` shows it failing on an abstract with ``scan_in[0]`` moved by one track.
 - The scan shift simulation, ``make scan-shift``, passed on both routed levels: four partition chains of 546 and 547 flops and the top's 20 chains (three core chains of 394, the fabric chain of 84, and the sixteen partition chains through the top) shifted every pattern intact.

@@ -72,3 +72,4 @@ clean-1.3,2026-12-23,61d6c40,mocoa_mpx,signoff,0.109,0.000,0.206,0,0,111630,1054
 clean-1.3,2026-12-23,61d6c40,both,own checks,2.527,,0.103,,,,,,"same run: flat timing (168 s), scan shift, IR sum (0.2707%), floorplan, four-state, bridge capture (RTL, synth and routed netlists, one listed miss), feed points, power split, make handoff (53 files; minimums honoured with 0.057 ns or more) and the views check (192 s) pass; 4,118 s in all"
 release-1.3,2026-12-23,3a8f842,mpx_macropixel,signoff --release,1.734,0.000,0.073,0,0,190067,16549,,release bars on the databases of run clean-1.3; SIGNOFF PASS (29 checks; 404 s)
 release-1.3,2026-12-23,3a8f842,mocoa_mpx,signoff --release,0.109,0.000,0.206,0,0,111630,10541,,release bars on the databases of run clean-1.3; SIGNOFF PASS (31 checks; 787 s)
+reset-pulse-width,2026-12-23,61d6c40,both,reading of the routed databases,,,,,,,,,"minimum low time of the reset ports: need at the port 0.91 ns (rst_core_n), 1.28 ns (rst_core_n with test_mode high) and 1.39 ns (ahb_hresetn) at ss from the kit minimum pulse widths and path narrowing; ngspice at ss: taken from 0.6 and 0.5 ns; 1.5 ns stated"

@@ -103,7 +103,7 @@ Each asynchronous reset used to be captured twice: `rst_core_n` by the core rese
 - The fabric half's stretcher is cleared by the synchronized core reset, so every core reset that the core half takes reaches the fabric half's view.
 - The core half clears on a synchronized copy of the fabric half's `core_cleared` flag, which the bus reset clears with the other fabric registers.
 
-The first served access after a core reset is now counted from the edge at which the core domain leaves reset: ERROR at the first four `clk_fabric` edges after it, served from the fifth. After a bus reset the first access is still served, with a few more wait states. The bridge capture check (`make bridge-capture`) forces a pulse into one capture alone and fails on the bridge of release 1.2; the project bench checks the new first-served edges. The synchronizer's own two flip-flops can still disagree on a pulse at their minimum width (design review B3): setting its second stage from its first would close that window, but the sign-off crossing check rejects it, because a metastable first stage would then drive the second stage's set. The capture check keeps that case as a listed miss.
+The first served access after a core reset is now counted from the edge at which the core domain leaves reset: ERROR at the first four `clk_fabric` edges after it, served from the fifth. After a bus reset the first access is still served, with a few more wait states. The bridge capture check (`make bridge-capture`) forces a pulse into one capture alone and fails on the bridge of release 1.2; the project bench checks the new first-served edges. The synchronizer's own two flip-flops can disagree only on a pulse at their minimum width, which is shorter than the 1.5 ns minimum low time of each reset port (the Interface's Resets section) and is not allowed (design review B3). The capture check keeps that case as a listed miss.
 
 Both levels were built again by the same flow. The partition's layout and figures are release 1.2's. The top's placement moved with the bridge change: its setup slack is +0.109 ns (+0.268 ns), its hold +0.206 ns (+0.145 ns), and its `clk_core` insertion 4.499 ns with a spread of 0.657 ns (4.597 and 0.779 ns), while its worst tree transition rose to 0.588 ns (0.478 ns).
 
@@ -129,8 +129,9 @@ Release 1.0 was the layout of run clean-signoff, one `make signoff` from a clean
 
 Both levels are routed at full size on the designed floorplan, with GDS, and pass sign-off at the release bars on the databases of run clean-1.3. `signoff/pending` is empty: no check is waived. What is still open, thin, estimated or not run:
 
-- The core reset synchronizer's two flip-flops can disagree on a pulse at their minimum width: one that sets the second stage and misses the first just before a `clk_core` edge gives a synchronized reset shorter than a period, which a far load such as the bridge's fabric-half stretcher can miss, and the core half of the bridge then stays unarmed until the next core reset (design review B3, open; the specification's Resets section). The bridge capture check's `core_stage_alone` case shows it and stays in as its listed miss. Setting the second stage from the first was rejected by the sign-off crossing check, rightly, since a metastable first stage would then drive the second stage's set.
-- A bus reset pulse that is not low across a `clk_fabric` edge can reset some fabric registers and not others, because the bus reset reaches them without a synchronizer so that the first edge after it is served; it can leave the AHB slave waiting on a transfer that the bridge dropped. The integration guide asks for a pulse low across an edge, and no test covers a shorter one. The bridge itself stays live under such a pulse.
+- Both reset ports must be held low for at least 1.5 ns, and `ahb_hresetn` also across a `clk_fabric` edge (the Interface's Resets section). The figure is the widest pulse that a reset load needs at the port, read once on run clean-1.3's routed databases at ss from the kit's minimum pulse widths at each pin's transition and the narrowing of each reset path: 0.91 ns for `rst_core_n` at the synchronizer, 1.28 ns for `rst_core_n` with `test_mode` high, and 1.39 ns for `ahb_hresetn` (the specification's Resets section, `runs/reset-pulse-width.rst`). That reading was an OpenSTA session outside the flow, and no check repeats it, so a layout that changes a reset tree needs it again. A transistor-level simulation of the two worst function-mode paths at ss had the flip-flops take a pulse of 0.6 ns on the bus reset path and 0.5 ns on the core reset path. The test-mode paths, the other corners and the whole design were not simulated with real delays.
+- The design does not guard against a pulse shorter than the minimum, which is not allowed. On `rst_core_n` one can set the synchronizer's second stage alone just before a `clk_core` edge, and the core half of the bridge then stays unarmed, with core and partition accesses waiting until the next core reset (design review B3, closed by the input limit; the bridge capture check keeps the case `core_stage_alone` as its listed miss). On `ahb_hresetn` one can reset some fabric registers and not others and leave the AHB slave waiting on a transfer that the bridge dropped, though the bridge itself stays live. Setting the synchronizer's second stage from the first would close its window even then, and was rejected by the sign-off crossing check, rightly, since a metastable first stage would then drive the second stage's set.
+- The bench's start-up sequence drives a 0.5 ns `rst_core_n` pulse, shorter than the minimum, to bring a synchronizer that starts from random values to a known state before its full reset; nothing checks that pulse's outcome.
 - The bridge capture check forces whole pulses into chosen flip-flops and models one far load, the stretcher, with a 2.0 ns width that is a model and not a measurement. Real pulse widths and metastability are not simulated. It reaches inside the design, so it is the project's own Icarus bench and not a run of sign-off's bench.
 - The targets of release 1.2 that were missed are still missed, and release 1.3 did no work on them (`runs/release-1.2.rst` names what limits each): top setup +0.109 ns against +0.75 ns (+0.268 ns in release 1.2); mean `clk_core` insertion 4.499 ns at ss against 3.6 ns; the spread of the top's registers and SRAM clock pins 0.657 ns against 0.40 ns; the worst clock transition 0.588 ns on the top's tree and 0.379 ns in the partitions' against 0.30 ns; `clk_fabric`'s spread 0.333 ns against release 1.1's 0.185 ns; and the top's power, 145.50 mW against 144.62 mW. The top's worst setup path is the merge's head-word path, `u_fifo2.head_word[16]` into `u_readout.spare_data[8]`.
 - Some figures are worse than release 1.2's, each within its limit: the top's setup slack (above) and its worst tree transition, which moved with the placement.
